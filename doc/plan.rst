@@ -1,0 +1,446 @@
+Arborvitae-KF specification
+===========================
+
+Arborvitae-KF fits a shower axis to every cluster of one endcap calorimeter
+sector. Four streams of per-layer position sums enter on the west edge. Four
+barycenter units turn each word into a measurement, a distributor assigns each
+cluster to one of four identical Kalman engines, and the fitted axes leave on
+one 128-bit stream on the east edge. The block runs at 1,122.2 MHz (891.1 ps),
+28 times the 40.08 MHz bunch clock, and is signed off in ASAP7 at SS, 0.63 V,
+100 C with 5% OCV, with hold also checked at FF.
+
+The design has two levels. ``kf_engine`` is a hardened partition placed four
+times in ``kf_top`` as ``u_engine0`` to ``u_engine3``. The ports and registers
+are specified in the interface document (Arborvitae-KF interface). This
+document gives the function, the number formats, the pipeline, the input
+schedule with the buffer depths that follow from it, and the floorplan and
+clocking of both levels.
+
+Data flow
+---------
+
+An event is a set of up to 64 clusters, at full rate 56, each with one word
+for every layer 0 to 35. An input word carries the event tag, the cluster id,
+the layer, the layer energy and the energy-weighted x and y position sums.
+
+1. ``u_bary0`` to ``u_bary3`` divide the sums by the energy and look up the
+   measurement variance. Each takes one word a cycle.
+2. ``u_dist`` keeps an assignment table for the two events in flight. A layer 0
+   word opens its cluster on the engine that has the fewest clusters of that
+   event and gives it the next slot there. Later words follow the entry.
+3. ``u_layer`` reads the layer table once for each layer of each event and
+   broadcasts the layer's parameters to all engines, tagged with the event
+   parity.
+4. Each engine queues the words, issues one update a cycle, runs the filter
+   loop and writes the state back. A cluster's layer 35 update produces its
+   result.
+5. ``u_collect`` takes results from the engines, writes them into the
+   ping-pong buffer, and reads each event out in cluster-id order once the
+   event is complete.
+
+Number formats
+--------------
+
+All values are two's complement (signed, ``s``) or unsigned (``u``) integers
+with the widths given. ``a >>> n`` is an arithmetic shift right, which rounds
+towards minus infinity. ``sat_sN(v)`` clamps ``v`` to the signed N-bit range,
+``sat_uN(v)`` clamps it to 0 and 2^N - 1. Intermediate results are exact:
+every product and sum is wide enough that nothing is lost before the shift or
+clamp that the formula shows.
+
+The position unit ``u`` is the unit of the input position sums. The spacing
+unit ``du`` is the unit of the layer spacing.
+
+========================  ======  ========================================
+Quantity                  Format  LSB
+========================  ======  ========================================
+Layer energy ``E``        u16     one energy count
+Position sum ``X``, ``Y`` s24     energy count x u
+Measurement ``z``         s18     u/16
+Measurement variance R    u14     (u/16)^2
+Spacing ``D``             u16     du/256
+Spacing squared ``D2``    u32     D x D
+Process noise ``Q``       u32     (u/16)^2 / du^2, added to P11
+Initial slope variance    u32     (u/16)^2 / du^2
+Start threshold ``T``     u16     1/256 (chi-square, 8 fraction bits)
+Position ``p``            s32     u/16
+Slope ``s``               s32     2^-16 (u/16)/du
+P00                       u32     (u/16)^2
+P01                       s32     (u/16)^2 / du
+P11                       u32     (u/16)^2 / du^2
+Gains ``K0``              u17     2^-16, at most 65,536
+Gain ``K1``               s32     2^-16 / du
+========================  ======  ========================================
+
+Reciprocal
+~~~~~~~~~~
+
+The barycenter unit and the engine share one reciprocal. For an unsigned value
+``v`` of W bits (W = 16 or 32) with ``v >= 1``:
+
+1. ``m`` is the index of the highest set bit of ``v``.
+2. ``n = (v << (W - 1 - m)) >> (W - 16)`` is the normalized mantissa, 16 bits
+   with bit 15 set.
+3. ``i = (n >> 9) & 63`` indexes the seed table
+   ``T[i] = floor(2^31 / (32768 + 512 i + 256))``, 16-bit entries from 65,027
+   down to 32,896.
+4. One Newton step: ``e = n * T[i]`` (u32), ``t = 2^32 - e`` (u32),
+   ``y = (T[i] * t) >> 31`` (u17, at most 65,536).
+
+Then 1/v is approximated by ``y * 2^-(16 + m)``. ``y`` never exceeds the true
+value of 2^(16 + m) / v, and lies within 2^-13 of it in relative terms.
+
+Barycenter
+~~~~~~~~~~
+
+A word carries a measurement when ``E != 0`` and ``E >= MIN_ENERGY``. For such
+a word, with ``y`` and ``m`` the reciprocal of ``E`` (W = 16):
+
+- ``zx = sat_s18((X * y) >>> (12 + m))`` and ``zy`` alike from ``Y``. This is
+  16 X / E in LSBs of u/16.
+- ``bin = 4 m + (((E << (15 - m)) >> 13) & 3)``, the position of the leading
+  one and the two bits below it, so the bins are spaced logarithmically.
+- ``R = VARIANCE[bin]``.
+
+A word without a measurement gets ``zx = zy = 0``, ``R = 0`` and the
+no-measurement flag.
+
+Filter update
+~~~~~~~~~~~~~
+
+The x and y projections are filtered independently with the same formulas.
+State: ``p, s, P00, P01, P11``. Layer parameters: ``D, D2, Q, T, P11init``.
+Measurement: ``z, R``.
+
+Prediction, for every update of an initialized cluster:
+
+- ``p1 = sat_s32(p + ((s * D) >>> 24))``
+- ``P01p = sat_s32(P01 + ((P11 * D) >> 8))``
+- ``P00p = sat_u32(P00 + ((P01 * D) >>> 7) + ((P11 * D2) >> 16))``
+- ``P11p = sat_u32(P11 + Q)``
+
+The P00 term uses 2 D P01 + D^2 P11 with D in du/256, so both products come
+straight from the stored state and the spacing.
+
+Measurement update, for a measured layer of an initialized cluster:
+
+- ``r = sat_s32(z - p1)``, the innovation
+- ``S = min(max(P00p + R, 1), 2^32 - 1)``, clamped to one LSB
+- ``y, m`` = reciprocal of ``S`` (W = 32)
+- ``K0 = min((P00p * y) >> m, 65536)``
+- ``K1 = sat_s32((P01p * y) >>> m)``
+- ``w = sat_s32((r * y) >>> m)``, which is r/S with 16 fraction bits
+- ``p2 = sat_s32(p1 + ((K0 * r) >>> 16))``
+- ``s2 = sat_s32(s + K1 * r)``
+- ``P00n = sat_u32(P00p - ((K0 * P00p) >> 16))``
+- ``P01n = sat_s32(P01p - ((K0 * P01p) >>> 16))``
+- ``P11n = sat_u32(P11p - ((K1 * P01p) >>> 16))``
+- ``nis = min((r * w) >>> 8, 2^32 - 1)``, the normalized innovation squared
+  with 8 fraction bits, never negative because ``w`` has the sign of ``r``
+
+A layer without a measurement of an initialized cluster writes the prediction:
+``p1, s, P00p, P01p, P11p``.
+
+The first measured layer of a cluster initializes it instead: ``p = z``,
+``s = 0``, ``P00 = R``, ``P01 = 0``, ``P11 = P11init`` of that layer. Layers
+before it leave the state alone. No state is read for the initializing layer.
+
+Shower start
+~~~~~~~~~~~~
+
+A measured layer of an initialized cluster (not the initializing layer)
+crosses its threshold when ``nis >= T`` in x or in y. The first crossing sets
+the start flag and records its layer. Later crossings change nothing.
+
+Result
+~~~~~~
+
+A cluster's result is formed from the state written back by its layer 35
+update. Positions are ``sat_s25(p)`` and slopes ``sat_s25(s >>> 8)``, so the
+slope LSB is 2^-8 (u/16)/du. The saturated flag is set when any of these four
+values was clamped. A cluster with no measured layer has zero positions and
+slopes and the no-measurement flag. The measured count is the number of
+measured layers, the initializing one included. The word layout is in the
+interface document.
+
+Engine
+------
+
+Loop schedule
+~~~~~~~~~~~~~
+
+The loop runs from the state read to the written-back state in 15 cycles, two
+fewer than the bound of 17. Edge n is the n-th rising edge after the state
+read address is sampled.
+
+=======  ===============================================================
+Edge     Work
+=======  ===============================================================
+1        state data out of the regfiles, operand selection
+2 to 3   prediction products (s x D, P01 x D, P11 x D, P11 x D2)
+4        prediction sums, innovation, S
+5 to 9   reciprocal of S: leading one, normalization, seed, Newton step
+10 to 11 K0, K1 and w
+12 to 13 update products (K0 x r, K1 x r, K0 x P00p, K0 x P01p,
+         K1 x P01p, r x w)
+14       final sums, saturation, threshold compare, write data
+15       state regfile write
+=======  ===============================================================
+
+A multiply that has two edges is split into partial products at the first edge
+and summed at the second. The state written at edge 15 is read correctly by a
+read address sampled at edge 16 or later. The regfile never reads and writes
+one address in one cycle, because the slot stays busy until its write-back.
+
+Status array
+~~~~~~~~~~~~
+
+Each of the 64 slots (event parity and slot number) has, in flip-flops, the
+initialized bit, the start flag, the start layer and the measured count. They
+are read and written at write-back, so with one lane the x and y passes of a
+word both see the other's effect. A slot's layer 0 update clears them before
+applying its own result.
+
+The cluster id and the two high tag bits of each opened slot are kept in a
+separate 128-entry table indexed by the low two tag bits and the slot, written
+when the layer 0 word reaches the engine. Event n + 2 uses other entries than
+event n, so an unfinished slot of event n keeps its id and tag while event
+n + 2 opens the same slot number.
+
+Lanes
+~~~~~
+
+``LANES`` is 2: the x and y projections are updated in parallel, one word a
+cycle. With ``LANES`` = 1 each word is issued twice, x then y, through one
+datapath, and the regfile write masks select the half. One lane halves the
+throughput, so the event period becomes 1,008 cycles.
+
+Queue and issue
+~~~~~~~~~~~~~~~
+
+A word reaches the engine on one of four input lanes, one for each stream, and
+enters the staging FIFO, which accepts four words a cycle. The staging FIFO
+moves one word a cycle into the queue regfile (128 x 64), which holds one ring
+of 64 words for each event parity. A word takes at least three cycles from the
+engine input to its first possible issue.
+
+Each ring keeps its two oldest words in a head buffer. The issue stage looks
+at the four head words and issues the oldest word of either ring that is
+ready. A word is ready when its slot is not busy and the parameter cache holds
+its layer for its event. When both rings have a ready word, the ring that did
+not issue last goes first. Words of one cluster never pass each other: they
+are in one ring, and a younger word of a busy slot is not ready either.
+
+A slot is busy from its issue to its write-back. Because the clusterer spaces
+the words of one cluster 18 cycles apart, a word finds its slot busy only when
+the queue has shortened by more than three words since the cluster's previous
+word was queued.
+
+Parameter cache
+~~~~~~~~~~~~~~~
+
+The cache has 16 entries, indexed by the event parity and the low three layer
+bits. An entry holds the layer, the second tag bit of its event, and the
+layer's parameters. A broadcast writes its entry. A word that finds another
+layer in its entry waits. A head word that has waited 64 cycles sets the
+sticky cache error and issues with the entry as it stands, so the engine never
+stops.
+
+Result buffer
+~~~~~~~~~~~~~
+
+Finished results wait in a 16-entry buffer until the collector takes them.
+
+Input schedule and depths
+-------------------------
+
+The design accepts any input that keeps these rules:
+
+1. Every cluster sends one word for each layer 0 to 35, in layer order, and
+   its words are at least 18 cycles apart.
+2. Consecutive events start at least 504 cycles apart (1,008 with one lane),
+   and every layer 0 word of an event comes before any word of the next event.
+3. Within an event, the words of each layer come in the order of the event's
+   layer 0 words.
+
+Rule 3 is what a clusterer that scans its clusters in a fixed order gives. At
+layer 0, the distributor assigns clusters in turn to engines 0, 1, 2 and 3,
+because each new cluster goes to the engine with the fewest. Rule 3 then keeps
+that rotation in every layer, so any run of n consecutive words of one event
+reaches one engine at most ``ceil(n / 4) + 1`` times.
+
+Full rate is 72 stream slots in every 18 cycles, and one event uses at most 56
+of them (rule 1 with 56 clusters). So in any 18 cycles an engine receives at
+most 15 words of the older event and 5 of the younger one, 20 in all, and
+takes 18 out: the staging FIFO gains at most two words in any 18 cycles and
+loses them in the next window with fewer. Its depth of 16 covers a burst of
+four words in each of four cycles at an empty queue.
+
+The two rings keep the 14 clusters of each event apart. At full rate both
+rings hold words, and issuing from them in turn puts at least 28 cycles
+between two issues of one cluster. A ring alone issues a cluster every 14
+cycles and waits up to two cycles for its busy bit, but it only runs alone
+when the other event sends nothing, and then the 14 words that arrive in 18
+cycles drain faster than they come.
+
+The cache holds eight layers of each event. A word's layer L entry is
+overwritten only by the broadcast of layer L + 8 of the same event, which
+comes at least 7 x 18 = 126 cycles after the last layer L word entered. The
+queue drains one word a cycle and holds at most 64 words of an event, so the
+word has issued by then.
+
+Any word beyond these depths is lost and sets a sticky error bit: staging FIFO
+overflow, queue ring overflow, cache wait, and result buffer overflow, all
+readable at ``STATUS``.
+
+Top
+---
+
+Distributor
+~~~~~~~~~~~
+
+The assignment table holds, for each event parity and cluster id, a valid bit,
+the next expected layer, the engine and the slot. For each parity the
+distributor also keeps the tag of the open event, the number of clusters on
+each engine, and the mask of opened cluster ids, which goes to the collector.
+
+A layer 0 word whose tag differs from the open tag of its parity starts a new
+event: the parity's table, counts and mask are cleared, the tag becomes open,
+and the previous event of the other parity is closed (its cluster set is
+final). A layer 0 word of the open tag opens its cluster if it is not yet
+valid. The engine is the one with the fewest clusters of that event, the
+lowest index on a tie, and the slot is that engine's count before the word.
+Words that arrive in one cycle are assigned in stream order, 0 first.
+
+Any other word is accepted when its parity's entry is valid, its tag is the
+open tag and its layer is the next expected one. The next expected layer then
+advances. Every other word is dropped and counted in ``DROPPED``: an unknown
+cluster, a wrong layer, a second layer 0 word of an open cluster, or a tag
+that is not open.
+
+After a core reset the distributor discards every word until it has seen a
+layer 0 word and then a layer 0 word with the next tag (the first one's plus
+one, modulo 16). That second event is the first one processed. The event of
+the first layer 0 word is discarded whole, because the reset may have hidden
+some of its layer 0 words. Discarded words are not counted.
+
+Layer broadcast
+~~~~~~~~~~~~~~~
+
+When the distributor accepts the first word of a layer of an event, it asks
+``u_layer`` to broadcast that layer with the event's parity and second tag
+bit. ``u_layer`` reads the row from the table SRAM, computes ``D2 = D x D``,
+and sends the parameters to all four engines. A broadcast takes fewer cycles
+from the accepted word than the word takes to reach the engine. Requests wait
+in a queue of four. An AXI access to the table takes a cycle in which no
+broadcast reads.
+
+Layer table row: word 0 holds D in bits 15:0 and T in bits 31:16, word 1 Qx,
+word 2 Qy, word 3 P11init for x, word 4 P11init for y. Words 5 to 7 are
+stored and read back and have no other use.
+
+Collector
+~~~~~~~~~
+
+The four ``fakeram7_128x64`` form two banks of 128 words of 128 bits, one for
+each event parity. A result of an event with tag ``t`` is written to bank
+``t[0]`` at address ``{t[1], cluster id}``, so events n and n + 2 use
+different halves of one bank. The collector takes one result a cycle from the
+engines in turn, and marks the cluster finished.
+
+An event is complete when its cluster set is closed and every opened cluster
+has finished. A complete event, or one whose ``TIMEOUT`` cycles have passed
+since its first accepted word, is read out: each opened cluster id in ascending order
+gives one word on ``res_data``, one a cycle. A cluster that has not finished
+gives a word with the missing flag, its id and the tag, and zeros elsewhere.
+Events leave in the order in which they started. A result that arrives for an
+event after it was read out is dropped. A write to a bank has priority over
+its readout, which then pauses for that cycle.
+
+AXI access
+~~~~~~~~~~
+
+``u_axi`` accepts one access at a time in the AXI domain and passes it to the
+core domain by a toggle handshake in ``u_axi_cdc``. The core side executes it
+on ``u_regs`` or on the layer table and returns the read data and response by
+a second toggle. A table write is a read, a merge of the strobed bytes, and a
+write of the row.
+
+Clocks and resets
+-----------------
+
+=========  ============  ============  ===============================
+Clock      Port          Period        Mode
+=========  ============  ============  ===============================
+core_clk   ``clk``       891.1 ps      func
+axi_clk    ``axi_clk``   1,782.5 ps    func, asynchronous to core_clk
+scan_clk   ``clk``       10 ns         shift
+scan_axi   ``axi_clk``   10 ns         shift
+=========  ============  ============  ===============================
+
+Clock uncertainty is 27 ps for setup and 8 ps for hold in both modes.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, then distributed as a registered synchronous
+reset. Each reset is also synchronized into the other domain. Both halves of
+``u_axi_cdc`` are cleared while either reset is asserted. The valid and ready
+outputs of a domain are forced low by its own asynchronously asserted reset.
+In test mode the synchronizers are bypassed. Every clock-gate wrapper adds
+the synchronized reset to its enable.
+
+The minimum lengths are in the interface document.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+A first estimate takes 0.11 um2 a cell and 16% growth from the synthesized to
+the routed netlist: 75,000 cells give about 9,570 um2 of cells. The five
+``fakeregfile_64x64`` (8.36 x 28.0 um) and one ``fakeregfile_128x64``
+(8.36 x 33.6 um) add 1,451 um2. At 66% that is 16,700 um2, about 190 x 88 um
+at 2:1. The outline is re-derived from the first routed engine so that the
+final utilization is 66%.
+
+All signal pins are on the long south edge. The queue regfile sits at that
+edge beside the input lanes. The five state regfiles stand side by side with
+their pins facing the lanes, and each regfile pin face keeps a placement
+keep-out so that multipliers do not crowd the pins. Signals use M1 to M6, and
+the supply pins are on M6.
+
+Top
+~~~
+
+The top is a 2:1 rectangle. The engines form a 2 x 2 array around a
+horizontal spine that runs from the west strip to the east strip. The north
+engines are placed R0 with their pin edge facing south onto the spine, the
+south engines MX with it facing north. The vertical channel between the west
+and east engines is 10 um wide.
+
+ASAP7's M7 runs vertically, so no top wire runs east to west over an engine,
+and every such wire runs in the spine. The west strip holds the input pins,
+the barycenter units, the distributor, the AXI unit with its pins at the
+south-west corner and the layer table SRAM at R0. The east strip holds the
+collector, its four SRAMs and the result pins. The distributor outputs, the
+broadcast and the result paths of the far engines get a pipeline register in
+the middle of the spine.
+
+With a 50 um spine and 35 um side strips, the first estimate gives a die of
+about 465 x 233 um. Signals use M1 to M7. M8 and M9 carry power and reach the
+engines through M7.
+
+Power and IR drop
+-----------------
+
+The 3% static drop is shared as 1.0% in the engine and 2.0% at the top, with
+4 mW for each SRAM macro.
+
+Scan and clock gating
+---------------------
+
+Both levels have full scan. Each engine has eight chains and the top four,
+all on top ports (``scan_in``, ``scan_out``: bits 3 to 0 are the top's, bits
+4 + 8k to 11 + 8k are engine k's). Clock gates are the kit's integrated clock
+gate, with the test enable on ``scan_en``. No chain ends on a synchronizer's
+first stage.
