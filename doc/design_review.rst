@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. Each finding below gives the
+failing case, its severity, the fix in the specification and the test or run
+that covers it. Bench runs are named as ``+test=NAME`` of the top-level
+testbench. A row whose test does not exist yet is listed in ``tb/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Four clusters of one engine send words on all four streams in one
+       cycle. The queue regfile has one write port and the streams cannot be
+       held, so three words are lost.
+     - high
+     - Staging FIFO with four write ports, 16 words deep, derived with the
+       queue and cache depths from the input schedule in the specification.
+       Sticky overflow bit.
+     - ``+test=align`` (worst alignment that the schedule allows, error bits
+       clear, results match the model) and ``+test=overload`` (schedule
+       broken, overflow bit set).
+   * - DR-02
+     - Two events are always in flight, about 18 layers apart. A parameter
+       cache indexed by layer alone is overwritten for one event while the
+       other still needs it.
+     - high
+     - Broadcast once per layer of each event, tagged with the parity. Cache
+       indexed by parity and the low three layer bits, each entry tagged
+       with its layer.
+     - ``+test=workload`` with tables that differ in every field from layer
+       to layer.
+   * - DR-03
+     - A shower that starts deep has no measurement at layer 0, and energy 0
+       gave a reciprocal of zero and S of zero.
+     - high
+     - Initialized bit per slot. Energy 0 never measures. The first measured
+       layer initializes. S is clamped to one LSB. A cluster with no
+       measurement is flagged.
+     - ``+test=directed``: energy 0 at layer 0, leading empty layers, a
+       cluster with no measurement, a variance of zero.
+   * - DR-04
+     - One domain's reset alone breaks the toggle parity of the AXI crossing,
+       so the core replays or invents an access.
+     - high
+     - Each reset is synchronized into the other domain. Both halves of the
+       crossing are cleared while either reset is asserted. AXI readies are
+       low while the core is in reset.
+     - ``+test=resets``: each reset alone in mid-traffic, in every cycle of
+       a transfer, both release orders, an access in the first cycle after
+       each reset.
+   * - DR-05
+     - A core reset mid-event, or a lost input word, leaves an event that
+       never completes and stops ``res_valid`` for good.
+     - high
+     - Discard rule after a core reset. Assignment entries with valid bit and
+       next layer, with mismatches dropped and counted. Event timeout with a
+       missing flag.
+     - ``+test=reset_mid`` and ``+test=drops``.
+   * - DR-06
+     - The table SRAM did not fit the south band, and about 780 east-west
+       wires had to pass it. M7 is vertical, so no top wire crosses an
+       engine from east to west.
+     - high
+     - 2 x 2 engine array around a horizontal spine, table SRAM in the west
+       strip, spine width from a track count.
+     - Floorplan check script on the placed top, and a global route of the
+       top without overflow.
+   * - DR-07
+     - The result needs the event tag and cluster id, which never reached the
+       engine, and fixed 32-bit values alone fill 128 bits.
+     - medium
+     - Id and tag kept per slot and event from slot opening. Result fields of
+       25 bits.
+     - ``+test=workload`` with shuffled cluster ids, every field compared.
+   * - DR-08
+     - The shower start flag and layer had no storage.
+     - medium
+     - Status array in flip-flops. Only a measured layer sets the flag, and
+       only the first crossing is kept.
+     - ``+test=directed``: two crossings, and a large innovation on a layer
+       without measurement.
+   * - DR-09
+     - Busy bits behind a clock gate never see the synchronous reset, so a
+       slot stays busy after a reset.
+     - medium
+     - Every clock-gate wrapper adds the reset to its enable.
+     - Four-state simulation after reset, and ``+test=reset_mid`` with words
+       in the loop.
+   * - DR-10
+     - BVALID, RVALID and the readies change only two clock edges after the
+       reset asserts, or never when the clock is stopped.
+     - medium
+     - Valid and ready outputs are forced low by the asynchronously asserted
+       reset.
+     - Assertion in ``+test=resets`` that every valid and ready output is 0
+       while its domain's reset is asserted.
+   * - DR-11
+     - The engine outline was sized from synthesized area, and cell area
+       grows 8 to 24% by routing.
+     - medium
+     - Outline sized from the expected routed area and re-derived after the
+       first routed engine.
+     - Utilization figure of the placed and routed engine and the floorplan
+       check script.
+   * - DR-12
+     - x1 XOR and XNOR cells alone could pass the 8% ECO allowance.
+     - medium
+     - Every synthesis counts the banned families. If the count with an
+       allowance for repairs passes 8%, x1 XOR and XNOR leave the cell list.
+     - Banned-family count script on each synthesized netlist.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - A four-word window over one queue loses issue cycles when all four
+       visible words belong to the 14 clusters of one event, because the
+       loop takes 15 cycles. With no idle cycle the queue then grows.
+     - high
+     - Two rings in the queue regfile, one for each event parity, with head
+       buffers. The issue stage takes a ready word from either. The input
+       schedule that the design accepts is stated, with the depths derived
+       from it.
+     - ``+test=workload`` and ``+test=align`` at full rate, error bits clear.
+       An order that breaks the stated schedule raises the overflow bit
+       (``+test=overload``).
+   * - DR-14
+     - Event n + 2 opens the slot of an unfinished cluster of event n and
+       overwrites its id and tag.
+     - high
+     - Id and tag table indexed by the low two tag bits and the slot. Each
+       queued word carries both bits. Status fields are cleared when the
+       layer 0 word is written back.
+     - ``+test=workload`` (events n and n + 2 overlap in every engine).
+   * - DR-15
+     - A core reset during an AXI access loses the handshake, and the AXI
+       master waits forever.
+     - high
+     - ``u_axi`` keeps the outstanding access outside the cleared crossing
+       and answers it with SLVERR when the core reset is seen. New accesses
+       wait until the crossing is released.
+     - ``+test=resets``, core reset in every cycle of a write and of a read.
+   * - DR-16
+     - After a core reset a partly received event looks complete and is
+       reported without its lost clusters.
+     - medium
+     - The event of the first layer 0 word seen after a reset is discarded
+       whole. Processing starts with the next tag.
+     - ``+test=reset_partial``.
