@@ -87,8 +87,10 @@ The barycenter unit and the engine share one reciprocal. For an unsigned value
 4. One Newton step: ``e = n * T[i]`` (u32), ``t = 2^32 - e`` (u32),
    ``y = (T[i] * t) >> 31`` (u17, at most 65,536).
 
-Then 1/v is approximated by ``y * 2^-(16 + m)``. ``y`` never exceeds the true
-value of 2^(16 + m) / v, and lies within 2^-13 of it in relative terms.
+Then 1/v is approximated by ``y * 2^-(16 + m)``, within 2^-13 in relative
+terms. ``y * n`` never exceeds 2^31. For W = 16 that means ``y`` never exceeds
+the true value 2^(16 + m) / v. For W = 32 the mantissa drops the low bits of
+``v``, and ``y`` can lie above the true value by less than 2^-15.
 
 Barycenter
 ~~~~~~~~~~
@@ -288,6 +290,12 @@ overwritten only by the broadcast of layer L + 8 of the same event, which
 comes at least 7 x 18 = 126 cycles after the last layer L word entered. The
 queue drains one word a cycle and holds at most 64 words of an event, so the
 word has issued by then.
+
+With a cluster count that is not a multiple of four, engine 0 takes
+``ceil(N / 4)`` of every N words of an event, a little more than a quarter.
+It still takes at most one word a cycle over an event period, but within an
+event that sends faster than its average the staging FIFO can fill. The bench
+run ``align`` measures that case with 53 clusters.
 
 Any word beyond these depths is lost and sets a sticky error bit: staging FIFO
 overflow, queue ring overflow, cache wait, and result buffer overflow, all
