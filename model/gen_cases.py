@@ -1,0 +1,651 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import math
+import random
+import sys
+from collections import defaultdict
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import kf_model as model
+from kf_model import LAYERS, InputWord
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+
+WINDOW = 18
+EVENT_PERIOD = 504
+PRIMER_GAP = 24
+NO_COMPARE = 0xFFFFFFFF
+MAX_LINES = 12000
+
+S24_MAX = (1 << 23) - 1
+S24_MIN = -(1 << 23)
+
+
+# Configuration tables
+
+def variance_table(zero_bin=None):
+    table = [round(6000 * 2 ** (-index / 6)) + 2 * (63 - index) + 20 for index in range(64)]
+    if zero_bin is not None:
+        table[zero_bin] = 0
+    return table
+
+
+def layer_rows(rng, spacing_pool=None):
+    spacing = rng.sample(spacing_pool or range(192, 1400), LAYERS)
+    threshold = rng.sample(range(2304, 6400), LAYERS)
+    noise_x = rng.sample(range(16, 600), LAYERS)
+    noise_y = rng.sample(range(16, 600), LAYERS)
+    init_x = rng.sample(range(400, 6000), LAYERS)
+    init_y = rng.sample(range(400, 6000), LAYERS)
+    rows = {}
+    for layer in range(LAYERS):
+        rows[layer] = [
+            threshold[layer] << 16 | spacing[layer],
+            noise_x[layer],
+            noise_y[layer],
+            init_x[layer],
+            init_y[layer],
+            rng.getrandbits(32),
+            rng.getrandbits(32),
+            rng.getrandbits(32),
+        ]
+    return rows
+
+
+def depths(config):
+    total = 0.0
+    result = []
+    for layer in range(LAYERS):
+        if layer > 0:
+            total += config.params(layer).spacing / 256
+        result.append(total)
+    return result
+
+
+# Showers
+
+@dataclass
+class Track:
+    x0: float
+    y0: float
+    slope_x: float
+    slope_y: float
+    start_layer: int = 0
+    peak_layer: int = 10
+    peak_energy: float = 5000.0
+    shape: float = 3.0
+    kink_x: float = 0.0
+    kink_y: float = 0.0
+    mip_low: int = 10
+    mip_high: int = 60
+    noise_scale: float = 1.0
+    energy: dict = field(default_factory=dict)
+    offset: dict = field(default_factory=dict)
+    sums: dict = field(default_factory=dict)
+
+
+def clamp_s24(value):
+    return max(S24_MIN, min(S24_MAX, value))
+
+
+def shower_words(rng, track, config, depth, tag, cluster):
+    words = []
+    for layer in range(LAYERS):
+
+        # Energy profile, rising then falling after the start
+        if layer in track.energy:
+            energy = track.energy[layer]
+        elif layer < track.start_layer:
+            energy = rng.randint(track.mip_low, track.mip_high)
+        else:
+            span = max(track.peak_layer - track.start_layer + 1, 1)
+            t = (layer - track.start_layer + 1) / span
+            profile = t ** track.shape * math.exp(track.shape * (1 - t))
+            energy = round(track.peak_energy * profile * (1 + 0.06 * rng.gauss(0, 1)))
+        energy = max(0, min(0xFFFF, energy))
+
+        # Axis position with the pre-shower offset
+        x_true = track.x0 + track.slope_x * depth[layer]
+        y_true = track.y0 + track.slope_y * depth[layer]
+        if layer < track.start_layer:
+            x_true += track.kink_x
+            y_true += track.kink_y
+        shift = track.offset.get(layer, (0.0, 0.0))
+        x_true += shift[0]
+        y_true += shift[1]
+
+        # Position sums with the noise of the energy bin
+        if layer in track.sums:
+            sum_x, sum_y = track.sums[layer]
+        elif energy == 0:
+            sum_x = rng.randint(-4000, 4000)
+            sum_y = rng.randint(-4000, 4000)
+        else:
+            sigma = math.sqrt(max(config.variance[model.energy_bin(energy)], 1)) / 16 * track.noise_scale
+            sum_x = round(energy * (x_true + rng.gauss(0, sigma)))
+            sum_y = round(energy * (y_true + rng.gauss(0, sigma)))
+        words.append(InputWord(tag, cluster, layer, energy, clamp_s24(sum_x), clamp_s24(sum_y)))
+    return words
+
+
+def random_track(rng, kind):
+    track = Track(
+        x0=rng.uniform(-150, 150),
+        y0=rng.uniform(-150, 150),
+        slope_x=rng.uniform(-0.8, 0.8),
+        slope_y=rng.uniform(-0.8, 0.8),
+        peak_energy=math.exp(rng.uniform(math.log(300), math.log(20000))),
+        shape=rng.uniform(2.0, 4.0),
+    )
+    if kind == "normal":
+        track.start_layer = rng.randint(0, 2)
+    else:
+        track.start_layer = rng.randint(3, 12)
+    track.peak_layer = track.start_layer + rng.randint(4, 12)
+    if kind == "kink":
+        axis = rng.randrange(3)
+        size = rng.uniform(12, 30) * rng.choice((-1, 1))
+        track.kink_x = size if axis != 1 else 0.0
+        track.kink_y = size if axis != 0 else 0.0
+    return track
+
+
+# Events
+
+@dataclass
+class Event:
+    tag: int
+    order: list
+    words: dict
+
+    @property
+    def sequence(self):
+        return [self.words[cluster][layer] for layer in range(LAYERS) for cluster in self.order]
+
+
+def physics_event(rng, config, tag, count):
+    depth = depths(config)
+    order = rng.sample(range(model.CLUSTER_IDS), count)
+    words = {}
+    for cluster in order:
+        kind = rng.choices(("normal", "late", "kink"), weights=(60, 25, 15))[0]
+        words[cluster] = shower_words(rng, random_track(rng, kind), config, depth, tag, cluster)
+    return Event(tag, order, words)
+
+
+# Schedule
+
+class Schedule:
+    def __init__(self):
+        self.slots = defaultdict(lambda: [None] * model.STREAMS)
+        self.resets = set()
+
+    def free(self, cycle, stream):
+        return self.slots[cycle][stream] is None
+
+    def place(self, cycle, stream, word, event_index):
+        if not self.free(cycle, stream):
+            raise RuntimeError(f"slot {cycle}/{stream} taken twice")
+        self.slots[cycle][stream] = (word, event_index)
+
+    def remove(self, word):
+        for cycle, entries in self.slots.items():
+            for stream, entry in enumerate(entries):
+                if entry is not None and entry[0] == word:
+                    entries[stream] = None
+                    return cycle, stream
+        raise RuntimeError("word not scheduled")
+
+    def length(self):
+        return max(list(self.slots) + list(self.resets)) + 1
+
+    def placements(self):
+        for cycle in sorted(self.slots):
+            for stream, entry in enumerate(self.slots[cycle]):
+                if entry is not None:
+                    yield cycle, stream, entry[0], entry[1]
+
+    def cycles(self):
+        result = []
+        for cycle in range(self.length()):
+            entries = self.slots.get(cycle, [None] * model.STREAMS)
+            words = tuple(None if entry is None else model.encode_word(entry[0]) for entry in entries)
+            result.append(model.Cycle(reset=cycle in self.resets, words=words))
+        return result
+
+
+# Send a few layer 0 words for the discard rule after reset to consume
+def place_primer(schedule, rng, tag):
+    for stream, cluster in enumerate(rng.sample(range(model.CLUSTER_IDS), 4)):
+        schedule.place(0, stream, InputWord(tag, cluster, 0, rng.randint(1, 999), 0, 0), None)
+
+
+OLDER_SLOTS = [(cycle, stream) for cycle in range(16) for stream in range(3)] + \
+    [(cycle, stream) for cycle in (16, 17) for stream in range(4)]
+YOUNGER_SLOTS = [(cycle, 3) for cycle in range(16)]
+
+
+# Send one layer of the older event and 16 words of the younger one every 18 cycles
+def place_full_rate(schedule, events, base):
+    windows_per_event = EVENT_PERIOD // WINDOW
+    sequences = [event.sequence for event in events]
+    sent = [0] * len(events)
+    window = 0
+    while any(sent[index] < len(sequences[index]) for index in range(len(events))):
+        start = base + WINDOW * window
+        younger = window // windows_per_event
+        older = younger - 1
+
+        # Older event, one whole layer
+        used = 0
+        older_active = 0 <= older < len(events) and sent[older] < len(sequences[older])
+        if older_active:
+            count = len(events[older].order)
+            if sent[older] % count:
+                raise RuntimeError("older event not aligned to a layer")
+            for offset in range(count):
+                cycle, stream = OLDER_SLOTS[offset]
+                schedule.place(start + cycle, stream, sequences[older][sent[older]], older)
+                sent[older] += 1
+            used = count
+
+        # Younger event in the remaining slots
+        if younger < len(events):
+            slots = sorted(YOUNGER_SLOTS + OLDER_SLOTS[used:]) if older_active else YOUNGER_SLOTS
+            for cycle, stream in slots:
+                if sent[younger] >= len(sequences[younger]):
+                    break
+                schedule.place(start + cycle, stream, sequences[younger][sent[younger]], younger)
+                sent[younger] += 1
+        window += 1
+    return [base + EVENT_PERIOD * index for index in range(len(events))]
+
+
+# Send every event two words a cycle, even events on streams 0 and 1, odd ones
+# on 2 and 3. A layer_period starts one layer every layer_period cycles, a block
+# (words, idle cycles) inserts idle cycles after every run of that many words.
+def place_paired(schedule, events, starts, layer_period=None, block=None):
+    for index, event in enumerate(events):
+        stream_base = 2 * (index % 2)
+        count = len(event.order)
+        for position, word in enumerate(event.sequence):
+            if layer_period is not None:
+                layer, rank = divmod(position, count)
+                cycle = starts[index] + layer * layer_period + rank // 2
+                stream = stream_base + rank % 2
+            else:
+                group, rank = divmod(position, block[0])
+                cycle = starts[index] + group * (block[0] // 2 + block[1]) + rank // 2
+                stream = stream_base + rank % 2
+            schedule.place(cycle, stream, word, index)
+
+
+# Input schedule rules
+
+def check_rules(schedule, period=EVENT_PERIOD):
+    violations = []
+    words = defaultdict(list)
+    for cycle, stream, word, event_index in schedule.placements():
+        if event_index is not None:
+            words[event_index].append((cycle, stream, word))
+
+    # Rule 1: every layer once, in order, 18 cycles apart
+    for event_index, items in words.items():
+        by_cluster = defaultdict(list)
+        for cycle, stream, word in items:
+            by_cluster[word.cluster].append((cycle, word.layer))
+        for cluster, seen in by_cluster.items():
+            if [layer for _, layer in seen] != list(range(LAYERS)):
+                violations.append(f"rule 1: event {event_index} cluster {cluster} layers out of order or missing")
+            gaps = [later[0] - earlier[0] for earlier, later in zip(seen, seen[1:])]
+            if gaps and min(gaps) < WINDOW:
+                violations.append(f"rule 1: event {event_index} cluster {cluster} words {min(gaps)} cycles apart")
+
+    # Rule 2: event spacing and layer 0 before the next event
+    indices = sorted(words)
+    for earlier, later in zip(indices, indices[1:]):
+        first_later = min((cycle, stream) for cycle, stream, _ in words[later])
+        first_earlier = min((cycle, stream) for cycle, stream, _ in words[earlier])
+        if first_later[0] - first_earlier[0] < period:
+            violations.append(f"rule 2: events {earlier} and {later} start {first_later[0] - first_earlier[0]} cycles apart")
+        last_zero = max((cycle, stream) for cycle, stream, word in words[earlier] if word.layer == 0)
+        if last_zero > first_later:
+            violations.append(f"rule 2: event {later} starts before the last layer 0 word of event {earlier}")
+
+    # Rule 3: every layer in layer 0 order
+    for event_index, items in words.items():
+        rank = {}
+        for cycle, stream, word in items:
+            if word.layer == 0:
+                rank.setdefault(word.cluster, len(rank))
+        by_layer = defaultdict(list)
+        for cycle, stream, word in items:
+            by_layer[word.layer].append(rank.get(word.cluster, -1))
+        for layer, ranks in by_layer.items():
+            if any(later <= earlier for earlier, later in zip(ranks, ranks[1:])):
+                violations.append(f"rule 3: event {event_index} layer {layer} out of layer 0 order")
+    return violations
+
+
+# Case output
+
+def header(name, text):
+    return f"// generated by model/gen_cases.py, case {name}: {text}\n"
+
+
+def write_case(name, config, schedule, text, expect_violations=False, status_mask=None):
+    cycles = schedule.cycles()
+    if len(cycles) > MAX_LINES:
+        raise RuntimeError(f"{name}: {len(cycles)} stimulus lines")
+    violations = check_rules(schedule)
+    if violations and not expect_violations:
+        raise RuntimeError(f"{name}: schedule breaks the input rules: {violations[:5]}")
+    outcome = model.run(config, cycles)
+
+    # Wait for the timeout of the last event and its readout
+    last_first = max((record["first_cycle"] for record in outcome.event_records), default=0)
+    drain = max(1400, last_first + config.timeout + model.CLUSTER_IDS + 400 - len(cycles))
+
+    compare = status_mask is None
+    status = outcome.status if compare else status_mask
+    expected = outcome.results if compare else []
+    meta = [
+        len(cycles),
+        len(expected) if compare else NO_COMPARE,
+        outcome.dropped,
+        outcome.timeouts,
+        outcome.events,
+        status,
+        drain,
+        len(config.axi_writes()),
+    ]
+
+    folder = CASES / name
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "meta.hex", "w") as handle:
+        handle.write(header(name, text))
+        handle.writelines(f"{value:08x}\n" for value in meta)
+    with open(folder / "axi.hex", "w") as handle:
+        handle.write(header(name, text))
+        handle.writelines(f"{address:04x}{data:08x}\n" for address, data in config.axi_writes())
+    with open(folder / "input.hex", "w") as handle:
+        handle.write(header(name, text))
+        for cycle in cycles:
+            valid = 0
+            data = 0
+            for stream, word in enumerate(cycle.words):
+                if word is not None:
+                    valid |= 1 << stream
+                    data |= word << (80 * stream)
+            handle.write(f"{int(cycle.reset):x}{valid:x}{data:080x}\n")
+    with open(folder / "expect.hex", "w") as handle:
+        handle.write(header(name, text))
+        handle.writelines(f"{word:032x}\n" for word in expected)
+
+    # Report the case
+    print(f"{name}: wrote {folder.relative_to(REPOSITORY)}")
+    print(f"  stimulus {len(cycles)} cycles, drain {drain}, AXI writes {meta[7]}")
+    print(f"  expected words {len(expected) if compare else 'not compared'}, events {outcome.events}, "
+          f"DROPPED {outcome.dropped}, TIMEOUTS {outcome.timeouts}, STATUS 0x{status:x}"
+          + (" (mask)" if not compare else ""))
+    print(f"  staging FIFO peak estimate by engine {outcome.staging_peak}")
+    if violations:
+        kinds = sorted({violation.split(":")[0] for violation in violations})
+        print(f"  schedule breaks {', '.join(kinds)} on purpose ({len(violations)} findings)")
+    else:
+        print("  schedule keeps rules 1 to 3")
+    for key in sorted(outcome.coverage):
+        print(f"    {key}: {outcome.coverage[key]}")
+    return outcome
+
+
+# Cases
+
+def next_tags(first, count):
+    return [(first + index) % model.TAGS for index in range(count)]
+
+
+def case_workload():
+    rng = random.Random(1101)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    tags = next_tags(11, 18)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 56) for tag in tags]
+    place_full_rate(schedule, events, PRIMER_GAP)
+    outcome = write_case("workload", config, schedule, "18 events of 56 clusters at full rate")
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert outcome.events == len(events)
+
+
+def case_align():
+    rng = random.Random(2202)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    tags = next_tags(6, 6)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+
+    # With 53 clusters the last word of a layer and the first of the next both
+    # go to engine 0. Two layers every 56 cycles keep engine 0 at one word a
+    # cycle, and a start period of 9 x 56 cycles puts the wraps of both events
+    # in flight into one cycle.
+    events = [physics_event(rng, config, tag, 53) for tag in tags]
+    starts = [PRIMER_GAP + EVENT_PERIOD * index for index in range(len(events))]
+    place_paired(schedule, events, starts, block=(106, 3))
+    outcome = write_case("align", config, schedule, "two words a cycle onto one engine from both events")
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+
+
+def case_overload():
+    rng = random.Random(3303)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    tag = 9
+    schedule = Schedule()
+    place_primer(schedule, rng, tag - 1)
+    event = physics_event(rng, config, tag, 64)
+    base = PRIMER_GAP
+
+    # Layer 0 in order, so engine 0 gets every fourth cluster
+    for rank, cluster in enumerate(event.order):
+        schedule.place(base + rank // 4, rank % 4, event.words[cluster][0], 0)
+
+    # Engine 0 clusters back to back, four a cycle
+    engine_zero = event.order[0::4]
+    cycle = base + WINDOW
+    for layer in range(1, LAYERS):
+        for rank, cluster in enumerate(engine_zero):
+            schedule.place(cycle + rank // 4, rank % 4, event.words[cluster][layer], 0)
+        cycle += len(engine_zero) // 4
+
+    # Other clusters at the normal pace
+    others = [cluster for cluster in event.order if cluster not in engine_zero]
+    cycle += WINDOW
+    for layer in range(1, LAYERS):
+        for rank, cluster in enumerate(others):
+            schedule.place(cycle + rank // 4, rank % 4, event.words[cluster][layer], 0)
+        cycle += WINDOW
+    outcome = write_case("overload", config, schedule, "engine 0 clusters four a cycle, rules 1 and 3 broken",
+                         expect_violations=True, status_mask=0x1)
+    assert outcome.status & 0x1
+
+
+def directed_config(rng):
+    # Layers 33 to 35 get very long spacings so a saturated slope drives a position out of range
+    rows = layer_rows(rng)
+    long_spacings = rng.sample(range(40000, 65000), 3)
+    for index, layer in enumerate((33, 34, 35)):
+        rows[layer][0] = (rows[layer][0] & 0xFFFF0000) | long_spacings[index]
+
+    # Layer 5 starts a zero slope variance so S can be zero there
+    rows[5][3] = 0
+    rows[5][4] = 0
+    return model.Config(rows, variance_table(zero_bin=36), min_energy=32, timeout=1500)
+
+
+def directed_tracks(rng, config, variant):
+    quiet = dict(slope_x=0.02, slope_y=-0.03, noise_scale=0.3, peak_energy=6000, shape=3.0,
+                 start_layer=0, peak_layer=12)
+    tracks = []
+
+    def add(name, **changes):
+        settings = dict(quiet, x0=rng.uniform(-100, 100), y0=rng.uniform(-100, 100))
+        settings.update(changes)
+        tracks.append((name, Track(**settings)))
+
+    if variant == 0:
+        add("energy 0 at layer 0", energy={0: 0})
+        add("leading empty layers", energy={layer: 0 for layer in range(7)})
+        add("no measurement", energy={layer: (0 if layer % 2 else 31) for layer in range(LAYERS)})
+        add("zero variance", energy={layer: 0 for layer in range(5)} | {5: 560, 6: 600},
+            offset={6: (300.0, 0.0)})
+        add("below and at MIN_ENERGY", energy={3: 31, 7: 31, 11: 31, 4: 32, 8: 32})
+        add("two crossings", offset={layer: (40.0, 0.0) for layer in range(10, 20)}
+            | {layer: (40.0, 40.0) for layer in range(20, LAYERS)})
+        add("crossing without measurement", energy={12: 20}, offset={12: (300.0, -300.0)})
+        add("large innovation on the initializing layer", energy={0: 0, 1: 0, 2: 0}, offset={3: (200.0, 0.0)})
+        add("saturated position", energy={0: 1000, 1: 1000} | {layer: 0 for layer in range(2, LAYERS)},
+            sums={0: (-4000000, 1000), 1: (4000000, 1000)})
+        add("measurement clamped", sums={14: (8000000, -8000000)}, energy={14: 40})
+        add("only layer 35", energy={layer: 0 for layer in range(35)})
+        add("full energy", energy={layer: 65535 for layer in range(LAYERS)}, x0=-120.0, y0=120.0,
+            slope_x=0.0, slope_y=0.0, sums={20: (S24_MIN, S24_MAX)})
+    elif variant == 1:
+        add("bin edges", energy={1: 512, 2: 639, 3: 640, 4: 1023, 5: 1024, 6: 32768, 7: 65535, 8: 33})
+        add("alternating measurement", energy={layer: 20 for layer in range(1, LAYERS, 2)})
+        add("kink in x and y", start_layer=8, peak_layer=16, kink_x=25.0, kink_y=-25.0, mip_low=40, mip_high=80)
+        add("late start", start_layer=12, peak_layer=20, mip_low=0, mip_high=31)
+        add("negative positions", x0=-140.0, y0=-140.0, slope_x=-0.05, slope_y=-0.07)
+        add("steep axis", slope_x=0.4, slope_y=-0.4, x0=-60.0, y0=60.0)
+        add("y crossing only", offset={layer: (0.0, -45.0) for layer in range(17, LAYERS)})
+        add("energy 0 mid shower", energy={9: 0, 10: 0, 11: 0})
+        add("low energy throughout", peak_energy=60, mip_low=30, mip_high=60)
+        add("crossing on layer 35", offset={35: (2000.0, 0.0)})
+        add("measured on layers 0 and 35", energy={layer: 0 for layer in range(1, 35)})
+        add("normal shower")
+    return tracks
+
+
+def directed_event(rng, config, tag, variant, ids):
+    depth = depths(config)
+    tracks = directed_tracks(rng, config, variant)
+    order = ids[:len(tracks)]
+    words = {}
+    names = {}
+    for cluster, (name, track) in zip(order, tracks):
+        words[cluster] = shower_words(rng, track, config, depth, tag, cluster)
+        names[cluster] = name
+    return Event(tag, order, words), names
+
+
+def case_directed():
+    rng = random.Random(4404)
+    config = directed_config(rng)
+    tags = next_tags(14, 3)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    first, first_names = directed_event(rng, config, tags[0], 0, rng.sample(range(model.CLUSTER_IDS), 12))
+    second, second_names = directed_event(rng, config, tags[1], 1, [63, 0] + rng.sample(range(1, 63), 10))
+    third = physics_event(rng, config, tags[2], 12)
+    events = [first, second, third]
+    starts = [PRIMER_GAP + EVENT_PERIOD * index for index in range(len(events))]
+    place_paired(schedule, events, starts, layer_period=WINDOW)
+    outcome = write_case("directed", config, schedule, "DR-03 and DR-08 corner cases in short events")
+
+    # List the directed clusters with their results
+    for event, names in ((first, first_names), (second, second_names)):
+        for word in outcome.results:
+            fields = model.decode_result(word)
+            if fields.tag == event.tag and fields.cluster in names:
+                print(f"    tag {fields.tag} id {fields.cluster:2d} {names[fields.cluster]:44s} "
+                      f"start {int(fields.start)}@{fields.start_layer:2d} nomeas {int(fields.no_measurement)} "
+                      f"sat {int(fields.saturated)} count {fields.measured:2d} x {fields.x_position} y {fields.y_position}")
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+
+
+def case_drops():
+    rng = random.Random(5505)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    tags = next_tags(2, 4)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 32) for tag in tags]
+    starts = [PRIMER_GAP + EVENT_PERIOD * index for index in range(len(events))]
+    place_paired(schedule, events, starts, layer_period=WINDOW)
+
+    # Lose layer 10 of one cluster of the second event
+    lost = events[1].words[events[1].order[5]][10]
+    schedule.remove(lost)
+
+    # Send layer 20 of another cluster twice, in the idle cycles of that layer
+    doubled = events[1].words[events[1].order[9]][20]
+    schedule.place(starts[1] + 20 * WINDOW + 16, 2, doubled, 1)
+    outcome = write_case("drops", config, schedule, "one lost and one duplicated word in the second event",
+                         expect_violations=True)
+    assert outcome.dropped == (LAYERS - 1 - 10) + 1
+    assert outcome.timeouts == 1 and outcome.status == 0
+
+
+def case_reset_mid():
+    rng = random.Random(6606)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    tags = next_tags(13, 11)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 56) for tag in tags]
+    starts = place_full_rate(schedule, events, PRIMER_GAP)
+
+    # Hold the core reset while events 3 and 4 are in flight, away from any layer 0 word
+    begin = starts[4] + 250
+    schedule.resets.update(range(begin, begin + 32))
+    outcome = write_case("reset_mid", config, schedule, "core reset for 32 cycles at full rate")
+    assert outcome.last_reset_end == begin + 32
+    assert [record["tag"] for record in outcome.event_records] == tags[6:]
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+
+
+def case_reset_partial():
+    rng = random.Random(7707)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    tags = next_tags(0, 7)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 56) for tag in tags]
+    starts = place_full_rate(schedule, events, PRIMER_GAP)
+
+    # End the core reset after event 3 has sent part of its layer 0 words
+    begin = starts[3] - 10
+    schedule.resets.update(range(begin, begin + 32))
+    outcome = write_case("reset_partial", config, schedule, "core reset ending inside the layer 0 words of an event")
+    assert [record["tag"] for record in outcome.event_records] == tags[4:]
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "align": case_align,
+    "overload": case_overload,
+    "directed": case_directed,
+    "drops": case_drops,
+    "reset_mid": case_reset_mid,
+    "reset_partial": case_reset_partial,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
+    parser.add_argument("cases", nargs="*", help="cases to write, all by default: " + " ".join(CASE_BUILDERS))
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.cases if name not in CASE_BUILDERS]
+    if unknown:
+        parser.error(f"unknown case {' '.join(unknown)}")
+    for name in arguments.cases or CASE_BUILDERS:
+        CASE_BUILDERS[name]()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
