@@ -1,0 +1,81 @@
+# Stage set-up shared by both levels
+
+set level $::env(KF_LEVEL)
+set build_dir $::env(KF_BUILD)
+set platform_dir $::env(KF_PLATFORM)
+set lib_dir $platform_dir/lib/NLDM
+file mkdir $build_dir/reports
+
+set_thread_count $::env(KF_THREADS)
+
+source flow/$level/settings.tcl
+
+# Library views of the slow corner
+proc read_libraries {} {
+  global lib_dir macro_libs
+  foreach vt {LVT RVT SLVT} {
+    foreach group [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                        AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+      read_liberty $lib_dir/asap7sc7p5t_$group
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+# Constraints and wire values for timing
+proc read_timing {} {
+  global sdc_file platform_dir
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  source flow/dont_use.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Open the checkpoint of an earlier stage
+proc open_stage {name} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$name.odb
+  read_timing
+}
+
+# Write the checkpoint of this stage
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  puts "checkpoint $build_dir/$name.odb"
+}
+
+# Instances of a block master, by name
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Port names that match a pattern
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getSigType] eq "SIGNAL"} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Keep cells off a macro's pin face
+proc keep_out {x1 y1 x2 y2} {
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+}
