@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module kf_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Assert asynchronously, release after two edges
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Bypass in test mode so that scan controls the reset from the port.
+  assign rst_n_out = test_mode ? async_rst_n : second_stage;
+
+endmodule
