@@ -1,0 +1,193 @@
+// Layer table and broadcast
+
+module kf_layer (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic [3:0]  request_valid,
+  input  logic [23:0] request_layer,
+  input  logic [3:0]  request_parity,
+  input  logic [3:0]  request_tag1,
+  output logic        overflow,
+
+  input  logic        table_request,
+  input  logic        table_write,
+  input  logic [5:0]  table_row,
+  input  logic [2:0]  table_word,
+  input  logic [31:0] table_data,
+  input  logic [3:0]  table_strobe,
+  output logic        table_acknowledge,
+  output logic [31:0] table_read_data,
+
+  output logic        par_valid,
+  output logic        par_parity,
+  output logic        par_tag1,
+  output logic [5:0]  par_layer,
+  output logic [15:0] par_spacing,
+  output logic [31:0] par_spacing_sq,
+  output logic [15:0] par_threshold,
+  output logic [31:0] par_noise_x,
+  output logic [31:0] par_noise_y,
+  output logic [31:0] par_init_x,
+  output logic [31:0] par_init_y
+);
+
+  // Request queue of four
+  logic [7:0] queue [4];
+  logic [1:0] read_pointer;
+  logic [2:0] count;
+  logic       pop;
+
+  logic [2:0] push_offset [4];
+  logic [2:0] push_total;
+
+  always_comb begin
+    push_total = '0;
+    for (int k = 0; k < 4; k++) begin
+      push_offset[k] = push_total;
+      push_total = push_total + 3'(request_valid[k]);
+    end
+  end
+
+  logic [2:0] room;
+
+  assign room = 3'd4 - count + 3'(pop);
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (request_valid[k] && push_offset[k] < room) begin
+        queue[2'(read_pointer + 2'(count) + 2'(push_offset[k]))] <=
+          {request_tag1[k], request_parity[k], request_layer[6*k +: 6]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= '0;
+      count <= '0;
+      overflow <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + 2'(pop);
+      count <= (push_total > room) ? 3'd4 : count - 3'(pop) + push_total;
+      overflow <= (push_total > room);
+    end
+  end
+
+  // Table access, broadcast first
+  logic table_busy;
+  logic table_read_done;
+
+  logic         ram_enable;
+  logic         ram_write;
+  logic [5:0]   ram_address;
+  logic [255:0] ram_write_data;
+  logic [255:0] ram_read_data;
+  logic         table_read;
+  logic         table_merge;
+
+  assign pop = (count != 3'd0);
+  assign table_read = !pop && table_busy && !table_read_done;
+  assign table_merge = !pop && table_busy && table_read_done && table_write;
+
+  assign ram_enable = pop || table_read || table_merge;
+  assign ram_write = table_merge;
+  assign ram_address = pop ? queue[read_pointer][5:0] : table_row;
+
+  // Merge the strobed bytes into the row read in the cycle before
+  always_comb begin
+    ram_write_data = ram_read_data;
+    for (int b = 0; b < 4; b++) begin
+      if (table_strobe[b]) begin
+        ram_write_data[32*table_word + 8*b +: 8] = table_data[8*b +: 8];
+      end
+    end
+  end
+
+  kf_table_ram u_table_ram (
+    .clk(clk),
+    .enable(ram_enable),
+    .write(ram_write),
+    .address(ram_address),
+    .write_data(ram_write_data),
+    .read_data(ram_read_data)
+  );
+
+  // Step the AXI access
+  // A write merges in the cycle right after its read, because a broadcast
+  // read in between replaces the row at the SRAM output. It reads again then.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_busy <= 1'b0;
+      table_read_done <= 1'b0;
+      table_acknowledge <= 1'b0;
+    end else begin
+      table_read_done <= table_read;
+      table_acknowledge <= 1'b0;
+      if (table_request) begin
+        table_busy <= 1'b1;
+      end else if (table_read_done && (table_merge || !table_write)) begin
+        table_busy <= 1'b0;
+        table_acknowledge <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_read_done) begin
+      table_read_data <= ram_read_data[32*table_word +: 32];
+    end
+  end
+
+  // Capture the row and start D x D
+  logic        broadcast_read;
+  logic [7:0]  broadcast_tag;
+  logic        row_valid;
+  logic [7:0]  row_tag;
+  logic [31:0] row_word0;
+  logic [31:0] row_noise_x;
+  logic [31:0] row_noise_y;
+  logic [31:0] row_init_x;
+  logic [31:0] row_init_y;
+  logic [23:0] square_low;
+  logic [23:0] square_high;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      broadcast_read <= 1'b0;
+      row_valid <= 1'b0;
+      par_valid <= 1'b0;
+    end else begin
+      broadcast_read <= pop;
+      row_valid <= broadcast_read;
+      par_valid <= row_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    broadcast_tag <= queue[read_pointer];
+    row_tag <= broadcast_tag;
+    row_word0 <= ram_read_data[31:0];
+    row_noise_x <= ram_read_data[63:32];
+    row_noise_y <= ram_read_data[95:64];
+    row_init_x <= ram_read_data[127:96];
+    row_init_y <= ram_read_data[159:128];
+    square_low <= ram_read_data[15:0] * ram_read_data[7:0];
+    square_high <= ram_read_data[15:0] * ram_read_data[15:8];
+  end
+
+  // Sum D x D and drive the broadcast
+  always_ff @(posedge clk) begin
+    par_tag1 <= row_tag[7];
+    par_parity <= row_tag[6];
+    par_layer <= row_tag[5:0];
+    par_spacing <= row_word0[15:0];
+    par_threshold <= row_word0[31:16];
+    par_spacing_sq <= 32'(square_low) + (32'(square_high) << 8);
+    par_noise_x <= row_noise_x;
+    par_noise_y <= row_noise_y;
+    par_init_x <= row_init_x;
+    par_init_y <= row_init_y;
+  end
+
+endmodule
