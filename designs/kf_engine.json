@@ -1,0 +1,92 @@
+{
+  "top": "kf_engine",
+  "files": [
+    "rtl/kf_pkg.sv",
+    "rtl/common/kf_clock_gate.sv",
+    "rtl/common/kf_recip.sv",
+    "rtl/common/kf_reset_sync.sv",
+    "rtl/common/kf_sync.sv",
+    "rtl/engine/kf_engine.sv",
+    "rtl/engine/kf_issue.sv",
+    "rtl/engine/kf_lane.sv",
+    "rtl/engine/kf_queue.sv",
+    "rtl/engine/kf_queue_ram.sv",
+    "rtl/engine/kf_result.sv",
+    "rtl/engine/kf_state.sv",
+    "rtl/engine/kf_state_ram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8911,
+      "target_ns": 0.8911
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kf_tb",
+    "files": [
+      "rtl/macros/fakeram7_64x256.sv",
+      "rtl/macros/fakeram7_128x64.sv",
+      "rtl/top/kf_axi.sv",
+      "rtl/top/kf_axi_cdc.sv",
+      "rtl/top/kf_bary.sv",
+      "rtl/top/kf_collect.sv",
+      "rtl/top/kf_dist.sv",
+      "rtl/top/kf_layer.sv",
+      "rtl/top/kf_regs.sv",
+      "rtl/top/kf_result_ram.sv",
+      "rtl/top/kf_spine_reg.sv",
+      "rtl/top/kf_table_ram.sv",
+      "rtl/top/kf_top.sv",
+      "tb/kf_tb_pkg.sv",
+      "tb/kf_tb_axi_check.sv",
+      "tb/kf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=overload",
+      "+test=directed",
+      "+test=drops",
+      "+test=reset_mid",
+      "+test=reset_partial",
+      "+test=axi",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/kf_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kf_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
