@@ -162,3 +162,27 @@ $(foreach stage,$(LATER),engine-$(stage) top-$(stage)):
 ci-flow:
 	$(MAKE) engine-place engine-check engine-abstract
 	$(MAKE) top-place top-check
+
+# Testbench in the simulator, every run
+.PHONY: bench
+bench:
+	tb/run_bench.sh --build $(BUILD)/bench
+
+# Sign-off of sources and bench at both levels
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: ci-function ci-early ci-slack ci
+ci-function:
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(ENGINE).function
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP).function
+
+# Constraints and taps of the placed levels
+ci-early: ci-flow
+	signoff run signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/8_place.def --out $(SIGNOFF_OUT)/$(ENGINE).early
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/8_place.def --out $(SIGNOFF_OUT)/$(TOP).early
+
+# Placed slack against the pending list
+ci-slack: ci-flow
+	$(PYTHON) scripts/check_slack.py --level $(ENGINE) --summary $(BUILD)/$(ENGINE)/reports/place_summary.rpt
+	$(PYTHON) scripts/check_slack.py --level $(TOP) --summary $(BUILD)/$(TOP)/reports/place_summary.rpt
+
+ci: ci-function ci-flow ci-slack ci-early

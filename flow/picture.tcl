@@ -1,0 +1,25 @@
+# Layout picture of a checkpoint
+
+set platform_dir $::env(KF_PLATFORM)
+set def_file $::env(KF_DEF)
+set image $::env(KF_IMAGE)
+
+# Read the kit and macro views, then the layout
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach lef [glob $platform_dir/lef/fake*.lef] {
+  read_lef $lef
+}
+foreach lef [split $::env(KF_EXTRA_LEF)] {
+  if {$lef ne ""} {
+    read_lef $lef
+  }
+}
+read_def $def_file
+
+# Draw cells and macros without the power straps
+
+
+save_image -resolution 0.25 $image

@@ -1,0 +1,77 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is setup at SS with 5%
+OCV and 27 ps uncertainty, with ideal clocks until the clock tree is built.
+Area is standard-cell area without macros. Overflow and DRC count stay empty
+until routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - d732437
+     - kf_engine, LANES 2
+     - synthesis
+     - -215.5
+     - -161.8
+     -
+     -
+     -
+     - 13,764
+     - `r01_first_synthesis.rst`
+   * - R01
+     - d732437
+     - kf_engine, LANES 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,371
+     - `r01_first_synthesis.rst`
+   * - R01
+     - d732437
+     - kf_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,111
+     - `r01_first_synthesis.rst`
+   * - R02
+     - 9975912
+     - kf_engine, LANES 2
+     - placement
+     - +17.1
+     - 0.0
+     -
+     -
+     -
+     - 15,643
+     - `r02_engine_placement.rst`
+   * - R03
+     - 470dc3d
+     - kf_top
+     - placement
+     - -346.0
+     - -577.0
+     -
+     -
+     -
+     - 9,875
+     - `r03_top_placement.rst`
