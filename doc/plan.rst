@@ -212,10 +212,14 @@ n + 2 opens the same slot number.
 Lanes
 ~~~~~
 
-``LANES`` is 2: the x and y projections are updated in parallel, one word a
-cycle. With ``LANES`` = 1 each word is issued twice, x then y, through one
-datapath, and the regfile write masks select the half. One lane halves the
-throughput, so the event period becomes 1,008 cycles.
+``LANES`` sets the number of update lanes, 1 or 2. With two lanes the x and y
+projections are updated in parallel, one word a cycle. With one lane each word
+is issued twice, x then y, through one datapath, and the regfile write masks
+select the half, so the engine updates half a word a cycle and the event
+period becomes 1,008 cycles.
+
+``LANES`` is 1. The first synthesis of the engine gave 91,611 cells with two
+lanes and 60,476 with one, and one lane comes nearer the estimate of 75,000.
 
 Queue and issue
 ~~~~~~~~~~~~~~~
@@ -260,10 +264,17 @@ The design accepts any input that keeps these rules:
 
 1. Every cluster sends one word for each layer 0 to 35, in layer order, and
    its words are at least 18 cycles apart.
-2. Consecutive events start at least 504 cycles apart (1,008 with one lane),
-   and every layer 0 word of an event comes before any word of the next event.
+2. Consecutive events start at least 36 x ceil(N / 4) cycles apart with two
+   lanes and 72 x ceil(N / 4) with one, where N is the larger cluster count of
+   the two events (504 and 1,008 cycles for 56 clusters). Every layer 0 word
+   of an event comes before any word of the next event.
 3. Within an event, the words of each layer come in the order of the event's
    layer 0 words.
+
+With one lane the schedule is the same stretched in time by two: words of a
+cluster are at least 36 cycles apart, events start at least 1,008 cycles
+apart, and the streams together carry at most 72 words in any 36 cycles. Every
+figure below then holds with each cycle count doubled.
 
 Rule 3 is what a clusterer that scans its clusters in a fixed order gives. At
 layer 0, the distributor assigns clusters in turn to engines 0, 1, 2 and 3,
@@ -293,9 +304,10 @@ word has issued by then.
 
 With a cluster count that is not a multiple of four, engine 0 takes
 ``ceil(N / 4)`` of every N words of an event, a little more than a quarter.
-It still takes at most one word a cycle over an event period, but within an
-event that sends faster than its average the staging FIFO can fill. The bench
-run ``align`` measures that case with 53 clusters.
+Rule 2 sizes the event period for engine 0, so it takes at most one word a
+cycle (half a word with one lane) over an event period. Within an event that
+sends faster than its average the staging FIFO can still fill. The bench run
+``align`` measures that case with 53 clusters.
 
 Any word beyond these depths is lost and sets a sticky error bit: staging FIFO
 overflow, queue ring overflow, cache wait, and result buffer overflow, all
