@@ -89,48 +89,54 @@ module kf_bary (
   end
 
   // Look up the variance
-  logic [13:0] variance_2 [2:7];
+  logic [13:0] variance_2 [2:8];
 
   always_ff @(posedge clk) begin
     variance_2[2] <= variance_table[14*bin_1 +: 14];
-    for (int s = 3; s <= 7; s++) begin
+    for (int s = 3; s <= 8; s++) begin
       variance_2[s] <= variance_2[s-1];
     end
   end
 
-  logic [7:0] valid_pipe;
+  logic [8:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[6:0], valid_0};
+      valid_pipe <= {valid_pipe[7:0], valid_0};
     end
   end
 
   // Form the partial products
   logic signed [23:0] sum_x_5;
   logic signed [23:0] sum_y_5;
-  logic signed [9:0]  recip_low_5;
-  logic signed [8:0]  recip_high_5;
+  logic signed [6:0]  recip_low_5;
+  logic signed [6:0]  recip_middle_5;
+  logic signed [5:0]  recip_high_5;
 
   assign sum_x_5 = sums_1[5][47:24];
   assign sum_y_5 = sums_1[5][23:0];
-  assign recip_low_5 = {1'b0, recip_5[8:0]};
-  assign recip_high_5 = {1'b0, recip_5[16:9]};
+  assign recip_low_5 = {1'b0, recip_5[5:0]};
+  assign recip_middle_5 = {1'b0, recip_5[11:6]};
+  assign recip_high_5 = {1'b0, recip_5[16:12]};
 
-  logic signed [33:0] low_x_6;
-  logic signed [32:0] high_x_6;
-  logic signed [33:0] low_y_6;
-  logic signed [32:0] high_y_6;
+  logic signed [30:0] low_x_6;
+  logic signed [30:0] middle_x_6;
+  logic signed [29:0] high_x_6;
+  logic signed [30:0] low_y_6;
+  logic signed [30:0] middle_y_6;
+  logic signed [29:0] high_y_6;
   logic [4:0]         msb_6;
   logic [15:0]        fields_6;
   logic               measured_6;
 
   always_ff @(posedge clk) begin
     low_x_6 <= sum_x_5 * recip_low_5;
+    middle_x_6 <= sum_x_5 * recip_middle_5;
     high_x_6 <= sum_x_5 * recip_high_5;
     low_y_6 <= sum_y_5 * recip_low_5;
+    middle_y_6 <= sum_y_5 * recip_middle_5;
     high_y_6 <= sum_y_5 * recip_high_5;
     msb_6 <= msb_5;
     fields_6 <= fields_1[5];
@@ -145,43 +151,51 @@ module kf_bary (
   logic               measured_7;
 
   always_ff @(posedge clk) begin
-    product_x_7 <= 42'(low_x_6) + (42'(high_x_6) <<< 9);
-    product_y_7 <= 42'(low_y_6) + (42'(high_y_6) <<< 9);
+    product_x_7 <= 42'(low_x_6) + (42'(middle_x_6) <<< 6) + (42'(high_x_6) <<< 12);
+    product_y_7 <= 42'(low_y_6) + (42'(middle_y_6) <<< 6) + (42'(high_y_6) <<< 12);
     msb_7 <= msb_6;
     fields_7 <= fields_6;
     measured_7 <= measured_6;
   end
 
-  // Shift and saturate
-  logic signed [29:0] shifted_x_7;
-  logic signed [29:0] shifted_y_7;
-  logic [17:0]        zx_7;
-  logic [17:0]        zy_7;
+  // Shift by the energy exponent, which stays below 16
+  logic signed [29:0] shifted_x_8;
+  logic signed [29:0] shifted_y_8;
+  logic [15:0]        fields_8;
+  logic               measured_8;
 
-  assign shifted_x_7 = 30'(product_x_7 >>> (6'd12 + 6'(msb_7)));
-  assign shifted_y_7 = 30'(product_y_7 >>> (6'd12 + 6'(msb_7)));
+  always_ff @(posedge clk) begin
+    shifted_x_8 <= 30'((product_x_7 >>> 12) >>> msb_7[3:0]);
+    shifted_y_8 <= 30'((product_y_7 >>> 12) >>> msb_7[3:0]);
+    fields_8 <= fields_7;
+    measured_8 <= measured_7;
+  end
+
+  // Saturate
+  logic [17:0] zx_8;
+  logic [17:0] zy_8;
 
   always_comb begin
-    zx_7 = shifted_x_7[17:0];
-    if (shifted_x_7[29:17] != {13{shifted_x_7[29]}}) begin
-      zx_7 = {shifted_x_7[29], {17{!shifted_x_7[29]}}};
+    zx_8 = shifted_x_8[17:0];
+    if (shifted_x_8[29:17] != {13{shifted_x_8[29]}}) begin
+      zx_8 = {shifted_x_8[29], {17{!shifted_x_8[29]}}};
     end
-    zy_7 = shifted_y_7[17:0];
-    if (shifted_y_7[29:17] != {13{shifted_y_7[29]}}) begin
-      zy_7 = {shifted_y_7[29], {17{!shifted_y_7[29]}}};
+    zy_8 = shifted_y_8[17:0];
+    if (shifted_y_8[29:17] != {13{shifted_y_8[29]}}) begin
+      zy_8 = {shifted_y_8[29], {17{!shifted_y_8[29]}}};
     end
   end
 
   always_ff @(posedge clk) begin
-    out_tag <= fields_7[15:12];
-    out_id <= fields_7[11:6];
-    out_layer <= fields_7[5:0];
-    out_zx <= measured_7 ? zx_7 : 18'd0;
-    out_zy <= measured_7 ? zy_7 : 18'd0;
-    out_variance <= measured_7 ? variance_2[7] : 14'd0;
-    out_no_measurement <= !measured_7;
+    out_tag <= fields_8[15:12];
+    out_id <= fields_8[11:6];
+    out_layer <= fields_8[5:0];
+    out_zx <= measured_8 ? zx_8 : 18'd0;
+    out_zy <= measured_8 ? zy_8 : 18'd0;
+    out_variance <= measured_8 ? variance_2[8] : 14'd0;
+    out_no_measurement <= !measured_8;
   end
 
-  assign out_valid = valid_pipe[7];
+  assign out_valid = valid_pipe[8];
 
 endmodule

@@ -174,7 +174,10 @@ module kf_collect (
 
     assign starting = event_start[c % 2] && (start_context[c % 2] == 2'(c));
     assign source = event_opened[64*(c % 2) +: 64];
-    assign copying = starting || (live[c] && !reading[c] && source != opened[c]);
+    // Skip the cycle in which the parity's next event starts, because the
+    // source already holds that event's mask while live is still set.
+    assign copying = starting || (live[c] && !event_start[c % 2] && !reading[c]
+        && source != opened[c]);
     assign finishing = starting || (write_result && result_context == 2'(c));
 
     kf_clock_gate u_opened_gate (
@@ -258,23 +261,10 @@ module kf_collect (
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= '0;
-      missing_any <= 1'b0;
-      event_done <= 1'b0;
-      event_timed_out <= 1'b0;
-    end else begin
-      event_done <= 1'b0;
-      event_timed_out <= 1'b0;
-      if (read_begin) begin
-        remaining <= opened[read_context];
-        missing_any <= 1'b0;
-      end else if (issue) begin
-        remaining <= remaining & (remaining - 64'd1);
-        missing_any <= missing_any || !finished[read_context][issue_id];
-        if (last_issue) begin
-          event_done <= 1'b1;
-          event_timed_out <= missing_any || !finished[read_context][issue_id];
-        end
-      end
+    end else if (read_begin) begin
+      remaining <= opened[read_context];
+    end else if (issue) begin
+      remaining <= remaining & (remaining - 64'd1);
     end
   end
 
@@ -307,6 +297,7 @@ module kf_collect (
 
   // Form the output word
   logic       out_pending;
+  logic       out_last;
   logic       out_finished;
   logic       out_bank;
   logic [3:0] out_tag;
@@ -323,10 +314,30 @@ module kf_collect (
   end
 
   always_ff @(posedge clk) begin
+    out_last <= last_issue;
     out_finished <= finished[read_context][issue_id];
     out_bank <= read_context[0];
     out_tag <= context_tag[read_context];
     out_id <= issue_id;
+  end
+
+  // Count the event once its last word has been formed
+  // The next readout begins two cycles after the last issue at the earliest,
+  // so clearing the flag there cannot meet a word of this event.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      missing_any <= 1'b0;
+      event_done <= 1'b0;
+      event_timed_out <= 1'b0;
+    end else begin
+      event_done <= out_pending && out_last;
+      event_timed_out <= out_pending && out_last && (missing_any || !out_finished);
+      if (read_begin) begin
+        missing_any <= 1'b0;
+      end else if (out_pending) begin
+        missing_any <= missing_any || !out_finished;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

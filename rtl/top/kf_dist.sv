@@ -33,7 +33,7 @@ module kf_dist (
 );
 
   // Stages of a word on its way to the engines behind the decision
-  localparam int DELAY = 6;
+  localparam int DELAY = 8;
 
   // Discard phases after reset
   typedef enum logic [1:0] {
@@ -51,7 +51,6 @@ module kf_dist (
   logic [3:0] open_tag [2];
   logic [1:0] closed;
   logic [6:0] opened_count [2];
-  logic [35:0] requested [2];
   logic [63:0] opened [2];
 
   // Assignment table
@@ -60,8 +59,121 @@ module kf_dist (
   logic [1:0]   entry_engine [128];
   logic [3:0]   entry_slot [128];
 
+  // Decisions of the last cycle, written to the table in this one
+  logic [3:0] written_accept;
+  logic [3:0] written_opener;
+  logic [3:0] written_start;
+  logic [6:0] written_key [4];
+  logic [5:0] written_layer [4];
+  logic [3:0] written_tag1;
+  logic [5:0] written_next [4];
+  logic [1:0] written_engine [4];
+  logic [3:0] written_slot [4];
+  logic [3:0] written_open;
+  logic [1:0] written_clear;
+
+  // Keep the openers that no later start of their parity clears
+  always_comb begin
+    written_clear = '0;
+    for (int k = 0; k < 4; k++) begin
+      written_open[k] = written_opener[k];
+      for (int j = k + 1; j < 4; j++) begin
+        if (written_start[j] && written_key[j][6] == written_key[k][6]) begin
+          written_open[k] = 1'b0;
+        end
+      end
+      if (written_start[k]) begin
+        written_clear[written_key[k][6]] = 1'b1;
+      end
+    end
+  end
+
+  // Forward the decisions not yet in the table
+  // The table is written a cycle after the decision, so a lookup made in
+  // either stage can miss the decision of the cycle before.
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] next;
+    logic [1:0] engine;
+    logic [3:0] slot;
+  } entry_t;
+
+  function automatic entry_t forward(entry_t stored, logic [6:0] key,
+                                     logic [3:0] accept, logic [3:0] open,
+                                     logic [1:0] clear, logic [6:0] keys [4],
+                                     logic [5:0] nexts [4], logic [1:0] engines [4],
+                                     logic [3:0] slots [4]);
+    entry_t result;
+    result = stored;
+    if (clear[key[6]]) begin
+      result.valid = 1'b0;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (accept[j] && keys[j] == key) begin
+        result.next = nexts[j];
+        result.engine = engines[j];
+        result.slot = slots[j];
+      end
+      if (open[j] && keys[j] == key) begin
+        result.valid = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   // Look up the four words
-  logic [6:0] key [4];
+  logic [6:0] in_key [4];
+  entry_t     in_entry [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      in_key[k] = {in_tag[4*k], in_id[6*k +: 6]};
+      in_entry[k] = forward({entry_valid[in_key[k]], entry_next[in_key[k]],
+                             entry_engine[in_key[k]], entry_slot[in_key[k]]},
+                            in_key[k], written_accept, written_open, written_clear,
+                            written_key, written_next, written_engine, written_slot);
+    end
+  end
+
+  // Register the words with their entries
+  logic [3:0]  word_valid;
+  logic [3:0]  word_tag [4];
+  logic [5:0]  word_id [4];
+  logic [5:0]  word_layer [4];
+  logic [17:0] word_zx [4];
+  logic [17:0] word_zy [4];
+  logic [13:0] word_variance [4];
+  logic [3:0]  word_no_measurement;
+  logic [6:0]  key [4];
+  entry_t      word_entry [4];
+  logic [3:0]  same_key [4];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= '0;
+    end else begin
+      word_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      word_tag[k] <= in_tag[4*k +: 4];
+      word_id[k] <= in_id[6*k +: 6];
+      word_layer[k] <= in_layer[6*k +: 6];
+      word_zx[k] <= in_zx[18*k +: 18];
+      word_zy[k] <= in_zy[18*k +: 18];
+      word_variance[k] <= in_variance[14*k +: 14];
+      word_no_measurement[k] <= in_no_measurement[k];
+      key[k] <= in_key[k];
+      word_entry[k] <= in_entry[k];
+      for (int i = 0; i < 4; i++) begin
+        same_key[k][i] <= (in_key[i] == in_key[k]);
+      end
+    end
+  end
+
+  // Bring the entries up to date with the decisions of the last cycle
   logic       lookup_valid [4];
   logic [5:0] lookup_next [4];
   logic [1:0] lookup_engine [4];
@@ -69,11 +181,13 @@ module kf_dist (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      key[k] = {in_tag[4*k], in_id[6*k +: 6]};
-      lookup_valid[k] = entry_valid[key[k]];
-      lookup_next[k] = entry_next[key[k]];
-      lookup_engine[k] = entry_engine[key[k]];
-      lookup_slot[k] = entry_slot[key[k]];
+      entry_t current;
+      current = forward(word_entry[k], key[k], written_accept, written_open, written_clear,
+                        written_key, written_next, written_engine, written_slot);
+      lookup_valid[k] = current.valid;
+      lookup_next[k] = current.next;
+      lookup_engine[k] = current.engine;
+      lookup_slot[k] = current.slot;
     end
   end
 
@@ -85,19 +199,16 @@ module kf_dist (
   logic [3:0]  open_tag_next [2];
   logic [1:0]  closed_next;
   logic [6:0]  opened_count_next [2];
-  logic [35:0] requested_next [2];
-  logic [63:0] opened_next [2];
-  logic [127:0] entry_valid_next;
   logic [1:0]  started;
   logic [1:0]  start_pulse;
   logic [1:0]  close_pulse;
 
   logic [3:0]  accept;
+  logic [3:0]  opens;
+  logic [3:0]  starts;
   logic [3:0]  drop;
-  logic [3:0]  request;
   logic [1:0]  engine [4];
   logic [3:0]  slot [4];
-  logic [5:0]  next_layer [4];
 
   always_comb begin
     phase_next = phase;
@@ -107,18 +218,16 @@ module kf_dist (
     open_tag_next = open_tag;
     closed_next = closed;
     opened_count_next = opened_count;
-    requested_next = requested;
-    opened_next = opened;
-    entry_valid_next = entry_valid;
     started = '0;
     accept = '0;
+    opens = '0;
+    starts = '0;
     start_pulse = '0;
     close_pulse = '0;
 
     for (int k = 0; k < 4; k++) begin
       logic       parity;
       logic [3:0] tag;
-      logic [5:0] id;
       logic [5:0] layer;
       logic       first_layer;
       logic       running;
@@ -128,11 +237,10 @@ module kf_dist (
       logic       opener;
       logic       follower;
 
-      parity = in_tag[4*k];
-      tag = in_tag[4*k +: 4];
-      id = in_id[6*k +: 6];
-      layer = in_layer[6*k +: 6];
-      first_layer = in_valid[k] && (layer == 6'd0);
+      parity = word_tag[k][0];
+      tag = word_tag[k];
+      layer = word_layer[k];
+      first_layer = word_valid[k] && (layer == 6'd0);
       running = (phase_next == RUN);
 
       // Start an event, or the first one allowed after reset
@@ -155,9 +263,6 @@ module kf_dist (
         open_tag_next[parity] = tag;
         closed_next[parity] = 1'b0;
         opened_count_next[parity] = '0;
-        requested_next[parity] = '0;
-        opened_next[parity] = '0;
-        entry_valid_next[64*parity +: 64] = '0;
         if (open_valid_next[!parity]) begin
           closed_next[!parity] = 1'b1;
           close_pulse[!parity] = 1'b1;
@@ -167,7 +272,7 @@ module kf_dist (
       // A second word of one entry in one cycle is dropped
       hit = 1'b0;
       for (int i = 0; i < k; i++) begin
-        if (accept[i] && key[i] == key[k]) begin
+        if (accept[i] && same_key[k][i]) begin
           hit = 1'b1;
         end
       end
@@ -175,32 +280,24 @@ module kf_dist (
       tag_open = open_valid_next[parity] && (tag == open_tag_next[parity]);
       opener = start || (running && first_layer && tag_open && !hit
           && !closed_next[parity] && !(lookup_valid[k] && !started[parity]));
-      follower = running && in_valid[k] && (layer != 6'd0) && (layer < 6'(kf_pkg::LAYERS))
+      follower = running && word_valid[k] && (layer != 6'd0) && (layer < 6'(kf_pkg::LAYERS))
           && tag_open && !hit && lookup_valid[k] && !started[parity]
           && (lookup_next[k] == layer);
 
       accept[k] = opener || follower;
-      drop[k] = running && in_valid[k] && !accept[k]
+      opens[k] = opener;
+      starts[k] = start;
+      drop[k] = running && word_valid[k] && !accept[k]
           && !(discarding_next && tag == first_tag_next);
-      next_layer[k] = layer + 6'd1;
 
       // Assign an opener to the engine with the fewest clusters
       if (opener) begin
         engine[k] = opened_count_next[parity][1:0];
         slot[k] = opened_count_next[parity][5:2];
         opened_count_next[parity] = opened_count_next[parity] + 7'd1;
-        opened_next[parity][id] = 1'b1;
-        entry_valid_next[key[k]] = 1'b1;
       end else begin
         engine[k] = lookup_engine[k];
         slot[k] = lookup_slot[k];
-      end
-
-      // Ask for the broadcast of a layer on its first word
-      request[k] = 1'b0;
-      if (accept[k] && layer < 6'(kf_pkg::LAYERS)) begin
-        request[k] = !requested_next[parity][layer];
-        requested_next[parity][layer] = 1'b1;
       end
     end
   end
@@ -213,11 +310,9 @@ module kf_dist (
       discarding <= 1'b0;
       open_valid <= '0;
       closed <= '0;
-      entry_valid <= '0;
       for (int p = 0; p < 2; p++) begin
         open_tag[p] <= '0;
         opened_count[p] <= '0;
-        requested[p] <= '0;
       end
     end else begin
       phase <= phase_next;
@@ -225,32 +320,91 @@ module kf_dist (
       discarding <= discarding_next;
       open_valid <= open_valid_next;
       closed <= closed_next;
-      entry_valid <= entry_valid_next;
       open_tag <= open_tag_next;
       opened_count <= opened_count_next;
-      requested <= requested_next;
+    end
+  end
+
+  // Register the decision for the table write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written_accept <= '0;
+      written_opener <= '0;
+      written_start <= '0;
+    end else begin
+      written_accept <= accept;
+      written_opener <= opens;
+      written_start <= starts;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      written_key[k] <= key[k];
+      written_layer[k] <= word_layer[k];
+      written_tag1[k] <= word_tag[k][1];
+      written_next[k] <= word_layer[k] + 6'd1;
+      written_engine[k] <= engine[k];
+      written_slot[k] <= slot[k];
+    end
+  end
+
+  // Valid bits of the table
+  logic [127:0] entry_valid_next;
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    for (int p = 0; p < 2; p++) begin
+      if (written_clear[p]) begin
+        entry_valid_next[64*p +: 64] = '0;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (written_open[k]) begin
+        entry_valid_next[written_key[k]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= entry_valid_next;
     end
   end
 
   // Opened masks behind a clock gate for each parity
   for (genvar p = 0; p < 2; p++) begin : g_opened
-    logic gated_clk;
+    logic        gated_clk;
+    logic        change;
+    logic [63:0] mask_next;
+    logic [63:0] mask;
+
+    always_comb begin
+      change = written_clear[p];
+      mask_next = written_clear[p] ? 64'd0 : mask;
+      for (int k = 0; k < 4; k++) begin
+        if (written_open[k] && written_key[k][6] == 1'(p)) begin
+          change = 1'b1;
+          mask_next[written_key[k][5:0]] = 1'b1;
+        end
+      end
+    end
 
     kf_clock_gate u_gate (
       .clk(clk),
-      .enable(opened_next[p] != opened[p]),
+      .enable(change),
       .reset(reset),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
 
-    logic [63:0] mask;
-
     always_ff @(posedge gated_clk) begin
       if (reset) begin
         mask <= '0;
       end else begin
-        mask <= opened_next[p];
+        mask <= mask_next;
       end
     end
 
@@ -270,11 +424,11 @@ module kf_dist (
       write_engine = '0;
       write_slot = '0;
       for (int k = 0; k < 4; k++) begin
-        write[k] = accept[k] && (key[k] == 7'(e));
+        write[k] = written_accept[k] && (written_key[k] == 7'(e));
         if (write[k]) begin
-          write_next = next_layer[k];
-          write_engine = engine[k];
-          write_slot = slot[k];
+          write_next = written_next[k];
+          write_engine = written_engine[k];
+          write_slot = written_slot[k];
         end
       end
     end
@@ -327,11 +481,10 @@ module kf_dist (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      lane_word[0][k] <= {in_no_measurement[k], in_tag[4*k +: 2], {1'b0, slot[k]},
-                          in_layer[6*k +: 6], in_variance[14*k +: 14],
-                          in_zy[18*k +: 18], in_zx[18*k +: 18]};
-      lane_id[0][k] <= in_id[6*k +: 6];
-      lane_tag[0][k] <= in_tag[4*k + 2 +: 2];
+      lane_word[0][k] <= {word_no_measurement[k], word_tag[k][1:0], {1'b0, slot[k]},
+                          word_layer[k], word_variance[k], word_zy[k], word_zx[k]};
+      lane_id[0][k] <= word_id[k];
+      lane_tag[0][k] <= word_tag[k][3:2];
     end
     for (int s = 1; s < DELAY; s++) begin
       lane_word[s] <= lane_word[s-1];
@@ -348,30 +501,80 @@ module kf_dist (
     assign meas_tag[2*k +: 2] = lane_tag[DELAY-1][k];
   end
 
-  // Report drops, broadcasts and events
+  // Ask for the broadcast of a layer on its first word
+  // The request follows the decision by a cycle to keep it off the decision
+  // path, and DELAY covers that cycle.
+  logic [35:0] requested [2];
+  logic [35:0] requested_next [2];
+  logic [3:0]  request;
+
+  always_comb begin
+    requested_next = requested;
+    for (int k = 0; k < 4; k++) begin
+      logic parity;
+
+      parity = written_key[k][6];
+      if (written_start[k]) begin
+        requested_next[parity] = '0;
+      end
+      request[k] = 1'b0;
+      if (written_accept[k] && written_layer[k] < 6'(kf_pkg::LAYERS)) begin
+        request[k] = !requested_next[parity][written_layer[k]];
+        requested_next[parity][written_layer[k]] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      dropped_words <= '0;
-      request_valid <= '0;
-      event_start <= '0;
-      event_close <= '0;
+      requested[0] <= '0;
+      requested[1] <= '0;
     end else begin
-      dropped_words <= 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
-      request_valid <= request;
-      event_start <= start_pulse;
-      event_close <= close_pulse;
+      requested <= requested_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      request_layer[6*k +: 6] <= in_layer[6*k +: 6];
-      request_parity[k] <= in_tag[4*k];
-      request_tag1[k] <= in_tag[4*k + 1];
+      request_layer[6*k +: 6] <= written_layer[k];
+      request_parity[k] <= written_key[k][6];
+      request_tag1[k] <= written_tag1[k];
     end
   end
 
-  assign event_tag = {open_tag[1], open_tag[0]};
+  // Report drops and broadcasts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped_words <= '0;
+      request_valid <= '0;
+    end else begin
+      dropped_words <= 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
+      request_valid <= request;
+    end
+  end
+
+  // Report events in step with the opened masks
+  logic [1:0] start_held;
+  logic [1:0] close_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_held <= '0;
+      close_held <= '0;
+      event_start <= '0;
+      event_close <= '0;
+    end else begin
+      start_held <= start_pulse;
+      close_held <= close_pulse;
+      event_start <= start_held;
+      event_close <= close_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_tag <= {open_tag[1], open_tag[0]};
+  end
+
   assign event_opened = {opened[1], opened[0]};
 
 endmodule

@@ -139,7 +139,7 @@ module kf_layer (
     end
   end
 
-  // Capture the row and start D x D
+  // Capture the row
   logic        broadcast_read;
   logic [7:0]  broadcast_tag;
   logic        row_valid;
@@ -149,18 +149,14 @@ module kf_layer (
   logic [31:0] row_noise_y;
   logic [31:0] row_init_x;
   logic [31:0] row_init_y;
-  logic [23:0] square_low;
-  logic [23:0] square_high;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       broadcast_read <= 1'b0;
       row_valid <= 1'b0;
-      par_valid <= 1'b0;
     end else begin
       broadcast_read <= pop;
       row_valid <= broadcast_read;
-      par_valid <= row_valid;
     end
   end
 
@@ -172,22 +168,54 @@ module kf_layer (
     row_noise_y <= ram_read_data[95:64];
     row_init_x <= ram_read_data[127:96];
     row_init_y <= ram_read_data[159:128];
-    square_low <= ram_read_data[15:0] * ram_read_data[7:0];
-    square_high <= ram_read_data[15:0] * ram_read_data[15:8];
+  end
+
+  // Form D x D from byte partial products
+  logic        square_valid;
+  logic [7:0]  square_tag;
+  logic [31:0] square_word0;
+  logic [31:0] square_noise_x;
+  logic [31:0] square_noise_y;
+  logic [31:0] square_init_x;
+  logic [31:0] square_init_y;
+  logic [15:0] square_low;
+  logic [16:0] square_middle;
+  logic [15:0] square_high;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      square_valid <= 1'b0;
+      par_valid <= 1'b0;
+    end else begin
+      square_valid <= row_valid;
+      par_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_tag <= row_tag;
+    square_word0 <= row_word0;
+    square_noise_x <= row_noise_x;
+    square_noise_y <= row_noise_y;
+    square_init_x <= row_init_x;
+    square_init_y <= row_init_y;
+    square_low <= row_word0[7:0] * row_word0[7:0];
+    square_middle <= (17'(row_word0[15:8]) * 17'(row_word0[7:0])) << 1;
+    square_high <= row_word0[15:8] * row_word0[15:8];
   end
 
   // Sum D x D and drive the broadcast
   always_ff @(posedge clk) begin
-    par_tag1 <= row_tag[7];
-    par_parity <= row_tag[6];
-    par_layer <= row_tag[5:0];
-    par_spacing <= row_word0[15:0];
-    par_threshold <= row_word0[31:16];
-    par_spacing_sq <= 32'(square_low) + (32'(square_high) << 8);
-    par_noise_x <= row_noise_x;
-    par_noise_y <= row_noise_y;
-    par_init_x <= row_init_x;
-    par_init_y <= row_init_y;
+    par_tag1 <= square_tag[7];
+    par_parity <= square_tag[6];
+    par_layer <= square_tag[5:0];
+    par_spacing <= square_word0[15:0];
+    par_threshold <= square_word0[31:16];
+    par_spacing_sq <= {square_high, square_low} + (32'(square_middle) << 8);
+    par_noise_x <= square_noise_x;
+    par_noise_y <= square_noise_y;
+    par_init_x <= square_init_x;
+    par_init_y <= square_init_y;
   end
 
 endmodule
