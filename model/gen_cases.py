@@ -15,11 +15,11 @@ from kf_model import LAYERS, InputWord
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
 
-WINDOW = 18
-EVENT_PERIOD = 504
 PRIMER_GAP = 24
 NO_COMPARE = 0xFFFFFFFF
-MAX_LINES = 12000
+MAX_LINES = 20000
+MAX_BYTES = 5_000_000
+STREAM_SLOTS = 72
 
 S24_MAX = (1 << 23) - 1
 S24_MIN = -(1 << 23)
@@ -177,6 +177,45 @@ def physics_event(rng, config, tag, count):
     return Event(tag, order, words)
 
 
+# Lane timing
+
+# The two-lane schedules are written in two-lane cycles and stretched onto the lane count
+TWO_LANE_WINDOW = 18
+TWO_LANE_PERIOD = 504
+
+
+@dataclass(frozen=True)
+class Timing:
+    lanes: int
+
+    @property
+    def stretch(self):
+        return 2 // self.lanes
+
+    @property
+    def window(self):
+        return TWO_LANE_WINDOW * self.stretch
+
+    @property
+    def period(self):
+        return TWO_LANE_PERIOD * self.stretch
+
+    @property
+    def timeout(self):
+        return 1500 * self.stretch
+
+    @property
+    def name(self):
+        return "one lane" if self.lanes == 1 else "two lanes"
+
+    # Map a two-lane cycle offset, either onto even cycles or as a burst in the
+    # first 18 cycles of every window
+    def at(self, offset, burst=False):
+        if burst:
+            return self.window * (offset // TWO_LANE_WINDOW) + offset % TWO_LANE_WINDOW
+        return self.stretch * offset
+
+
 # Schedule
 
 class Schedule:
@@ -229,14 +268,14 @@ OLDER_SLOTS = [(cycle, stream) for cycle in range(16) for stream in range(3)] + 
 YOUNGER_SLOTS = [(cycle, 3) for cycle in range(16)]
 
 
-# Send one layer of the older event and 16 words of the younger one every 18 cycles
-def place_full_rate(schedule, events, base):
-    windows_per_event = EVENT_PERIOD // WINDOW
+# Send one layer of the older event and 16 words of the younger one every window
+def place_full_rate(schedule, events, base, timing, burst=False):
+    windows_per_event = TWO_LANE_PERIOD // TWO_LANE_WINDOW
     sequences = [event.sequence for event in events]
     sent = [0] * len(events)
     window = 0
     while any(sent[index] < len(sequences[index]) for index in range(len(events))):
-        start = base + WINDOW * window
+        start = TWO_LANE_WINDOW * window
         younger = window // windows_per_event
         older = younger - 1
 
@@ -249,7 +288,7 @@ def place_full_rate(schedule, events, base):
                 raise RuntimeError("older event not aligned to a layer")
             for offset in range(count):
                 cycle, stream = OLDER_SLOTS[offset]
-                schedule.place(start + cycle, stream, sequences[older][sent[older]], older)
+                schedule.place(base + timing.at(start + cycle, burst), stream, sequences[older][sent[older]], older)
                 sent[older] += 1
             used = count
 
@@ -259,41 +298,41 @@ def place_full_rate(schedule, events, base):
             for cycle, stream in slots:
                 if sent[younger] >= len(sequences[younger]):
                     break
-                schedule.place(start + cycle, stream, sequences[younger][sent[younger]], younger)
+                schedule.place(base + timing.at(start + cycle, burst), stream, sequences[younger][sent[younger]],
+                               younger)
                 sent[younger] += 1
         window += 1
-    return [base + EVENT_PERIOD * index for index in range(len(events))]
+    return [base + timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
 
 
-# Send every event two words a cycle, even events on streams 0 and 1, odd ones
-# on 2 and 3. A layer_period starts one layer every layer_period cycles, a block
-# (words, idle cycles) inserts idle cycles after every run of that many words.
-def place_paired(schedule, events, starts, layer_period=None, block=None):
+# Send every event two words a two-lane cycle, even events on streams 0 and 1,
+# odd ones on 2 and 3. A layer_period (in two-lane cycles) starts one layer
+# every layer_period cycles, a block (words, idle cycles) inserts idle cycles
+# after every run of that many words.
+def place_paired(schedule, events, starts, timing, layer_period=None, block=None, burst=False):
     for index, event in enumerate(events):
         stream_base = 2 * (index % 2)
         count = len(event.order)
         for position, word in enumerate(event.sequence):
             if layer_period is not None:
                 layer, rank = divmod(position, count)
-                cycle = starts[index] + layer * layer_period + rank // 2
-                stream = stream_base + rank % 2
+                offset = layer * layer_period + rank // 2
             else:
                 group, rank = divmod(position, block[0])
-                cycle = starts[index] + group * (block[0] // 2 + block[1]) + rank // 2
-                stream = stream_base + rank % 2
-            schedule.place(cycle, stream, word, index)
+                offset = group * (block[0] // 2 + block[1]) + rank // 2
+            schedule.place(starts[index] + timing.at(offset, burst), stream_base + rank % 2, word, index)
 
 
 # Input schedule rules
 
-def check_rules(schedule, period=EVENT_PERIOD):
+def check_rules(schedule, timing):
     violations = []
     words = defaultdict(list)
     for cycle, stream, word, event_index in schedule.placements():
         if event_index is not None:
             words[event_index].append((cycle, stream, word))
 
-    # Rule 1: every layer once, in order, 18 cycles apart
+    # Rule 1: every layer once, in order, a window apart
     for event_index, items in words.items():
         by_cluster = defaultdict(list)
         for cycle, stream, word in items:
@@ -302,7 +341,7 @@ def check_rules(schedule, period=EVENT_PERIOD):
             if [layer for _, layer in seen] != list(range(LAYERS)):
                 violations.append(f"rule 1: event {event_index} cluster {cluster} layers out of order or missing")
             gaps = [later[0] - earlier[0] for earlier, later in zip(seen, seen[1:])]
-            if gaps and min(gaps) < WINDOW:
+            if gaps and min(gaps) < timing.window:
                 violations.append(f"rule 1: event {event_index} cluster {cluster} words {min(gaps)} cycles apart")
 
     # Rule 2: event spacing and layer 0 before the next event
@@ -310,8 +349,9 @@ def check_rules(schedule, period=EVENT_PERIOD):
     for earlier, later in zip(indices, indices[1:]):
         first_later = min((cycle, stream) for cycle, stream, _ in words[later])
         first_earlier = min((cycle, stream) for cycle, stream, _ in words[earlier])
-        if first_later[0] - first_earlier[0] < period:
-            violations.append(f"rule 2: events {earlier} and {later} start {first_later[0] - first_earlier[0]} cycles apart")
+        if first_later[0] - first_earlier[0] < timing.period:
+            violations.append(f"rule 2: events {earlier} and {later} start {first_later[0] - first_earlier[0]} "
+                              "cycles apart")
         last_zero = max((cycle, stream) for cycle, stream, word in words[earlier] if word.layer == 0)
         if last_zero > first_later:
             violations.append(f"rule 2: event {later} starts before the last layer 0 word of event {earlier}")
@@ -328,27 +368,59 @@ def check_rules(schedule, period=EVENT_PERIOD):
         for layer, ranks in by_layer.items():
             if any(later <= earlier for earlier, later in zip(ranks, ranks[1:])):
                 violations.append(f"rule 3: event {event_index} layer {layer} out of layer 0 order")
+
+    # Rule 4: stream slots in every window of cycles, primer and stray words included
+    per_cycle = defaultdict(int)
+    for cycle, _, _, _ in schedule.placements():
+        per_cycle[cycle] += 1
+    carried = 0
+    for cycle in range(schedule.length()):
+        carried += per_cycle[cycle] - per_cycle[cycle - timing.window]
+        if carried > STREAM_SLOTS:
+            violations.append(f"rule 4: {carried} words in the {timing.window} cycles up to cycle {cycle}")
     return violations
 
 
+def busiest_window(schedule, timing):
+    per_cycle = defaultdict(int)
+    for cycle, _, _, _ in schedule.placements():
+        per_cycle[cycle] += 1
+    carried = 0
+    busiest = 0
+    for cycle in range(schedule.length()):
+        carried += per_cycle[cycle] - per_cycle[cycle - timing.window]
+        busiest = max(busiest, carried)
+    return busiest
+
+
 # Case output
+
+@dataclass
+class Context:
+    timing: Timing
+    output: Path
+
 
 def header(name, text):
     return f"// generated by model/gen_cases.py, case {name}: {text}\n"
 
 
-def write_case(name, config, schedule, text, expect_violations=False, status_mask=None):
+def write_case(context, name, config, schedule, text, expect_violations=False, status_mask=None):
+    timing = context.timing
+    text = f"{text}, {timing.name}"
     cycles = schedule.cycles()
     if len(cycles) > MAX_LINES:
         raise RuntimeError(f"{name}: {len(cycles)} stimulus lines")
-    violations = check_rules(schedule)
+    violations = check_rules(schedule, timing)
     if violations and not expect_violations:
         raise RuntimeError(f"{name}: schedule breaks the input rules: {violations[:5]}")
-    outcome = model.run(config, cycles)
+    if expect_violations and not violations:
+        raise RuntimeError(f"{name}: schedule was meant to break the input rules")
+    outcome = model.run(config, cycles, timing.lanes)
 
     # Wait for the timeout of the last event and its readout
     last_first = max((record["first_cycle"] for record in outcome.event_records), default=0)
-    drain = max(1400, last_first + config.timeout + model.CLUSTER_IDS + 400 - len(cycles))
+    drain = max(1400 * timing.stretch, last_first + max(config.timeout, model.RESET_TIMEOUT) + model.CLUSTER_IDS + 400 - len(cycles))
 
     compare = status_mask is None
     status = outcome.status if compare else status_mask
@@ -364,7 +436,7 @@ def write_case(name, config, schedule, text, expect_violations=False, status_mas
         len(config.axi_writes()),
     ]
 
-    folder = CASES / name
+    folder = context.output / name
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "meta.hex", "w") as handle:
         handle.write(header(name, text))
@@ -387,17 +459,19 @@ def write_case(name, config, schedule, text, expect_violations=False, status_mas
         handle.writelines(f"{word:032x}\n" for word in expected)
 
     # Report the case
-    print(f"{name}: wrote {folder.relative_to(REPOSITORY)}")
-    print(f"  stimulus {len(cycles)} cycles, drain {drain}, AXI writes {meta[7]}")
+    print(f"{name}: wrote {folder}")
+    print(f"  stimulus {len(cycles)} cycles, drain {drain}, AXI writes {meta[7]}, TIMEOUT {config.timeout}")
     print(f"  expected words {len(expected) if compare else 'not compared'}, events {outcome.events}, "
           f"DROPPED {outcome.dropped}, TIMEOUTS {outcome.timeouts}, STATUS 0x{status:x}"
           + (" (mask)" if not compare else ""))
+    print(f"  busiest {timing.window}-cycle window {busiest_window(schedule, timing)} words")
     print(f"  staging FIFO peak estimate by engine {outcome.staging_peak}")
+    print(f"  waiting words peak estimate by engine {outcome.backlog_peak}")
     if violations:
         kinds = sorted({violation.split(":")[0] for violation in violations})
         print(f"  schedule breaks {', '.join(kinds)} on purpose ({len(violations)} findings)")
     else:
-        print("  schedule keeps rules 1 to 3")
+        print("  schedule keeps rules 1 to 4")
     for key in sorted(outcome.coverage):
         print(f"    {key}: {outcome.coverage[key]}")
     return outcome
@@ -409,40 +483,45 @@ def next_tags(first, count):
     return [(first + index) % model.TAGS for index in range(count)]
 
 
-def case_workload():
+def case_workload(context):
+    timing = context.timing
     rng = random.Random(1101)
-    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
-    tags = next_tags(11, 18)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    tags = next_tags(11, 17)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
     events = [physics_event(rng, config, tag, 56) for tag in tags]
-    place_full_rate(schedule, events, PRIMER_GAP)
-    outcome = write_case("workload", config, schedule, "18 events of 56 clusters at full rate")
+    place_full_rate(schedule, events, PRIMER_GAP, timing)
+    outcome = write_case(context, "workload", config, schedule,
+                         f"{len(events)} events of 56 clusters at full rate, the first tag sent twice")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
     assert outcome.events == len(events)
 
 
-def case_align():
+def case_align(context):
+    timing = context.timing
     rng = random.Random(2202)
-    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
     tags = next_tags(6, 6)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
 
     # With 53 clusters the last word of a layer and the first of the next both
-    # go to engine 0. Two layers every 56 cycles keep engine 0 at one word a
-    # cycle, and a start period of 9 x 56 cycles puts the wraps of both events
-    # in flight into one cycle.
+    # go to engine 0. Two layers every 56 two-lane cycles keep engine 0 at its
+    # issue rate, and a start period of 9 blocks puts the wraps of both events
+    # in flight into one cycle. Bursts of four words a cycle in half of every
+    # window then bunch the arrivals as tightly as rule 4 allows.
     events = [physics_event(rng, config, tag, 53) for tag in tags]
-    starts = [PRIMER_GAP + EVENT_PERIOD * index for index in range(len(events))]
-    place_paired(schedule, events, starts, block=(106, 3))
-    outcome = write_case("align", config, schedule, "two words a cycle onto one engine from both events")
+    starts = [PRIMER_GAP + timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
+    place_paired(schedule, events, starts, timing, block=(106, 3), burst=True)
+    outcome = write_case(context, "align", config, schedule, "two words a cycle onto one engine from both events")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
 
 
-def case_overload():
+def case_overload(context):
+    timing = context.timing
     rng = random.Random(3303)
-    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
     tag = 9
     schedule = Schedule()
     place_primer(schedule, rng, tag - 1)
@@ -455,7 +534,7 @@ def case_overload():
 
     # Engine 0 clusters back to back, four a cycle
     engine_zero = event.order[0::4]
-    cycle = base + WINDOW
+    cycle = base + timing.window
     for layer in range(1, LAYERS):
         for rank, cluster in enumerate(engine_zero):
             schedule.place(cycle + rank // 4, rank % 4, event.words[cluster][layer], 0)
@@ -463,17 +542,22 @@ def case_overload():
 
     # Other clusters at the normal pace
     others = [cluster for cluster in event.order if cluster not in engine_zero]
-    cycle += WINDOW
+    cycle += timing.window
     for layer in range(1, LAYERS):
         for rank, cluster in enumerate(others):
             schedule.place(cycle + rank // 4, rank % 4, event.words[cluster][layer], 0)
-        cycle += WINDOW
-    outcome = write_case("overload", config, schedule, "engine 0 clusters four a cycle, rules 1 and 3 broken",
-                         expect_violations=True, status_mask=0x1)
+        cycle += timing.window
+
+    # Expect the queue ring overflow too with one lane. The staging FIFO passes
+    # about 156 words of engine 0 into one ring while half a word a cycle
+    # issues, so even at the fastest issue the ring loses a dozen words.
+    status_mask = 0x1 if timing.lanes == 2 else 0x3
+    outcome = write_case(context, "overload", config, schedule, "engine 0 clusters four a cycle, input rules broken",
+                         expect_violations=True, status_mask=status_mask)
     assert outcome.status & 0x1
 
 
-def directed_config(rng):
+def directed_config(rng, timing):
     # Layers 33 to 35 get very long spacings so a saturated slope drives a position out of range
     rows = layer_rows(rng)
     long_spacings = rng.sample(range(40000, 65000), 3)
@@ -483,7 +567,7 @@ def directed_config(rng):
     # Layer 5 starts a zero slope variance so S can be zero there
     rows[5][3] = 0
     rows[5][4] = 0
-    return model.Config(rows, variance_table(zero_bin=36), min_energy=32, timeout=1500)
+    return model.Config(rows, variance_table(zero_bin=36), min_energy=32, timeout=timing.timeout)
 
 
 def directed_tracks(rng, config, variant):
@@ -541,9 +625,10 @@ def directed_event(rng, config, tag, variant, ids):
     return Event(tag, order, words), names
 
 
-def case_directed():
+def case_directed(context):
+    timing = context.timing
     rng = random.Random(4404)
-    config = directed_config(rng)
+    config = directed_config(rng, timing)
     tags = next_tags(14, 3)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
@@ -551,9 +636,9 @@ def case_directed():
     second, second_names = directed_event(rng, config, tags[1], 1, [63, 0] + rng.sample(range(1, 63), 10))
     third = physics_event(rng, config, tags[2], 12)
     events = [first, second, third]
-    starts = [PRIMER_GAP + EVENT_PERIOD * index for index in range(len(events))]
-    place_paired(schedule, events, starts, layer_period=WINDOW)
-    outcome = write_case("directed", config, schedule, "DR-03 and DR-08 corner cases in short events")
+    starts = [PRIMER_GAP + timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
+    place_paired(schedule, events, starts, timing, layer_period=TWO_LANE_WINDOW)
+    outcome = write_case(context, "directed", config, schedule, "DR-03 and DR-08 corner cases in short events")
 
     # List the directed clusters with their results
     for event, names in ((first, first_names), (second, second_names)):
@@ -566,15 +651,16 @@ def case_directed():
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
 
 
-def case_drops():
+def case_drops(context):
+    timing = context.timing
     rng = random.Random(5505)
-    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
     tags = next_tags(2, 4)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
     events = [physics_event(rng, config, tag, 32) for tag in tags]
-    starts = [PRIMER_GAP + EVENT_PERIOD * index for index in range(len(events))]
-    place_paired(schedule, events, starts, layer_period=WINDOW)
+    starts = [PRIMER_GAP + timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
+    place_paired(schedule, events, starts, timing, layer_period=TWO_LANE_WINDOW)
 
     # Lose layer 10 of one cluster of the second event
     lost = events[1].words[events[1].order[5]][10]
@@ -582,44 +668,47 @@ def case_drops():
 
     # Send layer 20 of another cluster twice, in the idle cycles of that layer
     doubled = events[1].words[events[1].order[9]][20]
-    schedule.place(starts[1] + 20 * WINDOW + 16, 2, doubled, 1)
-    outcome = write_case("drops", config, schedule, "one lost and one duplicated word in the second event",
+    schedule.place(starts[1] + timing.at(20 * TWO_LANE_WINDOW + 16), 2, doubled, 1)
+    outcome = write_case(context, "drops", config, schedule, "one lost and one duplicated word in the second event",
                          expect_violations=True)
     assert outcome.dropped == (LAYERS - 1 - 10) + 1
     assert outcome.timeouts == 1 and outcome.status == 0
 
 
-def case_reset_mid():
+def case_reset_mid(context):
+    timing = context.timing
     rng = random.Random(6606)
-    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
-    tags = next_tags(13, 11)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    tags = next_tags(13, 9)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
     events = [physics_event(rng, config, tag, 56) for tag in tags]
-    starts = place_full_rate(schedule, events, PRIMER_GAP)
+    starts = place_full_rate(schedule, events, PRIMER_GAP, timing)
 
     # Hold the core reset while events 3 and 4 are in flight, away from any layer 0 word
-    begin = starts[4] + 250
+    begin = starts[4] + timing.at(250)
     schedule.resets.update(range(begin, begin + 32))
-    outcome = write_case("reset_mid", config, schedule, "core reset for 32 cycles at full rate")
+    outcome = write_case(context, "reset_mid", config, schedule, "core reset for 32 cycles at full rate")
     assert outcome.last_reset_end == begin + 32
     assert [record["tag"] for record in outcome.event_records] == tags[6:]
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
 
 
-def case_reset_partial():
+def case_reset_partial(context):
+    timing = context.timing
     rng = random.Random(7707)
-    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=1500)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
     tags = next_tags(0, 7)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
     events = [physics_event(rng, config, tag, 56) for tag in tags]
-    starts = place_full_rate(schedule, events, PRIMER_GAP)
+    starts = place_full_rate(schedule, events, PRIMER_GAP, timing)
 
     # End the core reset after event 3 has sent part of its layer 0 words
-    begin = starts[3] - 10
+    begin = starts[3] - 10 * timing.stretch
     schedule.resets.update(range(begin, begin + 32))
-    outcome = write_case("reset_partial", config, schedule, "core reset ending inside the layer 0 words of an event")
+    outcome = write_case(context, "reset_partial", config, schedule,
+                         "core reset ending inside the layer 0 words of an event")
     assert [record["tag"] for record in outcome.event_records] == tags[4:]
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
 
@@ -633,18 +722,158 @@ CASE_BUILDERS = {
     "reset_mid": case_reset_mid,
     "reset_partial": case_reset_partial,
 }
+RULE_BREAKERS = {"overload", "drops"}
+
+
+# Re-read written cases
+
+def read_hex(path, name):
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith(f"// generated by model/gen_cases.py, case {name}: "):
+        raise ValueError(f"{path} lacks the generated comment")
+    return [int(line, 16) for line in lines[1:] if line.strip()]
+
+
+def read_config(writes):
+    rows = defaultdict(lambda: [0] * 8)
+    variance = [0] * 64
+    settings = {}
+    for value in writes:
+        address, data = value >> 32, value & 0xFFFFFFFF
+        if address >= 0x800:
+            rows[(address - 0x800) // 32][(address % 32) // 4] = data
+        elif address >= 0x100:
+            variance[(address - 0x100) // 4] = data
+        else:
+            settings[address] = data
+    return model.Config(dict(rows), variance, min_energy=settings[0x008], timeout=settings[0x00C])
+
+
+# Rebuild the event of every word as the distributor opens them, primer apart
+def read_schedule(stimulus):
+    schedule = Schedule()
+    open_tags = [None, None]
+    open_index = [None, None]
+    events = 0
+    for cycle, value in enumerate(stimulus):
+        if value >> 324 & 1:
+            schedule.resets.add(cycle)
+        for stream in range(model.STREAMS):
+            if not value >> (320 + stream) & 1:
+                continue
+            word = model.decode_word(value >> (80 * stream) & ((1 << 80) - 1))
+            parity = word.tag & 1
+            if cycle == 0:
+                index = None
+            elif word.layer == 0 and open_tags[parity] != word.tag:
+                open_tags[parity] = word.tag
+                open_index[parity] = events
+                index = events
+                events += 1
+            else:
+                index = open_index[parity] if open_tags[parity] == word.tag else None
+            schedule.place(cycle, stream, word, index)
+    return schedule
+
+
+def check_case(folder, name, timing, check):
+    meta = read_hex(folder / "meta.hex", name)
+    writes = read_hex(folder / "axi.hex", name)
+    stimulus = read_hex(folder / "input.hex", name)
+    expected = read_hex(folder / "expect.hex", name)
+    config = read_config(writes)
+    schedule = read_schedule(stimulus)
+    cycles = [model.Cycle(reset=bool(value >> 324 & 1),
+                          words=tuple(value >> (80 * stream) & ((1 << 80) - 1) if value >> (320 + stream) & 1
+                                      else None for stream in range(model.STREAMS)))
+              for value in stimulus]
+    outcome = model.run(config, cycles, timing.lanes)
+
+    # File shape
+    check(f"{name}: eight meta words", len(meta) == 8)
+    check(f"{name}: stimulus length {len(stimulus)} matches meta", meta[0] == len(stimulus))
+    check(f"{name}: at most {MAX_LINES} stimulus lines", len(stimulus) <= MAX_LINES)
+    check(f"{name}: AXI write count matches meta", meta[7] == len(writes))
+
+    # Results against a fresh model run
+    if meta[1] == NO_COMPARE:
+        check(f"{name}: no expected words when not compared", not expected)
+        check(f"{name}: staging FIFO overflow of the STATUS mask 0x{meta[5]:x} set by the model",
+              outcome.status & meta[5] & 0x1111 == meta[5] & 0x1111)
+    else:
+        check(f"{name}: {len(expected)} expected words match the model", outcome.results == expected
+              and meta[1] == len(expected))
+        check(f"{name}: DROPPED, TIMEOUTS, EVENTS and STATUS match the model",
+              meta[2:6] == [outcome.dropped, outcome.timeouts, outcome.events, outcome.status])
+
+    # Input rules
+    violations = check_rules(schedule, timing)
+    if name in RULE_BREAKERS:
+        check(f"{name}: schedule breaks the input rules ({len(violations)} findings)", bool(violations))
+    else:
+        check(f"{name}: schedule keeps rules 1 to 4", not violations, "; ".join(violations[:3]))
+
+    # Primer for the discard rule
+    primer = [word for cycle, _, word, index in schedule.placements() if index is None and cycle == 0]
+    first = next((word for _, _, word, index in schedule.placements() if index == 0), None)
+    check(f"{name}: primer of layer 0 words ahead of the first event", bool(primer) and first is not None
+          and all(word.layer == 0 for word in primer) and first.tag == (primer[0].tag + 1) % model.TAGS)
+
+    # Complete events finish well before TIMEOUT, and the drain covers the last timeout
+    spans = defaultdict(list)
+    for cycle, _, _, index in schedule.placements():
+        if index is not None:
+            spans[index].append(cycle)
+    longest = max(max(cycles_seen) - min(cycles_seen) for cycles_seen in spans.values())
+    check(f"{name}: longest event span {longest} cycles well inside TIMEOUT {config.timeout}",
+          longest + 400 <= config.timeout)
+    last_first = max((record["first_cycle"] for record in outcome.event_records), default=0)
+    check(f"{name}: drain {meta[6]} covers the last event's timeout",
+          len(stimulus) + meta[6] >= last_first + max(config.timeout, model.RESET_TIMEOUT) + model.CLUSTER_IDS)
+    size = sum(path.stat().st_size for path in folder.iterdir())
+    print(f"  {name}: {len(stimulus)} cycles, {len(expected)} results, {size} bytes, "
+          f"busiest window {busiest_window(schedule, timing)} words, waiting peak {outcome.backlog_peak}")
+    return size
+
+
+def check_cases(output, names, timing):
+    counts = {"passed": 0, "failed": 0}
+
+    def check(what, condition, detail=""):
+        counts["passed" if condition else "failed"] += 1
+        print(f"{'pass' if condition else 'FAIL'}  {what}" + (f" ({detail})" if detail and not condition else ""))
+
+    print(f"re-reading the cases in {output}")
+    total = 0
+    for name in names:
+        folder = output / name
+        present = all((folder / file).is_file() for file in ("meta.hex", "axi.hex", "input.hex", "expect.hex"))
+        check(f"{name}: four files present", present)
+        if present:
+            total += check_case(folder, name, timing, check)
+    if set(names) == set(CASE_BUILDERS):
+        check(f"all cases together {total} bytes, below {MAX_BYTES}", total < MAX_BYTES)
+    print(f"{counts['passed']} passed, {counts['failed']} failed")
+    return counts["failed"] == 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
     parser.add_argument("cases", nargs="*", help="cases to write, all by default: " + " ".join(CASE_BUILDERS))
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=model.LANES,
+                        help="update lanes of every engine (default %(default)s)")
+    parser.add_argument("--output", type=Path, default=CASES, help="folder of the case folders (default tests/cases)")
+    parser.add_argument("--check-only", action="store_true", help="re-read the written cases without writing")
     arguments = parser.parse_args()
     unknown = [name for name in arguments.cases if name not in CASE_BUILDERS]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}")
-    for name in arguments.cases or CASE_BUILDERS:
-        CASE_BUILDERS[name]()
-    return 0
+    names = arguments.cases or list(CASE_BUILDERS)
+    context = Context(Timing(arguments.lanes), arguments.output.resolve())
+    if not arguments.check_only:
+        for name in names:
+            CASE_BUILDERS[name](context)
+    return 0 if check_cases(context.output, names, context.timing) else 1
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 # Arborvitae-KF reference model
 
 from collections import Counter
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 LAYERS = 36
 ENGINES = 4
@@ -9,10 +9,14 @@ STREAMS = 4
 CLUSTER_IDS = 64
 TAGS = 16
 STAGING_DEPTH = 16
+LANES = 1
 
 SEED_TABLE = tuple((1 << 31) // (32768 + 512 * index + 256) for index in range(64))
 
 MASK32 = (1 << 32) - 1
+
+RESET_MIN_ENERGY = 0x0001
+RESET_TIMEOUT = 0x0C00
 
 
 # Integer helpers
@@ -382,12 +386,14 @@ class Outcome:
     event_records: list
     coverage: Counter
     staging_peak: list
+    backlog_peak: list
     last_reset_end: int
 
 
 class TopModel:
-    def __init__(self, config):
+    def __init__(self, config, lanes=LANES):
         self.config = config
+        self.lanes = lanes
         self.params = [config.params(layer) for layer in range(LAYERS)]
         self.coverage = Counter()
         self.last_reset_end = 0
@@ -403,6 +409,8 @@ class TopModel:
         self.events = []
         self.staging = [0] * ENGINES
         self.staging_peak = [0] * ENGINES
+        self.backlog = [0] * ENGINES
+        self.backlog_peak = [0] * ENGINES
 
     def drop(self, reason):
         self.dropped = min(self.dropped + 1, 0xFFFF)
@@ -485,6 +493,10 @@ class TopModel:
     def cycle(self, index, cycle):
         if cycle.reset:
             self.clear()
+
+            # Return the registers to their reset values; the layer table SRAM keeps its rows
+            self.config = replace(self.config, variance=[0] * len(self.config.variance),
+                                  min_energy=RESET_MIN_ENERGY, timeout=RESET_TIMEOUT)
             self.last_reset_end = index + 1
             return
         arrivals = [0] * ENGINES
@@ -505,6 +517,13 @@ class TopModel:
                 level = STAGING_DEPTH
             self.staging_peak[engine] = max(self.staging_peak[engine], level)
             self.staging[engine] = max(level - 1, 0)
+
+        # Estimate the words waiting in an engine, counted in half words
+        # because one lane issues the two halves of a word in two cycles
+        for engine in range(ENGINES):
+            level = self.backlog[engine] + 2 * arrivals[engine]
+            self.backlog_peak[engine] = max(self.backlog_peak[engine], (level + 1) // 2)
+            self.backlog[engine] = max(level - self.lanes, 0)
 
     def finish(self):
         results = []
@@ -540,12 +559,13 @@ class TopModel:
             event_records=records,
             coverage=self.coverage,
             staging_peak=list(self.staging_peak),
+            backlog_peak=list(self.backlog_peak),
             last_reset_end=self.last_reset_end,
         )
 
 
-def run(config, cycles):
-    top = TopModel(config)
+def run(config, cycles, lanes=LANES):
+    top = TopModel(config, lanes)
     for index, cycle in enumerate(cycles):
         top.cycle(index, cycle)
     return top.finish()

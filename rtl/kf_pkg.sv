@@ -3,7 +3,7 @@
 package kf_pkg;
 
   // update lanes of every engine, 1 or 2
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   localparam int ENGINES = 4;
   localparam int STREAMS = 4;
