@@ -75,3 +75,25 @@ until routing.
      -
      - 9,875
      - `r03_top_placement.rst`
+   * - R04
+     - 6881a9e
+     - kf_engine, LANES 1
+     - placement
+     - +30.5
+     - 0.0
+     -
+     -
+     -
+     - 10,791
+     - `r04_one_lane_placement.rst`
+   * - R04
+     - 6881a9e
+     - kf_top
+     - placement
+     - -126.2
+     - -23.0
+     -
+     -
+     -
+     - 10,754
+     - `r04_one_lane_placement.rst`
