@@ -55,3 +55,40 @@ set_io_pin_constraint -region bottom:0-$west_strip \
 set_io_pin_constraint -region bottom:[expr {$width - $east_strip}]-$width \
   -pin_names [concat [ports_matching scan_*] [ports_matching test_mode]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:*
+
+# Result reset fence
+# The reset synchronizer and the gate of res_valid are fenced beside that pin, because the output path
+# leaves under half the cycle and would otherwise start at the core synchronizer in the far corner.
+set block [ord::get_db_block]
+set valid_box [[lindex [[$block findBTerm res_valid] getBPins] 0] getBBox]
+set valid_y [microns [expr {([$valid_box yMin] + [$valid_box yMax]) / 2}]]
+set fence_y [expr {floor(($valid_y - 2.16) / 0.27) * 0.27}]
+set fence_box [list [expr {$width - 8.64}] $fence_y [expr {$width - 1.08}] [expr {$fence_y + 4.32}]]
+set region [odb::dbRegion_create $block result_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $fence_box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+set group [odb::dbGroup_create $region result_reset]
+
+# Add the synchronizer flops, the logic that their outputs feed and the gate that drives the pin
+foreach inst [$block getInsts] {
+  if {[string match {u_result_reset_sync.*} [$inst getName]]} {
+    $group addInst $inst
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set reader [$load getInst]
+        if {[$load isInputSignal] && ![[$reader getMaster] isSequential] && [$reader getGroup] eq "NULL"} {
+          $group addInst $reader
+        }
+      }
+    }
+  }
+}
+foreach iterm [[$block findNet res_valid] getITerms] {
+  if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq "NULL"} {
+    $group addInst [$iterm getInst]
+  }
+}
+puts [format "result fence %.3f %.3f to %.3f %.3f with %d cells" {*}$fence_box [llength [$group getInsts]]]

@@ -617,6 +617,18 @@ module kf_top (
     .event_timed_out(event_timed_out)
   );
 
-  assign res_valid = collect_valid && core_rst_n_sync;
+  // Gate the result valid with a synchronizer of its own
+  // It sits beside the result pins, because the core synchronizer is at the far corner and the output
+  // leaves little of the cycle. It releases on the same edge as the core synchronizer.
+  logic result_rst_n_sync;
+
+  kf_reset_sync u_result_reset_sync (
+    .clk(clk),
+    .async_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(result_rst_n_sync)
+  );
+
+  assign res_valid = collect_valid && result_rst_n_sync;
 
 endmodule
