@@ -29,7 +29,7 @@ EFFORT := 2
 LEAK_PRICE := 0.15
 DONT_USE :=
 
-# The top is placed with the engine's abstract
+# The top is placed with the routed engine's views
 ENGINE_VIEWS := $(BUILD)/$(ENGINE)/abstract.lef $(BUILD)/$(ENGINE)/abstract.lib
 FLOORPLAN_EXTRA_kf_engine :=
 FLOORPLAN_EXTRA_kf_top := $(ENGINE_VIEWS)
@@ -122,12 +122,11 @@ $(BUILD)/%/hash/8_place.md5: $(BUILD)/%/7_stitch.odb flow/place.tcl flow/report.
 $(BUILD)/%/8_place.odb: $(BUILD)/%/hash/8_place.md5
 	$(call run_stage,place)
 
-$(BUILD)/%/hash/abstract.md5: $(BUILD)/%/8_place.odb flow/abstract.tcl $$(FLOW_COMMON) FORCE
-	$(content_hash)
-$(BUILD)/%/abstract.lef: $(BUILD)/%/hash/abstract.md5
-	$(call run_stage,abstract)
-$(BUILD)/%/abstract.lib: $(BUILD)/%/abstract.lef
-	@test -f $@
+# The engine's views for the top are those of the routed engine at the slow corner
+$(BUILD)/$(ENGINE)/abstract.lef: $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
+	cp $< $@
+$(BUILD)/$(ENGINE)/abstract.lib: $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib
+	cp $< $@
 
 # Targets by level and stage
 STAGES := synth:synth.v floorplan:1_floorplan.odb macros:2_macros.odb pdn:3_pdn.odb taps:4_taps.odb \
@@ -152,11 +151,105 @@ top-check: $(BUILD)/$(TOP)/8_place.odb
 	  --settings flow/$(TOP)/settings.tcl --lef $(PLATFORM)/lef --lef $(BUILD)/$(ENGINE)/abstract.lef
 
 # Later stages
-LATER := cts route views
-.PHONY: $(foreach stage,$(LATER),engine-$(stage) top-$(stage))
-$(foreach stage,$(LATER),engine-$(stage) top-$(stage)):
-	@echo "FAIL: $@ is not yet built; the flow ends at placement"
-	@exit 1
+BACKEND_COMMON = flow/backend.tcl flow/$*/backend.tcl $(BACKEND_EXTRA_$*)
+BACKEND_EXTRA_kf_engine :=
+BACKEND_EXTRA_kf_top := $(foreach corner,ss tt ff,$(BUILD)/$(ENGINE)/views/$(ENGINE)_$(corner).lib)
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MACROS_kf_engine :=
+GDS_MACROS_kf_top := $(BUILD)/$(ENGINE)/11_final.gds
+LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS_kf_engine := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+MACRO_LEFS_kf_top := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(BUILD)/$(ENGINE)/abstract.lef
+# The kit ships no layout for its SRAMs and regfiles, so their cells may stay empty in the GDS
+GDS_ALLOW_EMPTY := fake.*
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),$(PYTHON))
+CORNERS := ss tt ff
+
+# Stage summary with its time and peak memory appended
+define run_backend
+	$(call run_stage,$(1))
+	@cat $(BUILD)/$*/logs/$(1).time >> $(BUILD)/$*/reports/$(2)_summary.rpt
+endef
+
+$(BUILD)/%/hash/9_cts.md5: $(BUILD)/%/8_place.odb flow/cts.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+	$(content_hash)
+$(BUILD)/%/9_cts.odb: $(BUILD)/%/hash/9_cts.md5
+	$(call run_backend,cts,cts)
+
+$(BUILD)/%/hash/10_route.md5: $(BUILD)/%/9_cts.odb flow/route.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+	$(content_hash)
+$(BUILD)/%/10_route.odb: $(BUILD)/%/hash/10_route.md5
+	$(call run_backend,route,route)
+	@grep -E "overflow|violations" $(BUILD)/$*/reports/route_summary.rpt
+
+$(BUILD)/%/hash/11_final.md5: $(BUILD)/%/10_route.odb flow/final.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+	$(content_hash)
+$(BUILD)/%/11_final.odb: $(BUILD)/%/hash/11_final.md5
+	$(call run_backend,final,final)
+$(BUILD)/%/11_final.def $(BUILD)/%/11_final.v $(BUILD)/%/11_final.spef: $(BUILD)/%/11_final.odb
+	@test -f $@
+
+# GDS from the final DEF, the kit's cells and the macros' own layouts
+$(BUILD)/%/hash/gds.md5: $(BUILD)/%/11_final.def flow/gds.py $$(GDS_MACROS_$$*) FORCE
+	$(content_hash)
+$(BUILD)/%/11_final.gds: $(BUILD)/%/hash/gds.md5
+	@echo "running GDS merge of $*"
+	@/usr/bin/time -f "gds %e s %M KB" -o $(BUILD)/$*/logs/gds.time \
+	  $(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$*/11_final.def --top $* --output $@.new \
+	  --layers $(PLATFORM)/KLayout/asap7.lyt --lef $(LEF_FILES) $(MACRO_LEFS_$*) \
+	  --gds $(GDS_FILES) $(GDS_MACROS_$*) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/gds.log; echo "FAIL: GDS of $*"; exit 1; }
+	@cat $(BUILD)/$*/logs/gds.time
+	@mv $@.new $@
+
+# Hand-off views: abstract and constraints in one session, then a Liberty view for each corner alone
+define run_view
+	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/views
+	@echo "running $(1) view of $*"
+	@KF_LEVEL=$* KF_BUILD=$(BUILD)/$* KF_PLATFORM=$(PLATFORM) KF_THREADS=$(THREADS) KF_OUTLINE="$(OUTLINE)" \
+	  KF_VIEW=$(1) /usr/bin/time -f "view $(1) %e s %M KB" -o $(BUILD)/$*/logs/views_$(1).time \
+	  $(LAYOUT) flow/views.tcl > $(BUILD)/$*/logs/views_$(1).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/logs/views_$(1).log; echo "FAIL: $(1) view of $*"; exit 1; }
+	@cat $(BUILD)/$*/logs/views_$(1).time
+endef
+
+$(BUILD)/%/hash/views.md5: $(BUILD)/%/11_final.odb $(BUILD)/%/11_final.spef flow/views.tcl $$(FLOW_COMMON) \
+  $$(BACKEND_COMMON) FORCE
+	$(content_hash)
+$(BUILD)/%/views/abstract.done: $(BUILD)/%/hash/views.md5
+	$(call run_view,abstract)
+	@cp $(BUILD)/$*/11_final.v $(BUILD)/$*/views/$*.v
+	@cp $(BUILD)/$*/11_final.spef $(BUILD)/$*/views/$*.spef
+	@touch $@
+$(BUILD)/%/views/ss.done: $(BUILD)/%/hash/views.md5
+	$(call run_view,ss)
+	@touch $@
+$(BUILD)/%/views/tt.done: $(BUILD)/%/hash/views.md5
+	$(call run_view,tt)
+	@touch $@
+$(BUILD)/%/views/ff.done: $(BUILD)/%/hash/views.md5
+	$(call run_view,ff)
+	@touch $@
+
+$(BUILD)/$(ENGINE)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE)/views/abstract.done
+	@test -f $@
+$(BUILD)/$(ENGINE)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/views/%.done
+	@test -f $@
+
+.PHONY: $(foreach stage,cts route final gds views,engine-$(stage) top-$(stage)) handoff
+engine-cts: $(BUILD)/$(ENGINE)/9_cts.odb
+top-cts: $(BUILD)/$(TOP)/9_cts.odb
+engine-route: $(BUILD)/$(ENGINE)/10_route.odb
+top-route: $(BUILD)/$(TOP)/10_route.odb
+engine-final: $(BUILD)/$(ENGINE)/11_final.odb
+top-final: $(BUILD)/$(TOP)/11_final.odb
+engine-gds: $(BUILD)/$(ENGINE)/11_final.gds
+top-gds: $(BUILD)/$(TOP)/11_final.gds
+engine-views: $(foreach view,abstract $(CORNERS),$(BUILD)/$(ENGINE)/views/$(view).done)
+top-views: $(foreach view,abstract $(CORNERS),$(BUILD)/$(TOP)/views/$(view).done)
+
+# Every hand-off view of both levels
+handoff: engine-gds engine-views top-gds top-views
 
 # Both levels as far as the flow goes
 ci-flow:

@@ -6,7 +6,8 @@ set state_height 0.0
 foreach regfile [macros_of fakeregfile_64x64] {
   set regfile_width [microns [[$regfile getMaster] getWidth]]
   set regfile_height [microns [[$regfile getMaster] getHeight]]
-  set y [expr {$height - $regfile_height}]
+  # Put the M4 pins on the M4 tracks, which the router needs to reach them
+  set y [expr {floor(($height - $regfile_height) / 0.048) * 0.048}]
   set state_height $regfile_height
   place_macro -macro_name [$regfile getName] -location [list $state_x $y] -orientation MY -exact
   keep_out [expr {$state_x + $regfile_width}] $y [expr {$state_x + $regfile_width + $keepout}] $height

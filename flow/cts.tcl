@@ -1,0 +1,149 @@
+# Clock tree
+
+source flow/backend.tcl
+set corners {ss ff}
+open_corners 8_place $corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Price clock wires as M5
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Detach the SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers,
+# so they are hung on the register tree once it stands.
+set detached {}
+foreach inst [$block getInsts] {
+  if {![string match $sram_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin_name $sram_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend detached $iterm [$net getName]
+      $iterm disconnect
+    }
+  }
+}
+puts "detached [expr {[llength $detached] / 2}] SRAM clock pins"
+
+# Build the tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $max_skew -no_inverters
+
+# Loads of a net that lie outside the tree
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match BUF* [$master getName]] && ![$master isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Nets of the tree below a root net, through its buffers alone
+proc tree_nets {root} {
+  set nets [list $root]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        set below [$output getNet]
+        if {$below ne "NULL"} {
+          lappend nets $below
+          lappend pending $below
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Hang each SRAM on the net above the leaf whose registers lie nearest to it, through a buffer of its own
+# A leaf buffer can't take the SRAM's pin load on top of its registers, and the extra buffer puts the SRAM
+# at about the registers' latency.
+set sram_pins {}
+foreach {iterm root_name} $detached {
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm $root_name
+}
+dict for {inst_name pins} $sram_pins {
+  lassign $pins iterm root_name
+  lassign [iterm_location $iterm] pin_x pin_y
+  set best_net NULL
+  set best_distance inf
+  foreach net [tree_nets [$block findNet $root_name]] {
+    foreach sink [tree_sinks $net] {
+      lassign [iterm_location $sink] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_net $net
+      }
+    }
+  }
+  set driver [$best_net getFirstOutput]
+  set upper_net $best_net
+  if {$driver ne "NULL"} {
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+  }
+  set load_pins {}
+  foreach {iterm root_name} $pins {
+    $iterm connect $upper_net
+    lappend load_pins $inst_name/[[$iterm getMTerm] getName]
+  }
+  insert_buffer -load_pins $load_pins -buffer_cell $clock_root_buffer \
+    -location [list [microns $pin_x] [microns $pin_y]] -buffer_name sram_clkbuf -net_name sram_clknet
+  puts [format "%s on %s through a buffer, %.1f um from the nearest register of %s" $inst_name \
+    [$upper_net getName] [microns $best_distance] [$best_net getName]]
+}
+
+# Buffer a clock that got no tree
+# The tree builder leaves a clock of ten registers or fewer as one net, which sign-off takes for no tree.
+foreach clock [all_clocks] {
+  foreach port [get_ports -quiet [get_property $clock sources]] {
+    set net [$block findNet [get_property [get_nets -of_objects $port] name]]
+    set sinks [tree_sinks $net]
+    if {[llength $sinks] > 0 && [llength $sinks] == [llength [$net getITerms]]} {
+      set name [get_property $clock name]
+      insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${name}_root \
+        -net_name ${name}_root
+      puts "buffered $name with [llength $sinks] sinks"
+    }
+  }
+}
+
+# Buffer the scan enable, which case analysis hides from the port repair
+repair_design -case_ports
+detailed_placement
+
+# Repair against the port budgets of the built tree
+read_timing_after_tree
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage 9_cts
+
+# Reports
+estimate_parasitics -placement
+report_stage cts $corners

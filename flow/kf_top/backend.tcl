@@ -1,0 +1,27 @@
+# Arborvitae-KF top back-end settings
+
+# Macro views by corner, with the routed engine's own view of each corner
+# The SRAMs have a typical view only, so every corner reads it.
+set corner_macro_libs {}
+foreach corner {ss tt ff} {
+  dict set corner_macro_libs $corner [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_128x64.lib \
+    $engine_dir/views/kf_engine_$corner.lib]
+}
+set sram_masters {fakeram7_*}
+set sram_clock_pins {clk}
+
+# Clock tree
+set clock_layers M4-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set max_skew 30
+# SRAM inputs on ASAP7 need about 50 ps of hold at every corner
+set hold_margin 10
+
+# Routing
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Fill of each threshold voltage, since the rows take the implant of their neighbours
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

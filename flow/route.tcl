@@ -1,0 +1,64 @@
+# Routing
+
+source flow/backend.tcl
+set corners {ss ff}
+open_corners 9_cts $corners
+read_timing_after_tree
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route globally
+# Overflow stops the stage, because the route is only accepted without it.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# Repair antennas where the technology has rules
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers > 0} {
+  repair_antennas -ratio_margin 30
+} else {
+  puts "no antenna rules in the technology, antenna repair skipped"
+}
+
+# Route in detail
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_file $build_dir/reports/route_drc.rpt
+file delete $drc_file
+detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -verbose 1
+
+# Count the router's violations
+set violations 0
+if {[file exists $drc_file]} {
+  set drc [open $drc_file]
+  foreach line [split [read $drc] \n] {
+    if {[string match -nocase "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $drc
+}
+save_stage 10_route
+
+# Reports on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage route $corners [list "global overflow" 0 "router violations" $violations]
+if {$violations > 0} {
+  puts "FAIL: the router left $violations violations, listed in $drc_file"
+}
