@@ -43,19 +43,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# Drivers and loads of every port, and the scan and test ports, which the specification leaves to the design
+# Drivers and loads of every port, and the budgets of the scan ports in capture mode and of every port in shift
+# mode, which the specification leaves to the design
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3

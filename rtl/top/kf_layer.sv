@@ -97,9 +97,11 @@ module kf_layer (
   // Merge the strobed bytes into the row read in the cycle before
   always_comb begin
     ram_write_data = ram_read_data;
-    for (int b = 0; b < 4; b++) begin
-      if (table_strobe[b]) begin
-        ram_write_data[32*table_word + 8*b +: 8] = table_data[8*b +: 8];
+    for (int w = 0; w < 8; w++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (table_word == 3'(w) && table_strobe[b]) begin
+          ram_write_data[32*w + 8*b +: 8] = table_data[8*b +: 8];
+        end
       end
     end
   end
@@ -133,9 +135,21 @@ module kf_layer (
     end
   end
 
+  // Select the addressed word of the row
+  logic [31:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (table_word == 3'(w)) begin
+        read_word = ram_read_data[32*w +: 32];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (table_read_done) begin
-      table_read_data <= ram_read_data[32*table_word +: 32];
+      table_read_data <= read_word;
     end
   end
 
