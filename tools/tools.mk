@@ -8,3 +8,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 
 # Layout: one Tcl script a stage
 LAYOUT = laypnr -exit
+
+# Simulation: RTL in four states, and placed netlists with the kit's cell models and no timing.
+# The checks fill in {files}, {top} and {seed}.
+SIMULATE = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -f {files} --top {top} --seed {seed}
+SIMULATE_NETLIST = poppy sim --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps -f {files} --top {top} --seed {seed}
