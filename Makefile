@@ -180,7 +180,7 @@ $(BUILD)/%/hash/10_route.md5: $(BUILD)/%/9_cts.odb flow/route.tcl $$(FLOW_COMMON
 	$(content_hash)
 $(BUILD)/%/10_route.odb: $(BUILD)/%/hash/10_route.md5
 	$(call run_backend,route,route)
-	@grep -E "overflow|violations" $(BUILD)/$*/reports/route_summary.rpt
+	@grep -E "overflow|violations|faults" $(BUILD)/$*/reports/route_summary.rpt
 
 $(BUILD)/%/hash/11_final.md5: $(BUILD)/%/10_route.odb flow/final.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
 	$(content_hash)
@@ -265,8 +265,8 @@ bench:
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci-function ci-early ci-slack ci
 ci-function:
-	signoff run signoff/$(ENGINE).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(ENGINE).function
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP).function
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(ENGINE).function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(TOP).function
 
 # Constraints and taps of the placed levels
 ci-early: ci-flow
@@ -279,3 +279,17 @@ ci-slack: ci-flow
 	$(PYTHON) scripts/check_slack.py --level $(TOP) --summary $(BUILD)/$(TOP)/reports/place_summary.rpt
 
 ci: ci-function ci-flow ci-slack ci-early
+
+# Scan shift through every chain of a placed level, and four-state outputs after reset
+# The scan checks read the placed databases as they are and never run the flow.
+CHECKS := /var/cache/arborvitae/scratch/checks
+CHECK_THREADS := 4
+.PHONY: scan-check-engine scan-check-top xcheck
+scan-check-engine:
+	$(PYTHON) scripts/scan_shift.py --level $(ENGINE) --build $(BUILD) --scratch $(CHECKS)/scan \
+	  --platform $(PLATFORM) --layout "$(LAYOUT)" --simulate "$(SIMULATE_NETLIST)" --threads $(CHECK_THREADS)
+scan-check-top:
+	$(PYTHON) scripts/scan_shift.py --level $(TOP) --build $(BUILD) --scratch $(CHECKS)/scan \
+	  --platform $(PLATFORM) --layout "$(LAYOUT)" --simulate "$(SIMULATE_NETLIST)" --threads $(CHECK_THREADS)
+xcheck:
+	$(PYTHON) scripts/xcheck.py --scratch $(CHECKS)/xcheck --simulate "$(SIMULATE)"

@@ -6,6 +6,39 @@ open_corners 9_cts $corners
 read_timing_after_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep vias off the pin columns of macros whose supply rails start beside their pins
+# A via onto such a pin needs an M4 patch for its minimum area, and the patch reaches the rail. Blocking
+# M5 over the pin column makes the router reach those pins along M4 from outside the macro.
+set block [ord::get_db_block]
+set pin_column_reach 0.08
+set pin_column_blockages {}
+foreach inst [$block getInsts] {
+  if {![string match $rail_pin_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set column {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$column eq {}} {
+      set column $edges
+    } else {
+      lassign $column x1 y1 x2 y2
+      set column [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
+        [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
+    }
+  }
+  set reach [expr {round($pin_column_reach * [$block getDbUnitsPerMicron])}]
+  lassign $column x1 y1 x2 y2
+  lappend pin_column_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [expr {$x1 - $reach}] $y1 [expr {$x2 + $reach}] $y2]
+  puts [format "M5 blocked over the pin column of %s from %.3f to %.3f" [$inst getName] \
+    [microns [expr {$x1 - $reach}]] [microns [expr {$x2 + $reach}]]]
+}
+
 # Route globally
 # Overflow stops the stage, because the route is only accepted without it.
 foreach {layer adjustment} $route_adjustments {
@@ -43,22 +76,46 @@ file delete $drc_file
 detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -verbose 1
 
-# Count the router's violations
-set violations 0
-if {[file exists $drc_file]} {
-  set drc [open $drc_file]
-  foreach line [split [read $drc] \n] {
+# Drop the pin column blockages, which only steer the router
+foreach obstruction $pin_column_blockages {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Violations listed in a router report, which must exist even when empty
+proc count_violations {report_file} {
+  if {![file exists $report_file]} {
+    error "FAIL: no violation report $report_file"
+  }
+  set count 0
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
     if {[string match -nocase "*violation type*" $line]} {
-      incr violations
+      incr count
     }
   }
-  close $drc
+  close $report
+  return $count
 }
+
+# Count the router's violations, then check the routed layout again without the blockages
+set violations [count_violations $drc_file]
+set check_file $build_dir/reports/route_check.rpt
+file delete $check_file
+drt::check_drc -output_file $check_file
+set checked [count_violations $check_file]
+set wiring_faults [check_wiring]
 save_stage 10_route
 
 # Reports on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage route $corners [list "global overflow" 0 "router violations" $violations]
+report_stage route $corners [list "global overflow" 0 "router violations" $violations \
+  "checked violations" $checked "wiring faults" $wiring_faults]
 if {$violations > 0} {
   puts "FAIL: the router left $violations violations, listed in $drc_file"
+}
+if {$checked > 0} {
+  puts "FAIL: the check found $checked violations, listed in $check_file"
+}
+if {$wiring_faults > 0} {
+  puts "FAIL: the wiring has $wiring_faults opens or dead ends"
 }

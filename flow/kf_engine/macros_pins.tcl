@@ -36,6 +36,19 @@ foreach inst [concat [macros_of fakeregfile_128x64] [macros_of fakeregfile_64x64
 # Keep rows out of the pin keep-outs, and drop rows too short for a tap
 cut_rows -halo_width_x $keepout -halo_width_y $row_halo -row_min_width 14
 
+# Drop the rows along the south and north edges
+# Their rails, and the via stacks onto them, would stand out past the outline, and the abstract would
+# then block the pins' way out at the top.
+set edge_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+    odb::dbRow_destroy $row
+    incr edge_rows
+  }
+}
+puts "dropped $edge_rows rows along the edges"
+
 # Signal pins on the south edge
 # Measurements enter west of the queue, the broadcast in the middle and results leave at the east end.
 set lane_end [expr {$queue_x - $keepout}]
@@ -45,5 +58,14 @@ set_io_pin_constraint -region bottom:[expr {$queue_x + $queue_width}]-$broadcast
   -pin_names [concat [ports_matching par_*] [ports_matching clk] [ports_matching rst_n] [ports_matching scan_*]]
 set_io_pin_constraint -region bottom:$broadcast_end-$width \
   -pin_names [concat [ports_matching res_*] [ports_matching err*]]
+
+# Keep pins off the strap pairs
+# Each strap carries a via stack down to the edge rail, and a pin beside it has no clean access.
+set strap_gaps {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  set gap_start [expr {max(0.0, $x - $strap_width - $strap_clearance)}]
+  set gap_end [expr {min($width, $x + 2 * $strap_width + $strap_spacing + $strap_clearance)}]
+  lappend strap_gaps -exclude [format "bottom:%.3f-%.3f" $gap_start $gap_end]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude left:* -exclude right:* -exclude top:*
+  -exclude left:* -exclude right:* -exclude top:* {*}$strap_gaps

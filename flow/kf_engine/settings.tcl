@@ -34,6 +34,14 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M6
 
+# Core straps on M5, paired VSS and VDD
+set strap_pitch 4.32
+set strap_offset 1.08
+set strap_width 0.12
+set strap_spacing 0.072
+# Pins keep this clear of each strap pair, whose via stacks reach the die edge
+set strap_clearance 0.2
+
 # Regfiles
 # The queue sits at the pin edge at this share of the width, with the input lanes west of it.
 set queue_share 0.30

@@ -19,6 +19,8 @@ set max_skew 30
 set hold_margin 10
 
 # Routing
+# Macros whose M4 supply rails start 0.024 um from their signal pins
+set rail_pin_masters {fakeram7_128x64}
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 # Fill of each threshold voltage, since the rows take the implant of their neighbours
 set fill_cells {}

@@ -35,10 +35,11 @@ proc top_plan {} {
     set east_strip [expr {$east_strip + $widen / 2}]
     set die_width [expr {$die_width + $widen}]
   }
-  set west_strip [expr {ceil($west_strip / 0.054) * 0.054}]
+  # Put the west engines on the site and M5 track grid, and the north ones on the row and M4 track grid
+  set west_strip [expr {ceil($west_strip / 0.432) * 0.432}]
   set east_strip [expr {ceil($east_strip / 0.054) * 0.054}]
   set die_width [expr {$west_strip + 2 * $engine_width + $engine_channel + $east_strip}]
-  set die_height [expr {ceil($die_width / $aspect / 1.08) * 1.08}]
+  set die_height [expr {ceil($die_width / $aspect / 2.16) * 2.16}]
   set spine [expr {$die_height - 2 * $engine_height}]
 }
 
@@ -53,6 +54,16 @@ set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M9
+
+# Core straps on M5, paired VSS and VDD
+set strap_pitch 4.32
+set strap_offset 1.08
+set strap_width 0.12
+set strap_spacing 0.072
+# Pins keep this clear of each strap pair, and of the engines' edges
+set strap_clearance 0.2
+set pin_margin 1.0
+
 set keepout 3.0
 set row_halo 2.0
 
