@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/kf_engine/synth.v"
-def = "build/kf_engine/final.def"
-gds = "build/kf_engine/final.gds"
+def = "build/kf_engine/11_final.def"
+gds = "build/kf_engine/11_final.gds"
 
 [[mode]]
 name = "func"

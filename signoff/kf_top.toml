@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/kf_top/synth.v"
-def = "build/kf_top/final.def"
-gds = "build/kf_top/final.gds"
+def = "build/kf_top/11_final.def"
+gds = "build/kf_top/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,8 +34,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "kf_engine"
 lef = "build/kf_engine/views/kf_engine.lef"
-gds = "build/kf_engine/final.gds"
-lib = { slow = "build/kf_engine/views/kf_engine_slow.lib", fast = "build/kf_engine/views/kf_engine_fast.lib", typical = "build/kf_engine/views/kf_engine_typical.lib" }
+gds = "build/kf_engine/11_final.gds"
+lib = { slow = "build/kf_engine/views/kf_engine_ss.lib", fast = "build/kf_engine/views/kf_engine_ff.lib", typical = "build/kf_engine/views/kf_engine_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
