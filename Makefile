@@ -253,8 +253,8 @@ handoff: engine-gds engine-views top-gds top-views
 
 # Both levels as far as the flow goes
 ci-flow:
-	$(MAKE) engine-place engine-check engine-abstract
-	$(MAKE) top-place top-check
+	$(MAKE) engine-route engine-check engine-abstract
+	$(MAKE) top-route top-check
 
 # Testbench in the simulator, every run
 .PHONY: bench
@@ -275,10 +275,15 @@ ci-early: ci-flow
 
 # Placed slack against the pending list
 ci-slack: ci-flow
-	$(PYTHON) scripts/check_slack.py --level $(ENGINE) --summary $(BUILD)/$(ENGINE)/reports/place_summary.rpt
-	$(PYTHON) scripts/check_slack.py --level $(TOP) --summary $(BUILD)/$(TOP)/reports/place_summary.rpt
+	$(PYTHON) scripts/check_slack.py --level $(ENGINE) --stage route --summary $(BUILD)/$(ENGINE)/reports/route_summary.rpt
+	$(PYTHON) scripts/check_slack.py --level $(TOP) --stage route --summary $(BUILD)/$(TOP)/reports/route_summary.rpt
 
-ci: ci-function ci-flow ci-slack ci-early
+# Scan shift and four-state checks on what the flow placed
+.PHONY: ci-checks
+ci-checks: ci-flow
+	$(MAKE) scan-check-engine scan-check-top xcheck
+
+ci: ci-function ci-flow ci-slack ci-checks ci-early
 
 # Scan shift through every chain of a placed level, and four-state outputs after reset
 # The scan checks read the placed databases as they are and never run the flow.

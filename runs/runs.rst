@@ -97,3 +97,47 @@ until routing.
      -
      - 10,754
      - `r04_one_lane_placement.rst`
+   * - R05
+     - 403f888
+     - kf_top
+     - placement
+     - -61.1
+     - -10.5
+     -
+     -
+     -
+     - 10,799
+     - `r05_top_pipelining.rst`
+   * - R06
+     - e7d571d
+     - kf_engine
+     - routing
+     - +15.7
+     - 0.0
+     - +3.5
+     - 0
+     - 0
+     - 11,643
+     - `r06_routing.rst`
+   * - R06
+     - e7d571d
+     - kf_top
+     - routing
+     - -131.0
+     - -15.6
+     - +7.2
+     - 0
+     - 0
+     - 12,507
+     - `r06_routing.rst`
+   * - R07
+     - 8b596c6
+     - kf_engine
+     - sign-off
+     - +25.8
+     - 0.0
+     - +2.6
+     - 0
+     - 0
+     - 11,584
+     - `r07_engine_signoff.rst`

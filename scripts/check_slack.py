@@ -1,18 +1,34 @@
 #!/usr/bin/env python3
-# Placed slack against the pending list
+# Stage figures against the pending list
 
 import argparse
 import re
 import sys
 
+# Summary line, pending key and the worst value that passes
+FIGURES = {
+    "setup WNS (ps)": ("setup", 0.0),
+    "setup WNS ss (ps)": ("setup", 0.0),
+    "hold WNS ff (ps)": ("hold", 0.0),
+    "hold WNS ss (ps)": ("hold", 0.0),
+    "global overflow": ("overflow", 0.0),
+    "router violations": ("drc", 0.0),
+    "checked violations": ("drc", 0.0),
+}
+AT_MOST = {"overflow", "drc"}
 
-def read_wns(path):
+
+def read_summary(path):
+    figures = {}
     with open(path) as report:
         for line in report:
-            match = re.match(r"setup WNS \(ps\)\s+(-?[0-9.]+)\s*$", line)
-            if match:
-                return float(match.group(1))
-    raise ValueError(f"{path}: no setup WNS line")
+            for label in FIGURES:
+                match = re.match(re.escape(label) + r"\s+(-?[0-9.]+)\s*$", line)
+                if match:
+                    figures[label] = float(match.group(1))
+    if not figures:
+        raise ValueError(f"{path}: no figure found")
+    return figures
 
 
 def pending_keys(path):
@@ -28,31 +44,44 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    # Read the figure and the listed misses
+    # Read the figures and the listed misses
     try:
-        wns = read_wns(args.summary)
+        figures = read_summary(args.summary)
         keys = pending_keys(args.pending)
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
 
-    key = f"{args.level}_place_setup"
-    print(f"{args.level}: placed setup WNS {wns:.1f} ps")
-    if wns >= 0:
-        if key in keys:
-            print(f"FAIL: {key} is listed as pending, but the slack is met; remove the row")
-            return 1
-        print(f"PASS: {args.level} placed setup met")
-        return 0
-    if key in keys:
-        print(f"PASS: negative slack is listed as {key}")
-        return 0
-    print(f"FAIL: negative slack of {args.level} is not listed as {key}")
-    return 1
+    # Judge each kind of figure once, by its worst value
+    failed = 0
+    worst = {}
+    for label, value in figures.items():
+        kind = FIGURES[label][0]
+        if kind in AT_MOST:
+            worst[kind] = max(worst.get(kind, value), value)
+        else:
+            worst[kind] = min(worst.get(kind, value), value)
+    for kind, value in sorted(worst.items()):
+        key = f"{args.level}_{args.stage}_{kind}"
+        missed = value > 0 if kind in AT_MOST else value < 0
+        listed = key in keys
+        if missed and listed:
+            print(f"PASS: {args.level} {args.stage} {kind} {value:g} is listed as {key}")
+        elif missed:
+            print(f"FAIL: {args.level} {args.stage} {kind} {value:g} is not listed as {key}")
+            failed += 1
+        elif listed:
+            print(f"FAIL: {key} is listed as pending, but {kind} is met ({value:g}); remove the row")
+            failed += 1
+        else:
+            print(f"PASS: {args.level} {args.stage} {kind} {value:g}")
+    print(f"{len(worst) - failed} passed, {failed} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
