@@ -65,7 +65,8 @@
       "+test=reset_partial",
       "+test=axi",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=lost_words"
     ]
   },
   "spec": "doc/plan.rst",

@@ -256,14 +256,20 @@ module kf_tb;
         drop_requests();
         return;
       end
+      // Change the payload once it is taken, as a master may, so that the
+      // access must run from what was captured at the handshake.
       if (address_now) begin
         address_taken = 1'b1;
         s_axi_awvalid = 1'b0;
         s_axi_arvalid = 1'b0;
+        s_axi_awaddr = address ^ 12'hA5C;
+        s_axi_araddr = address ^ 12'h5A4;
       end
       if (data_now) begin
         data_taken = 1'b1;
         s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~data;
+        s_axi_wstrb = ~strobe;
       end
       waited++;
       if (waited > AXI_WAIT) begin
@@ -1005,6 +1011,137 @@ module kf_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // lost words
+
+  // Write plain layer rows, so results do not depend on the start state
+  task automatic write_plain_rows();
+    for (int r = 0; r < 36; r++) begin
+      write_register(LAYER_ADDR + 12'(32 * r), {16'hFFFF, 16'h0100}, 4'hF, OKAY);
+      write_register(LAYER_ADDR + 12'(32 * r + 4), 32'h10, 4'hF, OKAY);
+      write_register(LAYER_ADDR + 12'(32 * r + 8), 32'h10, 4'hF, OKAY);
+      write_register(LAYER_ADDR + 12'(32 * r + 12), 32'h1_0000, 4'hF, OKAY);
+      write_register(LAYER_ADDR + 12'(32 * r + 16), 32'h1_0000, 4'hF, OKAY);
+    end
+  endtask
+
+  function automatic logic [79:0] lost_word(int cluster, int layer);
+    int energy;
+    energy = 300 + ((cluster * 37 + layer * 11) % 256);
+    return input_word(1, cluster, layer, energy, energy * (cluster - 10) * 8, energy * (layer - 18) * 4);
+  endfunction
+
+  // Fill the staging FIFO of each engine with a burst of four words a cycle,
+  // so that the layer 0 word of a new cluster that comes next is lost there.
+  // The distributor has opened that cluster on a slot untouched since the
+  // reset, so its later layers must start from a clear status: 35 measured
+  // layers and no start beyond the last layer. The event has 64 clusters, so
+  // every engine also uses its last slot.
+  task automatic run_lost_words();
+    logic [3:0][79:0] data;
+    logic [79:0] pending [$];
+    logic [127:0] word;
+    longint limit;
+    int results;
+    int id;
+    int expected_engine;
+    int expected_count;
+
+    watchdog_cycles = 60000;
+    reset_both(40);
+    write_plain_rows();
+    monitor_mode = COLLECT;
+    idle_cycles(8);
+
+    // primer event, discarded after the reset
+    send_word(0, input_word(0, 0, 0, 300, 0, 0));
+    idle_cycles(20);
+
+    // open clusters 0 to 15, cluster c on engine c % 4 at slot c / 4
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++)
+        data[s] = lost_word(4 * c + s, 0);
+      drive_cycle(4'hF, data);
+    end
+    idle_cycles(30);
+
+    // Burst each engine, then lose the layer 0 word of cluster 16 + e. The
+    // free count is taken before the cycle's move to the queue, so the FIFO
+    // stands at 4, 7, 10, 13 and 15 words and then has room for one word,
+    // layer 5 of cluster e + 12 on the first lane.
+    for (int e = 0; e < 4; e++) begin
+      for (int layer = 1; layer <= 5; layer++) begin
+        for (int s = 0; s < 4; s++)
+          data[s] = lost_word(4 * s + e, layer);
+        drive_cycle(layer < 5 ? 4'hF : 4'h7, data);
+      end
+      data[0] = lost_word(e + 12, 5);
+      data[1] = lost_word(16 + e, 0);
+      drive_cycle(4'h3, data);
+      idle_cycles(60);
+    end
+    $display("four bursts sent at cycle %0d", cycle);
+
+    // open clusters 20 to 63, so that every engine reaches slot 15
+    for (int c = 20; c < 64; c += 4) begin
+      for (int s = 0; s < 4; s++)
+        data[s] = lost_word(c + s, 0);
+      drive_cycle(4'hF, data);
+    end
+
+    // remaining layers at four words a cycle, one layer every 40 cycles
+    for (int layer = 1; layer < 36; layer++) begin
+      pending.delete();
+      for (int c = 16; c < 20; c++)
+        pending.push_back(lost_word(c, layer));
+      if (layer > 5)
+        for (int c = 0; c < 16; c++)
+          pending.push_back(lost_word(c, layer));
+      for (int c = 20; c < 64; c++)
+        pending.push_back(lost_word(c, layer));
+      for (int k = 0; k < pending.size(); k += 4) begin
+        for (int s = 0; s < 4; s++)
+          data[s] = pending[k + s];
+        drive_cycle(4'hF, data);
+      end
+      idle_cycles(40 - (pending.size() + 3) / 4);
+    end
+
+    // the next event closes the cluster set
+    send_word(0, input_word(2, 0, 0, 300, 0, 0));
+    idle_cycles(1);
+    limit = cycle + 3000;
+    while (received_word.size() < 64 && cycle < limit)
+      @(posedge clk);
+    idle_cycles(10);
+    $display("%0d results by cycle %0d", received_word.size(), cycle);
+
+    // results of the event, in cluster order
+    results = 0;
+    foreach (received_word[i]) begin
+      word = received_word[i];
+      if (int'(word[125:122]) != 1)
+        continue;
+      id = int'(word[121:116]);
+      expected_engine = id % 4;
+      expected_count = (id >= 16 && id < 20) ? 35 : 36;
+      if (id != results)
+        fail($sformatf("result %0d is for cluster %0d:%s", results, id, result_text(word)));
+      else if (word[108] || word[107] || int'(word[127:126]) != expected_engine || int'(word[115:110]) != expected_count
+               || int'(word[105:100]) > 35)
+        fail($sformatf("cluster %0d expected engine %0d with %0d measured layers:%s", id, expected_engine, expected_count,
+                       result_text(word)));
+      results++;
+    end
+    if (results != 64)
+      fail($sformatf("%0d results for the event, 64 clusters sent", results));
+
+    // one staging overflow in every engine and nothing else
+    check_register(STATUS_ADDR, 32'h0000_1111, "STATUS after the bursts");
+    check_register(DROPPED_ADDR, 32'h0, "DROPPED after the bursts");
+    monitor_mode = IGNORE;
+  endtask
+
+  // ---------------------------------------------------------------------
   // bench-made traffic for the reset run
 
   bit traffic_on = 1'b0;
@@ -1224,14 +1361,7 @@ module kf_tb;
     monitor_mode = GROUPS;
     reset_both(40);
 
-    // plain layer rows, so results do not depend on the start state
-    for (int r = 0; r < 36; r++) begin
-      write_register(LAYER_ADDR + 12'(32 * r), {16'hFFFF, 16'h0100}, 4'hF, OKAY);
-      write_register(LAYER_ADDR + 12'(32 * r + 4), 32'h10, 4'hF, OKAY);
-      write_register(LAYER_ADDR + 12'(32 * r + 8), 32'h10, 4'hF, OKAY);
-      write_register(LAYER_ADDR + 12'(32 * r + 12), 32'h1_0000, 4'hF, OKAY);
-      write_register(LAYER_ADDR + 12'(32 * r + 16), 32'h1_0000, 4'hF, OKAY);
-    end
+    write_plain_rows();
 
     traffic_on = 1'b1;
     fork
@@ -1367,6 +1497,8 @@ module kf_tb;
       run_axi();
     else if (test_name == "resets")
       run_resets();
+    else if (test_name == "lost_words")
+      run_lost_words();
     else
       fail($sformatf("unknown test '%s'", test_name));
     finish_run();
