@@ -1,9 +1,14 @@
 R07: first whole sign-off of the engine
 =======================================
 
-The routed engine of R06 (commit 8b596c6) was run through the whole
-sign-off. Every check passed or had nothing to judge, except the mutation
-check and the record of figures::
+The routed engine of R06 was run through the whole sign-off twice: first on
+the working build of commit 8b596c6, then with ``--record`` on a clean clone
+and a fresh build of commit e7d571d, which gave the same figures to the last
+digit. Every check passed or had nothing to judge, except the mutation check.
+The first run also failed the record of figures, because ``runs/signoff.csv``
+had no row yet. The second wrote that row and ended with ``SIGNOFF OPEN``,
+with the mutation check listed in ``signoff/pending``. The lines of the
+first run::
 
    PASS  placement    4 of 4 items passed
    PASS  size         2 of 2 items passed   (60522 of the 150000 cells planned)
@@ -24,6 +29,10 @@ check and the record of figures::
    PASS  ir           2 of 2 items passed
    ERROR record       runs/signoff.csv has no row for kf_engine
    SIGNOFF FAIL kf_engine (not signed off): 26 passed; failed: mutants, record
+
+and the last line of the second::
+
+   SIGNOFF OPEN kf_engine (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ==========================  ================  ==========================
 Figure                      Limit             Measured
