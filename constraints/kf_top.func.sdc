@@ -64,8 +64,7 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # Each reset is asserted asynchronously and released through a two-stage synchronizer, so only its wire
 # length matters. Bound it to one core period and drop the hold check.
 set_max_delay 891.1 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] -to [all_registers]
-# The valid and ready outputs are forced low by their own reset, so give that path one cycle of its clock
-set_max_delay 891.1 -from [get_ports rst_n] -to [get_ports res_valid]
+# The AXI valid and ready outputs are forced low by their own reset, so give that path one AXI cycle
 set_max_delay 1782.5 -from [get_ports axi_rst_n] -to $axi_outputs
 # Hold is meaningless on an asynchronous input that a synchronizer takes
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

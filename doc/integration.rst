@@ -55,7 +55,9 @@ Test
 ----
 
 ``test_mode`` is 0 in functional operation and 1 in scan shift, where it
-bypasses the reset synchronizers. ``scan_en`` is 0 in functional operation.
+bypasses the reset synchronizers of the logic. The synchronizer that forces
+``res_valid`` low is not bypassed, so that ``rst_n`` never reaches the result
+port through a path across the die. ``scan_en`` is 0 in functional operation.
 The block has 36 chains: bits 3 to 0 of ``scan_in`` and ``scan_out`` are the
 top's own chains and bits 4 + 8k to 11 + 8k are those of engine k. A chain
 output inverts its input, because the kit's scan flop has only an inverting

@@ -405,7 +405,8 @@ synchronizer in its own domain, then distributed as a registered synchronous
 reset. Each reset is also synchronized into the other domain. Both halves of
 ``u_axi_cdc`` are cleared while either reset is asserted. The valid and ready
 outputs of a domain are forced low by its own asynchronously asserted reset.
-In test mode the synchronizers are bypassed. Every clock-gate wrapper adds
+In test mode the synchronizers of the logic are bypassed, but not the one that
+forces ``res_valid`` low. Every clock-gate wrapper adds
 the synchronized reset to its enable.
 
 The minimum lengths are in the interface document.

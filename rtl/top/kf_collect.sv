@@ -219,6 +219,14 @@ module kf_collect (
     assign finished[c] = finished_mask;
   end
 
+  // Hold a copy of the timeout beside the timers
+  // The register block lies far off, and a new timeout taking effect a cycle later does no harm.
+  logic [15:0] timeout_held;
+
+  always_ff @(posedge clk) begin
+    timeout_held <= timeout;
+  end
+
   // Choose the event to read out
   logic [3:0] complete;
   logic [3:0] expired;
@@ -226,7 +234,7 @@ module kf_collect (
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       complete[c] = closed[c] && ((opened[c] & ~finished[c]) == 64'd0);
-      expired[c] = (timer[c] >= timeout);
+      expired[c] = (timer[c] >= timeout_held);
     end
   end
 

@@ -457,23 +457,30 @@ module kf_dist (
   end
 
   // Register the decision
-  logic [15:0] lane_valid [DELAY];
+  logic [15:0] lane_valid [1:DELAY-1];
   logic [kf_pkg::MEAS_WIDTH-1:0] lane_word [DELAY][4];
   logic [5:0]  lane_id [DELAY][4];
   logic [1:0]  lane_tag [DELAY][4];
 
+  // The first valid stage is read from the registered decision, to keep the decision path short
+  logic [15:0] lane_valid_first;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        lane_valid_first[4*e + k] = written_accept[k] && (written_engine[k] == 2'(e));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int s = 0; s < DELAY; s++) begin
+      for (int s = 1; s < DELAY; s++) begin
         lane_valid[s] <= '0;
       end
     end else begin
-      for (int e = 0; e < 4; e++) begin
-        for (int k = 0; k < 4; k++) begin
-          lane_valid[0][4*e + k] <= accept[k] && (engine[k] == 2'(e));
-        end
-      end
-      for (int s = 1; s < DELAY; s++) begin
+      lane_valid[1] <= lane_valid_first;
+      for (int s = 2; s < DELAY; s++) begin
         lane_valid[s] <= lane_valid[s-1];
       end
     end
@@ -543,12 +550,17 @@ module kf_dist (
   end
 
   // Report drops and broadcasts
+  // The drop count lags the decision by a cycle, to keep the adder off the decision path.
+  logic [3:0] drop_held;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      drop_held <= '0;
       dropped_words <= '0;
       request_valid <= '0;
     end else begin
-      dropped_words <= 3'(drop[0]) + 3'(drop[1]) + 3'(drop[2]) + 3'(drop[3]);
+      drop_held <= drop;
+      dropped_words <= 3'(drop_held[0]) + 3'(drop_held[1]) + 3'(drop_held[2]) + 3'(drop_held[3]);
       request_valid <= request;
     end
   end

@@ -620,12 +620,14 @@ module kf_top (
   // Gate the result valid with a synchronizer of its own
   // It sits beside the result pins, because the core synchronizer is at the far corner and the output
   // leaves little of the cycle. It releases on the same edge as the core synchronizer.
+  // Its test bypass is held off, because the bypass would run the reset port across the die to the
+  // result pin within the output budget. Its flops still clear from the port in every mode.
   logic result_rst_n_sync;
 
   kf_reset_sync u_result_reset_sync (
     .clk(clk),
     .async_rst_n(rst_n),
-    .test_mode(test_mode),
+    .test_mode(1'b0),
     .rst_n_out(result_rst_n_sync)
   );
 
