@@ -141,3 +141,25 @@ until routing.
      - 0
      - 11,584
      - `r07_engine_signoff.rst`
+   * - R08
+     - e7d571d
+     - kf_top
+     - sign-off
+     - -133.0
+     -
+     - -267.5
+     - 0
+     - 0
+     - 12,358
+     - `r08_top_signoff.rst`
+   * - R09
+     - 9f9d3de
+     - kf_top
+     - routing
+     - +25.1
+     - 0.0
+     - +7.5
+     - 0
+     - 0
+     - 15,291
+     - `r09_top_closure.rst`
