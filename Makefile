@@ -287,7 +287,7 @@ ci: ci-function ci-flow ci-slack ci-checks ci-early
 
 # Scan shift through every chain of a placed level, and four-state outputs after reset
 # The scan checks read the placed databases as they are and never run the flow.
-CHECKS := /var/cache/arborvitae/scratch/checks
+CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
 .PHONY: scan-check-engine scan-check-top xcheck
 scan-check-engine:
@@ -298,3 +298,12 @@ scan-check-top:
 	  --platform $(PLATFORM) --layout "$(LAYOUT)" --simulate "$(SIMULATE_NETLIST)" --threads $(CHECK_THREADS)
 xcheck:
 	$(PYTHON) scripts/xcheck.py --scratch $(CHECKS)/xcheck --simulate "$(SIMULATE)"
+
+# Whole sign-off of both levels from the built views, then the project's own checks
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	signoff run signoff/$(ENGINE).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) scan-check-engine scan-check-top xcheck || status=1; \
+	exit $$status
