@@ -1,6 +1,7 @@
 """GDS merge of a routed level"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -19,12 +20,16 @@ def main():
     args = parser.parse_args()
 
     # Read the DEF with absolute LEF paths
-    # The technology file names its LEFs relative to the DEF's folder, and a DEF read from elsewhere
-    # would lose its vias with only a warning.
+    # The reader takes LEF paths relative to the DEF's folder and skips a missing LEF with only a warning,
+    # so a block's abstract would become an empty cell placed without its size.
+    missing = [path for path in args.lef + args.gds if not os.path.isfile(path)]
+    if missing:
+        print(f"FAIL: missing {' '.join(missing)}")
+        return 1
     technology = db.Technology()
     technology.load(args.layers)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
     layout.read(args.def_file, options)
