@@ -176,7 +176,13 @@ $(BUILD)/%/hash/9_cts.md5: $(BUILD)/%/8_place.odb flow/cts.tcl $$(FLOW_COMMON) $
 $(BUILD)/%/9_cts.odb: $(BUILD)/%/hash/9_cts.md5
 	$(call run_backend,cts,cts)
 
-$(BUILD)/%/hash/10_route.md5: $(BUILD)/%/9_cts.odb flow/route.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+$(BUILD)/%/hash/9_shift.md5: $(BUILD)/%/9_cts.odb flow/shift_hold.tcl constraints/%.shift.sdc $$(FLOW_COMMON) \
+  $$(BACKEND_COMMON) FORCE
+	$(content_hash)
+$(BUILD)/%/9_shift.odb: $(BUILD)/%/hash/9_shift.md5
+	$(call run_backend,shift_hold,shift)
+
+$(BUILD)/%/hash/10_route.md5: $(BUILD)/%/9_shift.odb flow/route.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
 	$(content_hash)
 $(BUILD)/%/10_route.odb: $(BUILD)/%/hash/10_route.md5
 	$(call run_backend,route,route)

@@ -39,6 +39,7 @@ proc read_timing_after_tree {} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  free_test_controls
 }
 
 # Area of the cells, the macros and the fill

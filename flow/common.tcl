@@ -24,10 +24,21 @@ proc read_libraries {} {
   }
 }
 
+# Leave the test controls free in the flow
+# Case analysis would hide the scan enable tree from repair and the shift paths from hold repair, while
+# sign-off holds each control at its mode's value. The hand-off views keep the mode's constants.
+set free_test_controls 1
+proc free_test_controls {} {
+  if {$::free_test_controls} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+}
+
 # Constraints and wire values for timing
 proc read_timing {} {
   global sdc_file platform_dir
   read_sdc $sdc_file
+  free_test_controls
   source $platform_dir/setRC.tcl
   source flow/dont_use.tcl
   set_dont_use $dont_use_cells

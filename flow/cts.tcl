@@ -129,10 +129,6 @@ foreach clock [all_clocks] {
   }
 }
 
-# Buffer the scan enable, which case analysis hides from the port repair
-repair_design -case_ports
-detailed_placement
-
 # Repair against the port budgets of the built tree
 read_timing_after_tree
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 set corners {ss ff}
-open_corners 9_cts $corners
+open_corners 9_shift $corners
 read_timing_after_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -1,6 +1,7 @@
 # Hand-off views
 
 source flow/backend.tcl
+set free_test_controls 0
 set view $::env(KF_VIEW)
 file mkdir $build_dir/views
 
