@@ -45,7 +45,9 @@ read_rtl -top $top {*}$::env(KF_SOURCES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(KF_SDC)
 
-synthesize -effort $::env(KF_EFFORT)
+# Keep the inner stages, which guide the equivalence check and leave the netlist as it is
+file delete -force $out_dir/stages
+synthesize -effort $::env(KF_EFFORT) -stages $out_dir/stages
 
 # Reports and netlist
 report_results > $out_dir/reports/synth_results.rpt
