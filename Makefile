@@ -271,8 +271,8 @@ bench:
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: ci-function ci-early ci-slack ci
 ci-function:
-	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(ENGINE).function
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$(TOP).function
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(ENGINE).function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(TOP).function
 
 # Constraints and taps of the placed levels
 ci-early: ci-flow
@@ -289,7 +289,7 @@ ci-slack: ci-flow
 ci-checks: ci-flow
 	$(MAKE) scan-check-engine scan-check-top xcheck
 
-ci: ci-function ci-flow ci-slack ci-checks ci-early
+ci: ci-function ci-flow ci-slack ci-checks ci-early ci-eqcheck
 
 # Scan shift through every chain of a placed level, and four-state outputs after reset
 # The scan checks read the placed databases as they are and never run the flow.
@@ -305,11 +305,110 @@ scan-check-top:
 xcheck:
 	$(PYTHON) scripts/xcheck.py --scratch $(CHECKS)/xcheck --simulate "$(SIMULATE)"
 
+# Own sign-off checks of what the sign-off command does not measure
+# They read the final results of both levels and the sign-off folders, and never run the flow.
+OWN_CHECKS := $(CHECKS)/own
+OWN_ENGINE := $(BUILD)/$(ENGINE)
+OWN_TOP := $(BUILD)/$(TOP)
+OWN_SIGNOFF_ENGINE := $(SIGNOFF_OUT)/$(ENGINE)
+OWN_SIGNOFF_TOP := $(SIGNOFF_OUT)/$(TOP)
+FLAT_OUT := $(OWN_CHECKS)/flat
+FLAT_THREADS := 3
+FLAT_JOBS := 2
+FLAT_CORNERS := ss ff
+
+# The skew check reads the arrivals of the flat timing, so that runs first
+OWN_CHECK_TARGETS := own-flat-timing own-skew own-channels own-ir own-cells own-utilization
+
+.PHONY: own-checks own-bad-inputs $(OWN_CHECK_TARGETS)
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECK_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Flat timing of the top with the engines' netlists and parasitics, one session a mode and corner
+own-flat-timing:
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(OWN_TOP)/11_final.v --engine-netlist $(OWN_ENGINE)/11_final.v \
+	  --top-spef $(OWN_TOP)/11_final.spef --engine-spef $(OWN_ENGINE)/11_final.spef \
+	  --sdc func=constraints/$(TOP).func.sdc --sdc shift=constraints/$(TOP).shift.sdc --corners $(FLAT_CORNERS) \
+	  --platform $(PLATFORM) --layout "$(LAYOUT)" --threads $(FLAT_THREADS) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
+
+# Core clock skew and insertion delay over the flat design, per engine and for the top's own registers
+own-skew:
+	$(PYTHON) scripts/clock_tree.py $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/func_$(corner)/arrivals.tsv) \
+	  --clock core_clk --sdc constraints/$(TOP).func.sdc \
+	  --newer-than $(OWN_TOP)/11_final.spef $(OWN_ENGINE)/11_final.spef
+
+# Channels between neighbouring engines
+own-channels:
+	$(PYTHON) scripts/channels.py --def $(OWN_TOP)/11_final.def --lef $(OWN_ENGINE)/views/$(ENGINE).lef
+
+# Static drop of both levels together, from the sign-off folders of these layouts
+own-ir:
+	$(PYTHON) scripts/ir_total.py --engine-run $(OWN_SIGNOFF_ENGINE) --top-run $(OWN_SIGNOFF_TOP) \
+	  --engine-def $(OWN_ENGINE)/11_final.def --top-def $(OWN_TOP)/11_final.def
+
+# SLVT share and banned families of each level's final netlist
+own-cells:
+	@status=0; \
+	for level in $(ENGINE) $(TOP); do \
+	  $(PYTHON) scripts/cell_report.py $(BUILD)/$$level/11_final.v --top $$level --banned --pending signoff/pending \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# Utilization and floorplan of each level's final DEF
+own-utilization:
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --final --level $(ENGINE) --def $(OWN_ENGINE)/11_final.def \
+	  --settings flow/$(ENGINE)/settings.tcl --lef $(PLATFORM)/lef || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --final --level $(TOP) --def $(OWN_TOP)/11_final.def \
+	  --settings flow/$(TOP)/settings.tcl --lef $(PLATFORM)/lef --lef $(OWN_ENGINE)/views/$(ENGINE).lef || status=1; \
+	exit $$status
+
+# Each own check fed a bad input, which it must fail
+own-bad-inputs:
+	$(PYTHON) scripts/bad_inputs.py --build $(BUILD) --scratch $(OWN_CHECKS)/bad --platform $(PLATFORM) \
+	  --layout "$(LAYOUT)" --threads $(FLAT_THREADS)
+
+# Equivalence of each routed level with its source
+# The checks read the routed databases as they are and never run the flow. The scan ports are checked by the
+# scan shift instead: scan_en is held low and scan_out is left out.
+EQUIVALENCE := $(CHECKS)/equivalence
+CLOCKS_kf_engine := clk
+CLOCKS_kf_top := clk axi_clk
+
+define check_equivalence
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "writing the routed netlist of $(1)"
+	@KF_BUILD=$(BUILD)/$(1) KF_STAGE=10_route KF_NETLIST=$(BUILD)/$(1)/10_route.v KF_THREADS=$(CHECK_THREADS) \
+	  $(LAYOUT) scripts/write_netlist.tcl > $(BUILD)/$(1)/logs/route_netlist.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/route_netlist.log; echo "FAIL: routed netlist of $(1)"; exit 1; }
+	@grep -q "^read .*/10_route.odb" $(BUILD)/$(1)/logs/route_netlist.log \
+	  || { echo "FAIL: the netlist of $(1) was not written from 10_route.odb"; exit 1; }
+	@$(CHECK_EQUIVALENCE) --top $(1) --netlist $(BUILD)/$(1)/10_route.v --stages $(BUILD)/$(1)/synth/stages \
+	  --work $(EQUIVALENCE)/$(1) --clocks "$(CLOCKS_$(1))" --libs "$(STD_LIBS) $(MACRO_LIBS_$(1))" \
+	  --sources "$(SOURCES_$(1))" --blackboxes "$(BLACKBOXES_$(1))" --hold scan_en=0 --drop-output scan_out
+endef
+
+.PHONY: eqcheck eqcheck-engine eqcheck-top ci-eqcheck
+eqcheck-engine:
+	$(call check_equivalence,$(ENGINE))
+eqcheck-top:
+	$(call check_equivalence,$(TOP))
+eqcheck:
+	@status=0; \
+	$(MAKE) eqcheck-engine || status=1; \
+	$(MAKE) eqcheck-top || status=1; \
+	exit $$status
+ci-eqcheck: ci-flow
+	$(MAKE) eqcheck
+
 # Whole sign-off of both levels from the built views, then the project's own checks
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
 	signoff run signoff/$(ENGINE).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) scan-check-engine scan-check-top xcheck || status=1; \
+	$(MAKE) -k scan-check-engine scan-check-top xcheck own-checks || status=1; \
 	exit $$status

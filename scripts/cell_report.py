@@ -7,6 +7,8 @@ import re
 import sys
 from collections import Counter
 
+from pending import read_pending, settle
+
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 CELL_AREA = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)")
@@ -15,6 +17,7 @@ VT = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 CLOCK_GATE = re.compile(r"^ICG")
 WEAK_XOR = re.compile(r"^X(N)?OR2x1_")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def read_areas(paths):
@@ -74,6 +77,13 @@ def main():
     parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files that give cell areas")
     parser.add_argument("--max-slvt-share", type=float, default=0.35)
     parser.add_argument("--output", help="also write the report here")
+    parser.add_argument("--banned", action="store_true",
+                        help="also judge the banned families: no SLVT flip-flop, latch or clock gate, which the flow "
+                        "keeps LVT, and all banned cells within the 8%% of cells that an ECO may change "
+                        "(design review, DR-12)")
+    parser.add_argument("--max-banned-share", type=float, default=0.08)
+    parser.add_argument("--pending", help="open items; a miss passes while LEVEL_slvt_share or LEVEL_banned_cells "
+                        "is listed")
     args = parser.parse_args()
 
     print(f"reading {args.netlist}", file=sys.stderr)
@@ -81,7 +91,8 @@ def main():
     if args.top not in modules:
         sys.exit(f"FAIL: module {args.top} not found in {args.netlist}")
     cells = flatten(modules, args.top)
-    standard = {kind: count for kind, count in cells.items() if VT.search(kind)}
+    # Leave out the taps that a final netlist keeps, since they hold no logic
+    standard = {kind: count for kind, count in cells.items() if VT.search(kind) and not PHYSICAL.match(kind)}
     macros = {kind: count for kind, count in cells.items() if not VT.search(kind)}
     total = sum(standard.values())
     if total == 0:
@@ -127,8 +138,24 @@ def main():
         with open(args.output, "w") as handle:
             handle.write(text + "\n")
 
-    if slvt_share > args.max_slvt_share:
-        sys.exit(f"FAIL: SLVT share {100 * slvt_share:.1f}% is over {100 * args.max_slvt_share:.0f}%")
+    # Judge the limits, against the pending list when one is given
+    results = {f"{args.top}_slvt_share": [
+        (slvt_share <= args.max_slvt_share,
+         f"SLVT share {100 * slvt_share:.1f}% against {100 * args.max_slvt_share:.0f}%")]}
+    if args.banned:
+        results[f"{args.top}_banned_cells"] = [
+            (slvt_sequential + slvt_gates == 0, f"{slvt_sequential + slvt_gates} SLVT flip-flops, latches and clock gates"),
+            (banned <= args.max_banned_share * total,
+             f"banned families {100 * banned / total:.2f}% of cells against {100 * args.max_banned_share:.0f}%")]
+    if args.pending:
+        failures = sum(settle(key, items, read_pending(args.pending)) for key, items in results.items())
+    else:
+        failures = 0
+        for met, message in [item for items in results.values() for item in items]:
+            print(("PASS: " if met else "FAIL: ") + message)
+            failures += 0 if met else 1
+    if failures:
+        sys.exit(f"FAIL: cell report of {args.top}, {failures} failed")
     print("PASS: cell report", file=sys.stderr)
 
 

@@ -8,8 +8,11 @@ import sys
 import tomllib
 from pathlib import Path
 
+from pending import read_pending, settle
+
 TOLERANCE = 0.01
 BUFFER = re.compile(r"^(BUF|HB|INV)")
+PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
 
 def read_settings(path):
@@ -31,7 +34,7 @@ def read_lef_sizes(paths):
         macro = None
         for line in path.read_text(errors="replace").splitlines():
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
@@ -39,7 +42,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": []}
     section = None
     statement = []
     for line in Path(path).read_text().splitlines():
@@ -51,6 +54,8 @@ def read_def(path):
         elif words[0] == "DIEAREA":
             numbers = [float(n) for n in re.findall(r"-?\d+", line)]
             design["die"] = numbers[:4]
+        elif words[0] == "ROW" and section is None:
+            design["rows"].append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[11])))
         elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS") and len(words) >= 2:
             section = words[0]
             statement = []
@@ -92,6 +97,20 @@ def parse_statement(design, section, text):
     elif section == "NETS":
         name = re.match(r"- (\S+)", text).group(1)
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+
+
+def core_box(design, sizes):
+    units = design["units"]
+    boxes = [(x / units, y / units, x / units + count * step / units, y / units + sizes[site][1])
+             for site, x, y, count, step in design["rows"]]
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def final_utilization(design, sizes):
+    """Cells, taps and macros over the core rows, without fill and decap, as sign-off counts it"""
+    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values() if not PHYSICAL.match(c[0]))
+    llx, lly, urx, ury = core_box(design, sizes)
+    return 100 * area / ((urx - llx) * (ury - lly))
 
 
 class Checker:
@@ -197,6 +216,10 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", help="sign-off limits with the routing layers (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--lef", action="append", required=True, help="LEF file or folder of LEF files")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed DEF with fill, whose utilization must lie within 1 point of the target")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="open items; a final utilization miss passes while LEVEL_utilization is listed")
     args = parser.parse_args()
 
     checker = Checker()
@@ -222,7 +245,16 @@ def main():
     area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values())
     utilization = 100 * area / (die_width * die_height)
     print(f"utilization {utilization:.1f}%")
-    if args.level == "kf_engine":
+    if args.final:
+        utilization = final_utilization(design, sizes)
+        print(f"utilization without fill over the core {utilization:.1f}%")
+        if args.level == "kf_engine":
+            target = 100 * float(settings["utilization"])
+            met = abs(utilization - target) <= 1.0
+            checker.failures += settle(f"{args.level}_utilization", [
+                (met, f"final utilization {utilization:.1f}% against {target:.0f}% within 1 point")],
+                read_pending(args.pending))
+    elif args.level == "kf_engine":
         target = 100 * float(settings["utilization"])
         growth = float(settings["growth"])
         checker.check(utilization <= target + 1.0,
@@ -328,8 +360,10 @@ def main():
         checker.check(length > 0, f"chain {bit} runs from scan_in[{bit}] to scan_out[{bit}] through {length} flops")
         checker.check(not ends_on_sync, f"chain {bit} does not end on a synchronizer's first stage")
 
-    print(f"{checker.failures} failed")
-    sys.exit(1 if checker.failures else 0)
+    if checker.failures:
+        print(f"FAIL: {checker.failures} checks of {args.level} failed")
+        sys.exit(1)
+    print(f"PASS: floorplan of {args.level}")
 
 
 if __name__ == "__main__":
