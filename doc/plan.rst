@@ -421,8 +421,9 @@ A first estimate takes 0.11 um2 a cell and 16% growth from the synthesized to
 the routed netlist: 75,000 cells give about 9,570 um2 of cells. The five
 ``fakeregfile_64x64`` (8.36 x 28.0 um) and one ``fakeregfile_128x64``
 (8.36 x 33.6 um) add 1,451 um2. At 66% that is 16,700 um2, about 190 x 88 um
-at 2:1. The outline is re-derived from the first routed engine so that the
-final utilization is 66%.
+at 2:1. The first routed engine grew by 23% from its synthesized cell area,
+not 16%, and ended at 69.8%. With that growth the outline is 198.72 x
+99.36 um, which is frozen. It gave 66.7% after routing (run R10).
 
 All signal pins are on the long south edge. The queue regfile sits at that
 edge beside the input lanes. The five state regfiles stand side by side with
@@ -448,14 +449,19 @@ broadcast and the result paths of the far engines get a pipeline register in
 the middle of the spine.
 
 With a 50 um spine and 35 um side strips, the first estimate gives a die of
-about 465 x 233 um. Signals use M1 to M7. M8 and M9 carry power and reach the
-engines through M7.
+about 465 x 233 um. With the frozen engine the die is 498.096 x 250.56 um: a
+50.544 um west strip, which holds the layer table SRAM and its channel, a
+40.112 um east strip and a 51.84 um spine. Signals use M1 to M7. M8 and M9
+carry power and reach the engines through M7.
 
 Power and IR drop
 -----------------
 
 The 3% static drop is shared as 1.0% in the engine and 2.0% at the top, with
-4 mW for each SRAM macro.
+4 mW for each SRAM macro. Each engine draws about 90 mW, which the top's
+analysis takes at the engine's centre. The top's M8 and M9 straps stand
+10.8 um apart for each net, and its M7 straps over the engines 5.4 um apart,
+twice the density of the core's.
 
 Scan and clock gating
 ---------------------

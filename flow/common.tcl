@@ -60,6 +60,26 @@ proc save_stage {name} {
   puts "checkpoint $build_dir/$name.odb"
 }
 
+# Keep the buffers next to the ports
+# Setup repair would take some of them out again, and sign-off wants a buffer at every port that switches.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "kept $kept port buffers"
+}
+
 # Instances of a block master, by name
 proc macros_of {master_name} {
   set found {}

@@ -133,7 +133,7 @@ foreach clock [all_clocks] {
 read_timing_after_tree
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,7 @@ global_placement -incremental -timing_driven -density $place_density -skip_io
 # Buffer the ports and repair slew and load
 estimate_parasitics -placement
 buffer_ports
+keep_port_buffers
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement

@@ -50,7 +50,7 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -ve
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -14,7 +14,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Repair hold and removal
+# The new cells are kept, because the functional repairs that follow see no need for them.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "kept $kept cells of the shift repair"
 detailed_placement
 check_placement -verbose
 

@@ -13,6 +13,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set max_skew 30
 # Keep hold margin in the block, because flat timing at the top reads its hold a few ps worse
 set hold_margin 10
+set setup_margin 0
 
 # Routing
 # Macros whose M4 supply rails start 0.024 um from their signal pins

@@ -17,6 +17,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set max_skew 30
 # SRAM inputs on ASAP7 need about 50 ps of hold at every corner
 set hold_margin 10
+# Aim past the period, because setup read 15 to 30 ps worse on extracted wires than at global route
+set setup_margin 40
 
 # Routing
 # Macros whose M4 supply rails start 0.024 um from their signal pins
