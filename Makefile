@@ -405,10 +405,12 @@ ci-eqcheck: ci-flow
 	$(MAKE) eqcheck
 
 # Whole sign-off of both levels from the built views, then the project's own checks
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS :=
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
-	signoff run signoff/$(ENGINE).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(ENGINE).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-check-engine scan-check-top xcheck own-checks || status=1; \
 	exit $$status
