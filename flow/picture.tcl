@@ -22,4 +22,4 @@ read_def $def_file
 # Draw cells and macros without the power straps
 
 
-save_image -resolution 0.25 $image
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
