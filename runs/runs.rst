@@ -163,3 +163,47 @@ until routing.
      - 0
      - 15,291
      - `r09_top_closure.rst`
+   * - R10
+     - fbf0984
+     - kf_top
+     - partial sign-off
+     - +14.4
+     - 0.0
+     - -232.8
+     - 0
+     - 0
+     - 15,310
+     - `r10_outline_grid_shift.rst`
+   * - R10
+     - 906f58b
+     - kf_top
+     - routing
+     - +5.9
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 15,362
+     - `r10_outline_grid_shift.rst`
+   * - R11
+     - 149450c
+     - kf_engine
+     - sign-off
+     - +29.3
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 11,706
+     - `r11_signoff.rst`
+   * - R11
+     - 149450c
+     - kf_top
+     - sign-off
+     - +16.0
+     - 0.0
+     - +6.0
+     - 0
+     - 0
+     - 15,208
+     - `r11_signoff.rst`
