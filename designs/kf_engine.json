@@ -66,7 +66,8 @@
       "+test=axi",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=lost_words"
+      "+test=lost_words",
+      "+test=reset_state"
     ]
   },
   "spec": "doc/plan.rst",

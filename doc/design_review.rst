@@ -89,14 +89,21 @@ First review
      - Status array in flip-flops. Only a measured layer sets the flag, and
        only the first crossing is kept.
      - ``+test=directed``: two crossings, and a large innovation on a layer
-       without measurement.
+       without measurement. Its second case puts the normalized innovation
+       squared at most a few LSBs from the threshold on every layer up to the
+       first crossing, just below it before and at or just above it there,
+       for two layers of each cache entry in every engine.
    * - DR-09
      - Busy bits behind a clock gate never see the synchronous reset, so a
        slot stays busy after a reset.
      - medium
      - Every clock-gate wrapper adds the reset to its enable.
      - Four-state simulation after reset, and ``+test=reset_mid`` with words
-       in the loop.
+       in the loop. ``+test=reset_state``: a core reset in mid-traffic, then
+       an event of each parity whose layer 0 words are all lost in the
+       staging FIFOs, so every slot starts from the status that the reset
+       left. Also a broadcast lost after a reset, which every engine must
+       wait for although its cache held that layer of the same tag before.
    * - DR-10
      - BVALID, RVALID and the readies change only two clock edges after the
        reset asserts, or never when the clock is stopped.

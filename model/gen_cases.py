@@ -18,7 +18,7 @@ CASES = REPOSITORY / "tests" / "cases"
 PRIMER_GAP = 24
 NO_COMPARE = 0xFFFFFFFF
 MAX_LINES = 20000
-MAX_BYTES = 5_000_000
+MAX_BYTES = 6_000_000
 STREAM_SLOTS = 72
 
 S24_MAX = (1 << 23) - 1
@@ -167,13 +167,17 @@ class Event:
         return [self.words[cluster][layer] for layer in range(LAYERS) for cluster in self.order]
 
 
-def physics_event(rng, config, tag, count):
+# A silent first layer has energy 0, so the cluster opens without a measurement
+def physics_event(rng, config, tag, count, silent_first=False):
     depth = depths(config)
     order = rng.sample(range(model.CLUSTER_IDS), count)
     words = {}
     for cluster in order:
         kind = rng.choices(("normal", "late", "kink"), weights=(60, 25, 15))[0]
-        words[cluster] = shower_words(rng, random_track(rng, kind), config, depth, tag, cluster)
+        track = random_track(rng, kind)
+        if silent_first:
+            track.energy[0] = 0
+        words[cluster] = shower_words(rng, track, config, depth, tag, cluster)
     return Event(tag, order, words)
 
 
@@ -713,6 +717,270 @@ def case_reset_partial(context):
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
 
 
+# Send whole layers back to back in layer 0 order, as fast as the engines issue
+def place_layers(schedule, event, event_index, layers, start, timing):
+    per_cycle = 4 // timing.stretch
+    count = len(event.order)
+    cycle = start
+    for layer in layers:
+        for rank, cluster in enumerate(event.order):
+            schedule.place(cycle + rank // per_cycle, rank % per_cycle, event.words[cluster][layer], event_index)
+        cycle += (count + per_cycle - 1) // per_cycle
+    return cycle
+
+
+def place_interleaved(schedule, blocks, start, timing):
+    cycle = start
+    for event, event_index, layer in blocks:
+        cycle = place_layers(schedule, event, event_index, [layer], cycle, timing)
+    return cycle
+
+
+# Lose the layer 0 word of every cluster of an event in the staging FIFO of
+# its engine. Each engine in turn gets 19 words of the filler event in five
+# cycles, which brings its FIFO to 15 words, and then one more filler on
+# stream 0 beside the layer 0 word on another stream, which finds no room.
+# The layer 0 words take streams 1 to 3 in turn, so the id table is written
+# from every lane but the first. The fillers of one engine come from its 16
+# clusters in layer order.
+FILL_CYCLES = (4, 4, 4, 4, 3, 1)
+
+
+def place_lost_openers(schedule, filler, filler_index, lost, lost_index, start, timing):
+    engines = model.ENGINES
+    queues = []
+    for engine in range(engines):
+        clusters = filler.order[engine::engines]
+        queues.append([filler.words[cluster][layer] for layer in range(1, LAYERS) for cluster in clusters])
+    used = [0] * engines
+
+    # A round refills each FIFO once, spaced so the rings drain as fast as they fill
+    round_cycles = max(len(FILL_CYCLES) * engines, 22 * timing.stretch)
+    rounds = len(lost.order) // engines
+    for round_index in range(rounds):
+        for engine in range(engines):
+            cycle = start + round_index * round_cycles + len(FILL_CYCLES) * engine
+            for offset, words in enumerate(FILL_CYCLES):
+                for stream in range(words):
+                    schedule.place(cycle + offset, stream, queues[engine][used[engine]], filler_index)
+                    used[engine] += 1
+            opener = lost.words[lost.order[engines * round_index + engine]][0]
+            schedule.place(cycle + len(FILL_CYCLES) - 1, 1 + (round_index + engine) % 3, opener, lost_index)
+    return start + rounds * round_cycles, used[0] // len(filler.order[0::engines])
+
+
+# A core reset in the middle of an event of the tested parity, then an event
+# of the other parity and one of the tested parity whose layer 0 words are all
+# lost. Each slot of that parity is opened without its layer 0 update, so its
+# later layers must find the status that the reset left: not initialized,
+# no start and no measured layer. The layer 0 words carry no measurement, so
+# the model gives the same results whether they arrive or not.
+def reset_slots_case(context, name, seed, parity, primer_tags, closing):
+    timing = context.timing
+    rng = random.Random(seed)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=model.RESET_TIMEOUT)
+    schedule = Schedule()
+    before_tag = primer_tags[0] + 1
+    if before_tag % 2 != parity:
+        raise RuntimeError(f"{name}: the event before the reset must have parity {parity}")
+    place_primer(schedule, rng, primer_tags[0])
+
+    # Fill every slot of the tested parity, and reset during layer 4
+    before = physics_event(rng, config, before_tag, model.CLUSTER_IDS)
+    last_layer = place_layers(schedule, before, 0, range(4), PRIMER_GAP, timing)
+    place_layers(schedule, before, 0, [4], last_layer, timing)
+    begin = last_layer + 6
+    schedule.resets.update(range(begin, begin + 32))
+
+    # First layer 0 word after the reset, discarded with its event
+    tags = [(primer_tags[1] + k) % model.TAGS for k in range(1, 4)]
+    primer = InputWord(primer_tags[1], rng.randrange(model.CLUSTER_IDS), 0, rng.randint(1, 999), 0, 0)
+    schedule.place(begin + 40, 0, primer, None)
+
+    # The filler event opens normally, the tested one loses its layer 0 words
+    filler = physics_event(rng, config, tags[0], model.CLUSTER_IDS)
+    tested = physics_event(rng, config, tags[1], model.CLUSTER_IDS, silent_first=True)
+    if tested.tag % 2 != parity:
+        raise RuntimeError(f"{name}: the tested event must have parity {parity}")
+    cycle = place_layers(schedule, filler, 1, [0], begin + 44, timing)
+    cycle, filled = place_lost_openers(schedule, filler, 1, tested, 2, cycle + 8, timing)
+
+    # Finish both events, then optionally a third that closes the tested one
+    blocks = []
+    for layer in range(1, LAYERS):
+        blocks.append((tested, 2, layer))
+        if filled + layer < LAYERS:
+            blocks.append((filler, 1, filled + layer))
+    cycle = place_interleaved(schedule, blocks, cycle, timing)
+    if closing:
+        third = physics_event(rng, config, tags[2], model.CLUSTER_IDS)
+        place_layers(schedule, third, 3, range(LAYERS), cycle, timing)
+
+    outcome = write_case(context, name, config, schedule,
+                         f"core reset during an event of parity {parity}, then every layer 0 word of the next "
+                         f"event of that parity lost", expect_violations=True)
+    lost = sum(outcome.coverage[f"staging FIFO full at engine {engine}"] for engine in range(model.ENGINES))
+    assert lost == model.CLUSTER_IDS, f"{lost} words lost in the staging FIFOs"
+    assert outcome.status == 0x1111 and outcome.dropped == 0 and outcome.timeouts == 0
+    assert [record["tag"] for record in outcome.event_records] == tags[:3 if closing else 2]
+
+
+def case_reset_slots_even(context):
+    reset_slots_case(context, "reset_slots_even", 8808, 0, (5, 0), closing=True)
+
+
+def case_reset_slots_odd(context):
+    reset_slots_case(context, "reset_slots_odd", 9909, 1, (8, 11), closing=False)
+
+
+# Threshold probes
+
+# Every bit of a cache entry's threshold has both values among the layers of
+# its entry: layers 0 to 7 and 16 to 23 and 32 to 35 take one pattern, 8 to
+# 15 and 24 to 31 its complement, each layer residue with its own mask.
+def probe_rows(rng):
+    masks = [rng.randrange(1, 1 << 16) for _ in range(8)]
+    rows = {}
+    for layer in range(LAYERS):
+        pattern = 0x5555 if (layer // 8) % 2 == 0 else 0xAAAA
+        threshold = (pattern ^ masks[layer % 8]) or 1
+        rows[layer] = [
+            threshold << 16 | rng.randint(224, 288),
+            rng.randint(16, 48),
+            rng.randint(16, 48),
+            rng.randint(96, 160),
+            rng.randint(96, 160),
+            rng.getrandbits(32),
+            rng.getrandbits(32),
+            rng.getrandbits(32),
+        ]
+    return rows
+
+
+# Variances of every size, distinct, each bit both set and clear
+def wide_variance_table(rng):
+    table = rng.sample(range(1, 1 << 14), 64)
+    for bit in range(14):
+        assert any(value >> bit & 1 for value in table[16:]) and any(not value >> bit & 1 for value in table[16:])
+    return table
+
+
+def measurement_sum(z, energy):
+    y, m = model.recip(energy, 16)
+    guess = (z << (12 + m)) // y
+    for value in range(guess - 4, guess + 5):
+        if S24_MIN <= value <= S24_MAX and model.sat_signed((value * y) >> (12 + m), 18) == z:
+            return value
+    return None
+
+
+# Pick the energy and the innovation whose nis lies closest to the target on
+# the probed side: at least the threshold on the crossing layer, below it on
+# every layer before. The innovation points back towards 0, and the other
+# projection gets none.
+def probe_measurement(config, predicted, axis, target, above, energies):
+    sign = -1 if predicted[axis].position > 0 else 1
+    goal = target if above else target + 1
+    best = None
+    for energy in energies:
+        variance = config.variance[model.energy_bin(energy)]
+
+        def nis(size):
+            return model.update(predicted[axis], predicted[axis].position + sign * size, variance)[1]
+
+        low, high = 0, 1 << 14
+        while low < high:
+            middle = (low + high) // 2
+            if nis(middle) >= goal:
+                high = middle
+            else:
+                low = middle + 1
+        size = low if above else low - 1
+        if size < 0:
+            continue
+        distance = nis(size) - target if above else target - nis(size)
+        if best is not None and distance >= best[0]:
+            continue
+        z = [predicted[0].position, predicted[1].position]
+        z[axis] += sign * size
+        sums = [measurement_sum(value, energy) for value in z]
+        if None not in sums:
+            best = (distance, energy, sums)
+    return best
+
+
+def probe_cluster(config, energies, tag, cluster, cross_layer, axis):
+    quiet = energies[len(energies) // 2]
+    start = (40 * (cluster % 8) - 140, 140 - 40 * (cluster // 8))
+    words = [InputWord(tag, cluster, 0, quiet, *(measurement_sum(z, quiet) for z in start))]
+    distances = []
+    states = None
+    for layer in range(LAYERS):
+        params = config.params(layer)
+        word = words[-1]
+        measurement = model.bary(word.energy, word.sum_x, word.sum_y, config.min_energy, config.variance)
+        z = (measurement.zx, measurement.zy)
+        if states is None:
+            states = [model.initial_state(z[index], measurement.variance, params.init[index]) for index in range(2)]
+        else:
+            states = [model.update(predicted[index], z[index], measurement.variance)[0] for index in range(2)]
+        if layer == LAYERS - 1:
+            break
+
+        # Choose the next layer's word from its prediction
+        params = config.params(layer + 1)
+        predicted = [model.predict(states[index], params.spacing, params.spacing_sq, params.noise[index])
+                     for index in range(2)]
+        if layer + 1 <= cross_layer:
+            above = layer + 1 == cross_layer
+            distance, energy, sums = probe_measurement(
+                config, predicted, axis, params.threshold if above else params.threshold - 1, above, energies)
+            distances.append(distance)
+        else:
+            energy = quiet
+            sums = [measurement_sum(predicted[index].position, quiet) for index in range(2)]
+        words.append(InputWord(tag, cluster, layer + 1, energy, sums[0], sums[1]))
+    return words, distances
+
+
+def case_thresholds(context):
+    timing = context.timing
+    rng = random.Random(1212)
+    config = model.Config(probe_rows(rng), wide_variance_table(rng), min_energy=16, timeout=timing.timeout)
+    energies = sorted({min(energy for energy in range(16, 1 << 16) if model.energy_bin(energy) == index)
+                       for index in range(16, 64)})
+    tags = next_tags(7, 2)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+
+    # Each engine gets a cluster crossing at every layer 1 to 16, two for each
+    # cache entry, probed alternately in x and in y
+    events = []
+    crossing = {}
+    distances = []
+    for tag in tags:
+        order = rng.sample(range(model.CLUSTER_IDS), model.CLUSTER_IDS)
+        words = {}
+        for rank, cluster in enumerate(order):
+            cross_layer = 1 + (rank // 4 + 5 * (rank % 4)) % 16
+            words[cluster], found = probe_cluster(config, energies, tag, cluster, cross_layer, rank // 4 % 2)
+            crossing[tag, cluster] = cross_layer
+            distances += found
+        events.append(Event(tag, order, words))
+    starts = [PRIMER_GAP + timing.at(36 * (model.CLUSTER_IDS // 4) * index) for index in range(len(events))]
+    place_paired(schedule, events, starts, timing, layer_period=32)
+    outcome = write_case(context, "thresholds", config, schedule,
+                         "nis next to the threshold on every layer up to the first crossing")
+
+    # Every probe crosses where it was placed, and lands close to the threshold
+    for word in outcome.results:
+        fields = model.decode_result(word)
+        assert fields.start and fields.start_layer == crossing[fields.tag, fields.cluster], fields
+    print(f"  nis off the threshold by {max(distances)} at most, exact in {distances.count(0)} "
+          f"of {len(distances)} layers")
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "align": case_align,
@@ -721,8 +989,11 @@ CASE_BUILDERS = {
     "drops": case_drops,
     "reset_mid": case_reset_mid,
     "reset_partial": case_reset_partial,
+    "reset_slots_even": case_reset_slots_even,
+    "reset_slots_odd": case_reset_slots_odd,
+    "thresholds": case_thresholds,
 }
-RULE_BREAKERS = {"overload", "drops"}
+RULE_BREAKERS = {"overload", "drops", "reset_slots_even", "reset_slots_odd"}
 
 
 # Re-read written cases

@@ -509,14 +509,18 @@ class TopModel:
         if max(arrivals) >= 2:
             self.coverage[f"cycles with {max(arrivals)} words onto one engine"] += 1
 
-        # Estimate the staging FIFO, four in and one out a cycle
+        # Track the staging FIFO, four in and one out a cycle. Only a word
+        # held before the cycle moves on, so a burst into an empty FIFO
+        # keeps all its words for one cycle.
         for engine in range(ENGINES):
-            level = self.staging[engine] + arrivals[engine]
+            held = self.staging[engine]
+            level = held + arrivals[engine]
             if level > STAGING_DEPTH:
                 self.status |= 1 << (4 * engine)
+                self.coverage[f"staging FIFO full at engine {engine}"] += level - STAGING_DEPTH
                 level = STAGING_DEPTH
             self.staging_peak[engine] = max(self.staging_peak[engine], level)
-            self.staging[engine] = max(level - 1, 0)
+            self.staging[engine] = level - 1 if held else level
 
         # Estimate the words waiting in an engine, counted in half words
         # because one lane issues the two halves of a word in two cycles

@@ -561,6 +561,9 @@ module kf_tb;
     $display("case %s: %0d cycles, %0d results, %0d AXI writes, drain %0d", name, lines, compare ? words : -1, meta[7], meta[6]);
 
     // reset and configure
+    received_word.delete();
+    received_cycle.delete();
+    event_count = 0;
     reset_both(40);
     for (int i = 0; i < int'(meta[7]); i++) begin
       if (axi_list[i][47:44] != 0)
@@ -1142,6 +1145,95 @@ module kf_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // parameter cache after a core reset
+
+  task automatic core_reset();
+    @(posedge clk);
+    #(SKEW);
+    rst_n = 1'b0;
+    #(40 * period_ns);
+    rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+  endtask
+
+  function automatic logic [79:0] cache_word(int tag, int cluster, int layer);
+    return input_word(tag, cluster, layer, 300, 0, 0);
+  endfunction
+
+  // send layers of the first clusters of an event, one layer every 20 cycles
+  task automatic send_layers(int tag, int first_cluster, int clusters, int first, int last);
+    logic [3:0][79:0] data;
+    for (int layer = first; layer <= last; layer++) begin
+      data = '0;
+      for (int s = 0; s < clusters; s++)
+        data[s] = cache_word(tag, first_cluster + s, layer);
+      drive_cycle(4'((1 << clusters) - 1), data);
+      idle_cycles(19);
+    end
+  endtask
+
+  // Leave layers 0 to residue of one event in the cache, reset the core, and
+  // race the next event of the same parity and tag against one of the other
+  // parity, two broadcast requests a cycle. The request for layer residue is
+  // the second of the fourth cycle and finds the queue of four full, so every
+  // engine must wait for that layer although its cache held it before the
+  // reset. The race needs three layers ahead of the lost one. The second
+  // request of the race's second cycle belongs to the other event, whose one
+  // cluster is on engine 0, so a lost request that took a queued one's place
+  // would leave engines 1 to 3 without a wait.
+  task automatic stale_cache_scenario(int parity, int residue);
+    int tag;
+    int second;
+    logic [3:0][79:0] data;
+
+    tag = (2 * residue + parity) % 16;
+    $display("cache scenario: parity %0d, layers 0 to %0d before the reset, tag %0d", parity, residue, tag);
+    core_reset();
+    send_word(0, cache_word(tag - 1, 0, 0));
+    idle_cycles(4);
+    send_layers(tag, 0, 1, 0, residue);
+    idle_cycles(30);
+
+    // same parity and tag after the reset
+    core_reset();
+    send_word(0, cache_word(tag - 1, 0, 0));
+    idle_cycles(4);
+    send_layers(tag, 0, 4, 0, 0);
+    send_layers(tag, 0, 1, 1, residue - 4);
+
+    // race, the other event opening on engine 0
+    second = 1 + (residue + parity) % 3;
+    for (int step = 0; step < 4; step++) begin
+      data = '0;
+      data[step < 3 ? 0 : second] = cache_word(tag, 0, residue - 3 + step);
+      data[step < 3 ? second : 0] = cache_word(tag + 1, 9, step);
+      drive_cycle(4'b0001 | (4'b0001 << second), data);
+    end
+    idle_cycles(8);
+
+    // the other three clusters reach the lost layer
+    for (int layer = 1; layer <= residue; layer++) begin
+      data = '0;
+      for (int s = 1; s < 4; s++)
+        data[s] = cache_word(tag, s, layer);
+      drive_cycle(4'b1110, data);
+      idle_cycles(19);
+    end
+    idle_cycles(120);
+    check_register(STATUS_ADDR, 32'h0001_4444, $sformatf("STATUS after losing layer %0d of parity %0d", residue, parity));
+    write_register(STATUS_ADDR, 32'hFFFF_FFFF, 4'hF, OKAY);
+  endtask
+
+  task automatic run_stale_cache();
+    watchdog_cycles = cycle + 40000;
+    reset_both(40);
+    monitor_mode = IGNORE;
+    for (int parity = 0; parity < 2; parity++)
+      for (int residue = 4; residue < 8; residue++)
+        stale_cache_scenario(parity, residue);
+  endtask
+
+  // ---------------------------------------------------------------------
   // bench-made traffic for the reset run
 
   bit traffic_on = 1'b0;
@@ -1491,14 +1583,23 @@ module kf_tb;
       test_name = "";
     $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
 
-    if (test_name inside {"workload", "align", "overload", "directed", "drops", "reset_mid", "reset_partial"})
+    if (test_name inside {"workload", "align", "overload", "drops", "reset_mid", "reset_partial"})
       run_case(test_name);
+    else if (test_name == "directed") begin
+      run_case("directed");
+      run_case("thresholds");
+    end
     else if (test_name == "axi")
       run_axi();
     else if (test_name == "resets")
       run_resets();
     else if (test_name == "lost_words")
       run_lost_words();
+    else if (test_name == "reset_state") begin
+      run_case("reset_slots_even");
+      run_case("reset_slots_odd");
+      run_stale_cache();
+    end
     else
       fail($sformatf("unknown test '%s'", test_name));
     finish_run();
