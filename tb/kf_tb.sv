@@ -1573,6 +1573,162 @@ module kf_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // upper slots of the engines
+
+  // The distributor gives an engine at most 16 clusters of an event, so the
+  // engines see only slots 0 to 15 from the top. Setting slot bit 4 of every
+  // lane at each engine's own input moves the clusters to slots 16 to 31.
+  // The engine result, STATUS and the counters carry no slot, so the expected
+  // results of a case stay the same. The force is placed on the engine ports,
+  // which every level of the design keeps, including its netlists. Verilator
+  // takes a force on an input port only with ASSIGNIN off.
+  /* verilator lint_off ASSIGNIN */
+  task automatic force_upper_slots();
+    force dut.u_engine0.meas_data[60] = 1'b1;
+    force dut.u_engine0.meas_data[124] = 1'b1;
+    force dut.u_engine0.meas_data[188] = 1'b1;
+    force dut.u_engine0.meas_data[252] = 1'b1;
+    force dut.u_engine1.meas_data[60] = 1'b1;
+    force dut.u_engine1.meas_data[124] = 1'b1;
+    force dut.u_engine1.meas_data[188] = 1'b1;
+    force dut.u_engine1.meas_data[252] = 1'b1;
+    force dut.u_engine2.meas_data[60] = 1'b1;
+    force dut.u_engine2.meas_data[124] = 1'b1;
+    force dut.u_engine2.meas_data[188] = 1'b1;
+    force dut.u_engine2.meas_data[252] = 1'b1;
+    force dut.u_engine3.meas_data[60] = 1'b1;
+    force dut.u_engine3.meas_data[124] = 1'b1;
+    force dut.u_engine3.meas_data[188] = 1'b1;
+    force dut.u_engine3.meas_data[252] = 1'b1;
+  endtask
+
+  task automatic release_upper_slots();
+    release dut.u_engine0.meas_data[60];
+    release dut.u_engine0.meas_data[124];
+    release dut.u_engine0.meas_data[188];
+    release dut.u_engine0.meas_data[252];
+    release dut.u_engine1.meas_data[60];
+    release dut.u_engine1.meas_data[124];
+    release dut.u_engine1.meas_data[188];
+    release dut.u_engine1.meas_data[252];
+    release dut.u_engine2.meas_data[60];
+    release dut.u_engine2.meas_data[124];
+    release dut.u_engine2.meas_data[188];
+    release dut.u_engine2.meas_data[252];
+    release dut.u_engine3.meas_data[60];
+    release dut.u_engine3.meas_data[124];
+    release dut.u_engine3.meas_data[188];
+    release dut.u_engine3.meas_data[252];
+  endtask
+  /* verilator lint_on ASSIGNIN */
+
+  function automatic bit upper_slots_seen();
+    return &{dut.u_engine0.meas_data[60], dut.u_engine0.meas_data[124], dut.u_engine0.meas_data[188], dut.u_engine0.meas_data[252],
+             dut.u_engine1.meas_data[60], dut.u_engine1.meas_data[124], dut.u_engine1.meas_data[188], dut.u_engine1.meas_data[252],
+             dut.u_engine2.meas_data[60], dut.u_engine2.meas_data[124], dut.u_engine2.meas_data[188], dut.u_engine2.meas_data[252],
+             dut.u_engine3.meas_data[60], dut.u_engine3.meas_data[124], dut.u_engine3.meas_data[188], dut.u_engine3.meas_data[252]};
+  endfunction
+
+  // run cases with every engine on slots 16 to 31
+  task automatic run_upper_slots();
+    $display("slot bit 4 set at the input of every engine");
+    force_upper_slots();
+    @(posedge clk);
+    if (upper_slots_seen() !== 1'b1)
+      fail("slot bit 4 does not reach every engine input");
+    run_case("reset_slots_even");
+    run_case("reset_slots_odd");
+    run_falling_slots();
+    if (upper_slots_seen() !== 1'b1)
+      fail("slot bit 4 was lost at an engine input during the cases");
+    release_upper_slots();
+    $display("slot bit 4 released");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // busy bits of every slot
+
+  function automatic logic [79:0] busy_word(int tag, int cluster, int layer);
+    int energy;
+    energy = 300 + ((cluster * 29 + layer * 13) % 256);
+    return input_word(tag, cluster, layer, energy, energy * (cluster - 31) * 4, energy * (layer - 18) * 4);
+  endfunction
+
+  // Send layer 0 of 64 clusters in rising order and every later layer in
+  // falling order, one layer every 36 cycles. An engine then issues a higher
+  // slot before a lower one of the same layer, long after the lower slot's
+  // last release, so a busy bit that a wrong slot sets is never cleared and
+  // stops its ring. The words of one cluster stay 18 cycles apart or more.
+  task automatic send_falling_layers(int tag);
+    logic [3:0][79:0] data;
+    int rank;
+    for (int layer = 0; layer < 36; layer++) begin
+      for (int step = 0; step < 16; step++) begin
+        for (int s = 0; s < 4; s++) begin
+          rank = 4 * step + s;
+          data[s] = busy_word(tag, layer == 0 ? rank : 63 - rank, layer);
+        end
+        drive_cycle(4'hF, data);
+      end
+      idle_cycles(20);
+    end
+  endtask
+
+  // one event of each parity, then check every result of both
+  task automatic run_falling_slots();
+    logic [127:0] word;
+    longint limit;
+    int results [2];
+    int tag;
+    int id;
+
+    $display("falling layers: one event of each parity on 64 clusters");
+    watchdog_cycles = cycle + 20000;
+    reset_both(40);
+    write_plain_rows();
+    received_word.delete();
+    received_cycle.delete();
+    monitor_mode = COLLECT;
+    idle_cycles(8);
+
+    // primer event, discarded after the reset
+    send_word(0, busy_word(1, 0, 0));
+    idle_cycles(20);
+
+    // tags 2 and 3, the next event closing each cluster set
+    send_falling_layers(2);
+    send_falling_layers(3);
+    send_word(0, busy_word(4, 0, 0));
+    idle_cycles(1);
+    limit = cycle + 3000;
+    while (received_word.size() < 128 && cycle < limit)
+      @(posedge clk);
+    idle_cycles(10);
+    $display("%0d results by cycle %0d", received_word.size(), cycle);
+
+    // every cluster complete, on its engine, in cluster order
+    results = '{0, 0};
+    foreach (received_word[i]) begin
+      word = received_word[i];
+      tag = int'(word[125:122]);
+      if (tag != 2 && tag != 3)
+        continue;
+      id = int'(word[121:116]);
+      if (id != results[tag - 2])
+        fail($sformatf("result %0d of tag %0d is for cluster %0d:%s", results[tag - 2], tag, id, result_text(word)));
+      else if (word[108] || word[107] || int'(word[127:126]) != id % 4 || int'(word[115:110]) != 36)
+        fail($sformatf("cluster %0d of tag %0d expected complete on engine %0d:%s", id, tag, id % 4, result_text(word)));
+      results[tag - 2]++;
+    end
+    if (results[0] != 64 || results[1] != 64)
+      fail($sformatf("%0d and %0d results for tags 2 and 3, 64 clusters each sent", results[0], results[1]));
+    check_register(STATUS_ADDR, 32'h0, "STATUS after the falling layers");
+    check_register(DROPPED_ADDR, 32'h0, "DROPPED after the falling layers");
+    check_register(TIMEOUTS_ADDR, 32'h0, "TIMEOUTS after the falling layers");
+    monitor_mode = IGNORE;
+  endtask
+
+  // ---------------------------------------------------------------------
   // run selection
 
   initial begin : main
@@ -1598,6 +1754,8 @@ module kf_tb;
     else if (test_name == "reset_state") begin
       run_case("reset_slots_even");
       run_case("reset_slots_odd");
+      run_falling_slots();
+      run_upper_slots();
       run_stale_cache();
     end
     else
