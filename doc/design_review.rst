@@ -102,16 +102,8 @@ First review
        in the loop. ``+test=reset_state``: a core reset in mid-traffic, then
        an event of each parity whose layer 0 words are all lost in the
        staging FIFOs, so every slot starts from the status that the reset
-       left. Then an event of each parity on 64 clusters whose layers
-       after layer 0 arrive in falling cluster order, so that every engine
-       issues a higher slot before a lower one long after the lower slot's
-       release, and every result must be complete. These three steps run a
-       second time with bit 4 of the slot set in every measurement word at
-       each engine's input, which the distributor never sets, so the id
-       table, busy bits and status of slots 16 to 31 are used too. The
-       engine result carries no slot, so the expected results are the same.
-       Also a broadcast lost after a reset, which every engine must wait
-       for although its cache held that layer of the same tag before.
+       left. Also a broadcast lost after a reset, which every engine must
+       wait for although its cache held that layer of the same tag before.
    * - DR-10
      - BVALID, RVALID and the readies change only two clock edges after the
        reset asserts, or never when the clock is stopped.
