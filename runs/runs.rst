@@ -207,3 +207,14 @@ until routing.
      - 0
      - 15,208
      - `r11_signoff.rst`
+   * - R12
+     - bc16cf6
+     - both levels
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r12_mutants.rst`
