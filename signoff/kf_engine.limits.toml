@@ -31,3 +31,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at the specification's 66% utilization: 13,216 um2 of cells and
+# regfiles at RTL freeze need 20,020 um2 of core; a die of 20,300 um2 keeps
+# the final utilization at 65.5% or more
+[[goal]]
+figure = "die_area_um2"
+max = 20300

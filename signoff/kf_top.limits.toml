@@ -67,3 +67,10 @@ max = 1008
 figure = "lane_event_cycles"
 value = "bench_event_cycles * bench_update_lanes"
 max = 1008
+
+# outline at RTL freeze: four engines of at most 20,300 um2 at 2:1, the
+# 10 um channel, the 51.8 um spine and the 90.7 um of side strips, as a
+# 2:1 rectangle of 505.2 x 252.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 127700
