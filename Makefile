@@ -289,7 +289,7 @@ ci-slack: ci-flow
 ci-checks: ci-flow
 	$(MAKE) scan-check-engine scan-check-top xcheck
 
-ci: ci-function ci-flow ci-slack ci-checks ci-early ci-eqcheck
+ci: ci-function ci-flow ci-slack ci-checks ci-early ci-equiv
 
 # Scan shift through every chain of a placed level, and four-state outputs after reset
 # The scan checks read the placed databases as they are and never run the flow.
@@ -391,18 +391,18 @@ define check_equivalence
 	  --sources "$(SOURCES_$(1))" --blackboxes "$(BLACKBOXES_$(1))" --hold scan_en=0 --drop-output scan_out
 endef
 
-.PHONY: eqcheck eqcheck-engine eqcheck-top ci-eqcheck
-eqcheck-engine:
+.PHONY: equiv equiv-engine equiv-top ci-equiv
+equiv-engine:
 	$(call check_equivalence,$(ENGINE))
-eqcheck-top:
+equiv-top:
 	$(call check_equivalence,$(TOP))
-eqcheck:
+equiv:
 	@status=0; \
-	$(MAKE) eqcheck-engine || status=1; \
-	$(MAKE) eqcheck-top || status=1; \
+	$(MAKE) equiv-engine || status=1; \
+	$(MAKE) equiv-top || status=1; \
 	exit $$status
-ci-eqcheck: ci-flow
-	$(MAKE) eqcheck
+ci-equiv: ci-flow
+	$(MAKE) equiv
 
 # Whole sign-off of both levels from the built views, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
