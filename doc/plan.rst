@@ -421,9 +421,15 @@ A first estimate takes 0.11 um2 a cell and 16% growth from the synthesized to
 the routed netlist: 75,000 cells give about 9,570 um2 of cells. The five
 ``fakeregfile_64x64`` (8.36 x 28.0 um) and one ``fakeregfile_128x64``
 (8.36 x 33.6 um) add 1,451 um2. At 66% that is 16,700 um2, about 190 x 88 um
-at 2:1. The first routed engine grew by 23% from its synthesized cell area,
-not 16%, and ended at 69.8%. With that growth the outline is 198.72 x
-99.36 um, which is frozen. It gave 66.7% after routing (run R10).
+at 2:1.
+
+The outline is derived from the routed engine of run R11 instead. Its cells
+grew from 9,415 um2 synthesized to 11,768 um2 routed, a growth of 1.25, and
+the taps add 68 um2. With the regfiles that is 13,288 um2, which needs
+20,133 um2 of core at 66%. At 2:1, on the 2.16 um grid that the top's
+placement uses, the outline is 200.88 x 100.44 um (20,176 um2), which is
+frozen. The earlier outline of 198.72 x 99.36 um, sized with a growth of
+1.23, ended at 67.3% in run R11.
 
 All signal pins are on the long south edge. The queue regfile sits at that
 edge beside the input lanes. The five state regfiles stand side by side with
@@ -448,11 +454,33 @@ collector, its four SRAMs and the result pins. The distributor outputs, the
 broadcast and the result paths of the far engines get a pipeline register in
 the middle of the spine.
 
-With a 50 um spine and 35 um side strips, the first estimate gives a die of
-about 465 x 233 um. With the frozen engine the die is 498.096 x 250.56 um: a
-50.544 um west strip, which holds the layer table SRAM and its channel, a
-40.112 um east strip and a 51.84 um spine. Signals use M1 to M7. M8 and M9
-carry power and reach the engines through M7.
+The spine's height follows from the east-west wires that it carries. At its
+west end it carries the measurement lanes of all four engines (4 x 292 wires)
+and the broadcast (201 wires), about 1,370 in all, and the result buses of
+the engines (4 x 130) join it on their way east. M2, M4 and M6 run east-west
+at pitches of 0.036, 0.048 and 0.064 um, which gives 64.2 tracks a micron,
+and the global router keeps 70%, 80% and 80% of them after its adjustments,
+48.6 a micron. The bus may take 60% of those tracks, so that the spine's
+registers, repeaters and the breakouts to the engine pins keep the rest. The
+spine must therefore be at least 1,370 / (0.6 x 48.6) = 47.0 um high. The
+routed top of run R11 had a 51.84 um spine with 1,303 nets across its worst
+cut, 52% of its tracks, and no overflow.
+
+The side strips are at least 35 um wide, and the west strip also holds the
+layer table SRAM (33.25 um) with its 10 um channel. The die width is the two
+strips, two engines and the 10 um channel, and its height is half of that on
+the 2.16 um grid. Where the spine that remains is under 47.0 um, both strips
+are widened until it fits. With the frozen engine the die is 496.368 x
+248.4 um (123,298 um2), with a 47.52 um west strip, a 36.882 um east strip
+and a 47.52 um spine. Signals use M1 to M7. M8 and M9 carry power and reach
+the engines through M7.
+
+The AXI clock tree is delayed at its root to the insertion of the core tree.
+The two clocks are asynchronous in operation, but in scan shift the tester
+drives both from one source. Without the delay, every path between the
+domains is timed in shift with the 220 ps between the two trees, and hold
+repair placed 15 buffers in front of each crossing register, which then
+stood on its functional paths (802 cells in all, and a setup miss of 17 ps).
 
 Power and IR drop
 -----------------

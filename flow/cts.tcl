@@ -129,6 +129,34 @@ foreach clock [all_clocks] {
   }
 }
 
+# Delay each listed clock's tree to the insertion of the clock that it is balanced to
+# In shift mode both clocks come from one tester source, so every path between their domains is timed
+# with the difference of the two trees, and hold repair would put a chain of buffers in front of each
+# crossing register, where it stays on the register's functional paths.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach {clock reference} $balanced_clocks {
+  set port [get_property [get_clocks $clock] sources]
+  set port_box [[$block findBTerm [get_full_name $port]] getBBox]
+  set port_x [$port_box xCenter]
+  set port_y [$port_box yCenter]
+  set target [expr {$balance_share * [mean_clock_arrival $reference ss]}]
+  set added 0
+  while {[set arrival [mean_clock_arrival $clock ss]] < $target - $delay_step / 2} {
+    if {$added == $delay_limit} {
+      error [format "%s still reaches its registers %.1f ps before %s after %d buffers" $clock \
+        [expr {$target - $arrival}] $reference $added]
+    }
+    set net [get_property [get_nets -of_objects $port] name]
+    insert_buffer -net $net -buffer_cell $delay_buffer -buffer_name ${clock}_delay -net_name ${clock}_delay \
+      -location [list [microns $port_x] [microns $port_y]]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "%s delayed by %d buffers to %.1f ps, %s at %.1f ps" $clock $added $arrival $reference $target]
+}
+
 # Repair against the port budgets of the built tree
 read_timing_after_tree
 estimate_parasitics -placement

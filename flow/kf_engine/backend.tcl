@@ -11,6 +11,10 @@ set clock_layers M4-M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set max_skew 30
+
+# Tree balance
+set balanced_clocks {}
+set balance_share 1.0
 # Keep hold margin in the block, because flat timing at the top reads its hold a few ps worse
 set hold_margin 10
 set setup_margin 0

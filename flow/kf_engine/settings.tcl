@@ -8,13 +8,13 @@ set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef $platform_dir/lef/f
 set macro_libs [list $lib_dir/fakeregfile_64x64.lib $lib_dir/fakeregfile_128x64.lib]
 
 # Outline
-# The growth from the synthesized to the routed cell area was measured on the routed engine, which gave
-# the frozen outline below at 66.5% utilization.
+# The growth from the synthesized to the routed cell area was measured on the routed engine, which gives
+# the frozen outline below at 66% utilization.
 set utilization 0.66
-set growth 1.23
+set growth 1.25
 set aspect 2.0
 # Width and height in um once the outline is frozen; empty derives it from the netlist
-set fixed_outline {198.72 99.36}
+set fixed_outline {200.88 100.44}
 if {[info exists ::env(KF_OUTLINE)] && $::env(KF_OUTLINE) ne ""} {
   set fixed_outline $::env(KF_OUTLINE)
 }

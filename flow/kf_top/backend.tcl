@@ -15,6 +15,16 @@ set clock_layers M4-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set max_skew 30
+
+# Tree balance
+# The AXI tree is delayed to the core tree's insertion, in steps of about one buffer's delay at SS. The
+# core tree reads about 10% faster routed than on placement estimates (447 against 495 ps at SS), while
+# the delay chain is nearly all cell delay, so the chain aims at 90% of the estimate.
+set balanced_clocks {axi_clk core_clk}
+set balance_share 0.9
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step 18.0
+set delay_limit 40
 # SRAM inputs on ASAP7 need about 50 ps of hold at every corner
 set hold_margin 10
 # Aim past the period, because setup read 15 to 30 ps worse on extracted wires than at global route

@@ -11,7 +11,8 @@ set macro_libs [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_128x64.lib $
 # Outline
 set aspect 2.0
 set least_strip 35.0
-set least_spine 50.0
+# The spine's east-west wires may take 60% of the routing tracks of M2, M4 and M6
+set least_spine 47.0
 set engine_channel 10.0
 set table_channel 10.0
 set ram_gap 2.0
