@@ -366,6 +366,12 @@ own-utilization:
 	  --settings flow/$(TOP)/settings.tcl --lef $(PLATFORM)/lef --lef $(OWN_ENGINE)/views/$(ENGINE).lef || status=1; \
 	exit $$status
 
+# Slack that the late kit update takes from both routed levels and the flat top, with nothing repaired
+.PHONY: kit-margin
+kit-margin:
+	$(PYTHON) scripts/kit_margin.py --build $(BUILD) --platform $(PLATFORM) --layout "$(LAYOUT)" \
+	  --threads $(FLAT_THREADS) --jobs 4 --out $(CHECKS)/kit_margin
+
 # Each own check fed a bad input, which it must fail
 own-bad-inputs:
 	$(PYTHON) scripts/bad_inputs.py --build $(BUILD) --scratch $(OWN_CHECKS)/bad --platform $(PLATFORM) \
@@ -414,3 +420,18 @@ signoff: handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-check-engine scan-check-top xcheck own-checks || status=1; \
 	exit $$status
+
+# Pictures of the final layouts without supply nets; the engine's without signal wires, so that its
+# regfiles, keep-outs and clock tree show
+PICTURES := $(BUILD)/pictures
+DISPLAY_kf_engine := Nets/Signal=false Blockages/Placement=true
+DISPLAY_kf_top :=
+PICTURE_LEF_kf_engine :=
+PICTURE_LEF_kf_top := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
+.PHONY: pictures
+pictures: $(PICTURES)/$(ENGINE)_routed.png $(PICTURES)/$(TOP)_routed.png
+$(PICTURES)/%_routed.png: $(BUILD)/%/11_final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KF_PLATFORM=$(PLATFORM) KF_DEF=$< KF_IMAGE=$@ KF_EXTRA_LEF="$(PICTURE_LEF_$*)" \
+	  KF_DISPLAY="$(DISPLAY_$*)" openroad -exit -no_init flow/picture.tcl > $(PICTURES)/$*.log 2>&1 \
+	  || { tail -n 20 $(PICTURES)/$*.log; exit 1; }

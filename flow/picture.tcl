@@ -20,6 +20,12 @@ foreach lef [split $::env(KF_EXTRA_LEF)] {
 read_def $def_file
 
 # Draw cells and macros without the power straps
-
-
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+# KF_DISPLAY adds settings as ITEM=VALUE words, such as Nets/Signal=false.
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {[info exists ::env(KF_DISPLAY)]} {
+  foreach setting $::env(KF_DISPLAY) {
+    lassign [split $setting =] item value
+    lappend options -display_option [list $item $value]
+  }
+}
+save_image -resolution 0.25 {*}$options $image
