@@ -366,6 +366,19 @@ own-utilization:
 	  --settings flow/$(TOP)/settings.tcl --lef $(PLATFORM)/lef --lef $(OWN_ENGINE)/views/$(ENGINE).lef || status=1; \
 	exit $$status
 
+# Late kit update, written into the build folder from the installed kit: Liberty of every corner with the
+# banned cells marked dont_use, and the layer RC and extraction rules with M1 to M7 capacitance +10%
+KIT := $(BUILD)/kit
+KIT_GROUPS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
+KIT_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(foreach group,$(KIT_GROUPS),\
+  $(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(corner)_nldm,$(group)))))
+$(KIT)/hash/kit.md5: scripts/kit_update.py $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules $(KIT_LIBS) FORCE
+	$(content_hash)
+$(KIT)/kit_update.rpt: $(KIT)/hash/kit.md5
+	$(PYTHON) scripts/kit_update.py --platform $(PLATFORM) --out $(KIT)
+.PHONY: kit
+kit: $(KIT)/kit_update.rpt
+
 # Slack that the late kit update takes from both routed levels and the flat top, with nothing repaired
 .PHONY: kit-margin
 kit-margin:
@@ -373,7 +386,7 @@ kit-margin:
 	  --threads $(FLAT_THREADS) --jobs 4 --out $(CHECKS)/kit_margin
 
 # Each own check fed a bad input, which it must fail
-own-bad-inputs:
+own-bad-inputs: kit
 	$(PYTHON) scripts/bad_inputs.py --build $(BUILD) --scratch $(OWN_CHECKS)/bad --platform $(PLATFORM) \
 	  --layout "$(LAYOUT)" --threads $(FLAT_THREADS)
 

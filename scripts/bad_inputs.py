@@ -72,6 +72,87 @@ def slvt_flop(source, target):
     target.write_text(text)
 
 
+def bad_kit(platform, folder, broken):
+    """A platform of links to the installed kit, with one file swapped for a broken copy"""
+    platform = Path(platform)
+    (folder / "lib/NLDM").mkdir(parents=True, exist_ok=True)
+    for source in [platform / "setRC.tcl", platform / "rcx_patterns.rules", *(platform / "lib/NLDM").iterdir()]:
+        link = folder / source.relative_to(platform)
+        link.unlink(missing_ok=True)
+        link.symlink_to(source)
+    name, change = broken
+    target = folder / name
+    text = (platform / name).read_text()
+    changed = change(text)
+    if changed == text:
+        sys.exit(f"no change made to {platform / name}")
+    target.unlink()
+    target.write_text(changed)
+    return folder
+
+
+def open_library(text):
+    """Liberty text with the library's closing brace dropped"""
+    return text[:text.rstrip().rfind("}")]
+
+
+def short_rules_row(text):
+    """Rules with the resistance column taken off the first row of a Metal 3 OVER table"""
+    return re.sub(r"(Metal 3 OVER 0\nDIST count \d+ width \S+\n\S+ \S+ \S+) \S+\n", r"\1\n", text, count=1)
+
+
+def macro_moved(source, target, shift):
+    """The whole DEF with its first fixed macro moved east"""
+    units = 1000
+    moved = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            words = line.split()
+            if words and words[0] == "UNITS":
+                units = int(float(words[3]))
+            found = re.match(r"(\s*- \S+ (?!\S*_ASAP7_75t_)\S+ \+ FIXED \( )(-?\d+)( -?\d+ \).*)", line)
+            if found and not moved:
+                line = f"{found.group(1)}{int(found.group(2)) + int(shift * units)}{found.group(3)}\n"
+                moved += 1
+            writer.write(line)
+    if moved != 1:
+        sys.exit(f"no fixed macro in {source}")
+
+
+def supply_path_lost(source, target):
+    """The whole DEF with one path of its supply nets left out"""
+    dropped = 0
+    inside = False
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            inside = (inside or line.startswith("SPECIALNETS")) and not line.startswith("END SPECIALNETS")
+            if inside and not dropped and line.lstrip().startswith("NEW ") and not line.rstrip().endswith(";"):
+                dropped += 1
+                continue
+            writer.write(line)
+    if dropped != 1:
+        sys.exit(f"no supply path to drop in {source}")
+
+
+def truncated_def(source, target, lines):
+    """The first lines of a DEF, cut inside its components"""
+    with open(source) as reader, open(target, "w") as writer:
+        for number, line in enumerate(reader):
+            if number >= lines:
+                break
+            writer.write(line)
+
+
+def pin_moved(source, target):
+    """The LEF with the left edge of its first pin rectangle moved by one database unit"""
+    text = Path(source).read_text()
+    text, count = re.subn(r"(RECT\s+)(-?[\d.]+)", lambda found: f"{found.group(1)}{float(found.group(2)) + 0.001:g}", text,
+                          count=1)
+    if count != 1:
+        sys.exit(f"no pin rectangle in {source}")
+    Path(target).write_text(text)
+
+
 def invented_ir(folder):
     """Sign-off folders of both levels with made-up drops over the shared budget"""
     engine = folder / "engine"
@@ -108,6 +189,8 @@ def main():
     # Keep every known miss unlisted, so that no row can hide a failure
     no_pending = scratch / "pending"
     no_pending.write_text("")
+    dense = scratch / "kf_engine_settings.tcl"
+    dense.write_text((ROOT / "flow/kf_engine/settings.tcl").read_text().replace("set utilization 0.66", "set utilization 0.70"))
 
     # Make the bad inputs
     log(f"writing bad inputs to {scratch}")
@@ -119,6 +202,20 @@ def main():
     slvt_flop(engine / "11_final.v", netlist)
     ir_engine, ir_top = invented_ir(scratch / "ir")
     flat = scratch / "flat"
+    open_kit = bad_kit(args.platform, scratch / "kit_open",
+                       ("lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib", open_library))
+    short_kit = bad_kit(args.platform, scratch / "kit_short", ("rcx_patterns.rules", short_rules_row))
+    moved = scratch / "kf_engine.moved.def"
+    macro_moved(engine / "11_final.def", moved, 1.0)
+    lost = scratch / "kf_top.supply_lost.def"
+    supply_path_lost(top / "11_final.def", lost)
+    cut = scratch / "kf_engine.cut.def"
+    truncated_def(engine / "11_final.def", cut, 2000)
+    abstract = scratch / "kf_engine.pin_moved.lef"
+    pin_moved(engine / "views/kf_engine.lef", abstract)
+    banned_list = build / "kit/banned_cells.txt"
+    if not banned_list.is_file():
+        sys.exit(f"no {banned_list}: make the updated kit first")
 
     checks = [
         ("flat timing with a 450 ps core clock", [
@@ -139,9 +236,23 @@ def main():
             "--pending", no_pending]),
         ("cell report of an engine with an SLVT flip-flop", [
             PYTHON, "scripts/cell_report.py", netlist, "--top", "kf_engine", "--banned", "--pending", no_pending]),
-        ("engine utilization with its pending row taken away", [
+        ("engine utilization against a target of 70%", [
             PYTHON, "scripts/check_floorplan.py", "--final", "--level", "kf_engine", "--def", engine / "11_final.def",
-            "--settings", "flow/kf_engine/settings.tcl", "--lef", f"{args.platform}/lef", "--pending", no_pending]),
+            "--settings", dense, "--lef", f"{args.platform}/lef", "--pending", no_pending]),
+        ("kit update of a Liberty file with an open library group", [
+            PYTHON, "scripts/kit_update.py", "--platform", open_kit, "--out", scratch / "kit_open.out"]),
+        ("kit update of rules with a short table row", [
+            PYTHON, "scripts/kit_update.py", "--platform", short_kit, "--out", scratch / "kit_short.out"]),
+        ("ECO layout with an engine regfile 1 um east", [
+            PYTHON, "scripts/eco_check.py", "layout", "--eco", moved, "--frozen", engine / "11_final.def"]),
+        ("ECO layout with one supply path of the top lost", [
+            PYTHON, "scripts/eco_check.py", "layout", "--eco", lost, "--frozen", top / "11_final.def"]),
+        ("ECO layout of a DEF cut inside its components", [
+            PYTHON, "scripts/eco_check.py", "layout", "--eco", cut, "--frozen", engine / "11_final.def"]),
+        ("ECO abstract with an engine pin moved", [
+            PYTHON, "scripts/eco_check.py", "abstract", "--eco", abstract, "--frozen", engine / "views/kf_engine.lef"]),
+        ("ECO banned cells of an engine with an SLVT flip-flop", [
+            PYTHON, "scripts/eco_check.py", "banned", "--netlist", netlist, "--top", "kf_engine", "--list", banned_list]),
     ]
     passed = sum(expect_failure(name, [str(part) for part in command], scratch) for name, command in checks)
     log(f"{passed} passed, {len(checks) - passed} failed")
