@@ -174,3 +174,13 @@ Second review
      - The event of the first layer 0 word seen after a reset is discarded
        whole. Processing starts with the next tag.
      - ``+test=reset_partial``.
+   * - DR-17
+     - In scan shift both clocks come from one tester source, and the AXI
+       tree reached its registers 220 ps before the core tree. Every path
+       from the AXI domain into the core domain then needed 220 ps of hold
+       delay, and the buffers on the crossing registers' D pins stayed on
+       their functional paths (setup 17 ps short at the top).
+     - medium
+     - The AXI tree is delayed at its root to the core tree's insertion.
+       The domains stay asynchronous in operation.
+     - Run R13 (flow setup, flat timing in both modes).
