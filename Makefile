@@ -263,9 +263,11 @@ ci-flow:
 	$(MAKE) top-route top-check
 
 # Testbench in the simulator, every run
-.PHONY: bench
+.PHONY: bench bench-engine
 bench:
 	tb/run_bench.sh --build $(BUILD)/bench
+bench-engine:
+	tb/run_engine_bench.sh --build $(BUILD)/engine_bench
 
 # Sign-off of sources and bench at both levels
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -29,45 +29,28 @@
     "sync": true
   },
   "bench": {
-    "top": "kf_tb",
+    "top": "kf_engine_tb",
     "files": [
-      "rtl/macros/fakeram7_64x256.sv",
-      "rtl/macros/fakeram7_128x64.sv",
-      "rtl/top/kf_axi.sv",
-      "rtl/top/kf_axi_cdc.sv",
-      "rtl/top/kf_bary.sv",
-      "rtl/top/kf_collect.sv",
-      "rtl/top/kf_dist.sv",
-      "rtl/top/kf_layer.sv",
-      "rtl/top/kf_regs.sv",
-      "rtl/top/kf_result_ram.sv",
-      "rtl/top/kf_spine_reg.sv",
-      "rtl/top/kf_table_ram.sv",
-      "rtl/top/kf_top.sv",
-      "tb/kf_tb_pkg.sv",
-      "tb/kf_tb_axi_check.sv",
-      "tb/kf_tb.sv"
+      "tb/kf_engine_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/engine_workload",
+      "tests/cases/engine_slots",
+      "tests/cases/engine_depths",
+      "tests/cases/engine_params",
+      "tests/cases/engine_ready",
+      "tests/cases/engine_reset"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload",
-      "+test=align",
-      "+test=overload",
-      "+test=directed",
-      "+test=drops",
-      "+test=reset_mid",
-      "+test=reset_partial",
-      "+test=axi",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=lost_words",
-      "+test=reset_state"
+      "+test=engine_workload",
+      "+test=engine_slots",
+      "+test=engine_depths",
+      "+test=engine_params",
+      "+test=engine_ready",
+      "+test=engine_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -213,6 +213,12 @@ Port                   Dir   Width  Use
 ``error``              out   4      sticky errors, as in ``STATUS``
 =====================  ====  =====  ======================================
 
+The engine's ``rst_n`` is sampled at the rising edge of ``clk``. One cycle
+low is enough, because every register with a reset value takes it at one
+edge and every clock gate of the engine opens while ``rst_n`` is low. Words
+offered in a reset cycle are dropped. The id table keeps its contents through
+a reset, and a slot's entry is written again by its next layer 0 word.
+
 Lane k of ``meas_data`` is bits 64k + 63 to 64k. Measurement word:
 
 =======  ================  ==============================

@@ -1107,7 +1107,7 @@ def check_case(folder, name, timing, check):
     return size
 
 
-def check_cases(output, names, timing):
+def check_cases(output, names, engine_names, timing):
     counts = {"passed": 0, "failed": 0}
 
     def check(what, condition, detail=""):
@@ -1124,27 +1124,1044 @@ def check_cases(output, names, timing):
             total += check_case(folder, name, timing, check)
     if set(names) == set(CASE_BUILDERS):
         check(f"all cases together {total} bytes, below {MAX_BYTES}", total < MAX_BYTES)
+    check_engine_cases(output, engine_names, timing, check)
     print(f"{counts['passed']} passed, {counts['failed']} failed")
     return counts["failed"] == 0
 
 
+# Engine cases
+
+# An engine case drives one kf_engine at its ports. Every case starts with
+# cycles of changing inputs from an unknown state, then holds rst_n low for
+# one cycle, the minimum for the engine's synchronous reset, and checks the
+# outputs from the cycle after it on.
+ENGINE_PRELUDE = 24
+ENGINE_DRAIN = 300
+ENGINE_MAX_LINES = 40000
+ENGINE_MAX_BYTES = 2_000_000
+ENGINE_FILES = ("meta.hex", "words.hex", "params.hex", "control.hex", "expect.hex")
+
+# The top's delays from an accepted stream word to its engine and to the
+# broadcast of its layer, the latter shorter
+WORD_DELAY = 9
+BROADCAST_DELAY = 4
+
+
+class EngineStimulus:
+    def __init__(self):
+        self.words = defaultdict(dict)
+        self.broadcasts = {}
+        self.resets = set()
+        self.clears = set()
+        self.not_ready = set()
+        self.end = 0
+
+    def put(self, cycle, lane, word):
+        if lane in self.words[cycle]:
+            raise RuntimeError(f"lane {lane} of cycle {cycle} taken twice")
+        self.words[cycle][lane] = word
+        self.end = max(self.end, cycle + 1)
+
+    def free_lanes(self, cycle):
+        return [lane for lane in range(model.STREAMS) if lane not in self.words.get(cycle, {})]
+
+    # Put a word on the first free lane of the first cycle from the given one on
+    def put_free(self, cycle, word, lanes=range(model.STREAMS)):
+        while True:
+            free = [lane for lane in lanes if lane in self.free_lanes(cycle)]
+            if free:
+                self.put(cycle, free[0], word)
+                return cycle
+            cycle += 1
+
+    def broadcast(self, cycle, broadcast, latest=None):
+        while cycle in self.broadcasts:
+            cycle += 1
+        if latest is not None and cycle > latest:
+            raise RuntimeError(f"broadcast of layer {broadcast.layer} at {cycle}, after {latest}")
+        self.broadcasts[cycle] = broadcast
+        self.end = max(self.end, cycle + 1)
+        return cycle
+
+    def reset(self, cycle):
+        self.resets.add(cycle)
+        self.end = max(self.end, cycle + 1)
+
+    def cycles(self, length):
+        return [model.EngineCycle(words=tuple(self.words.get(cycle, {}).get(lane) for lane in range(model.STREAMS)),
+                                  broadcast=self.broadcasts.get(cycle), reset=cycle in self.resets,
+                                  err_clear=cycle in self.clears, res_ready=cycle not in self.not_ready)
+                for cycle in range(length)]
+
+
+# Changing inputs before the first reset, from an engine state that nothing
+# has set, then the reset; returns the first cycle after it
+def engine_prelude(stimulus, rng, length=ENGINE_PRELUDE, density=0.5):
+    for cycle in range(length):
+        for lane in range(model.STREAMS):
+            if rng.random() < density:
+                stimulus.put(cycle, lane, model.LaneWord(rng.getrandbits(64), rng.randrange(64), rng.randrange(4)))
+        if rng.random() < density:
+            stimulus.broadcast(cycle, random_broadcast(rng, rng.randrange(2), rng.randrange(2), rng.randrange(64)))
+        if rng.random() < 0.2:
+            stimulus.clears.add(cycle)
+        if rng.random() < 0.5:
+            stimulus.not_ready.add(cycle)
+    stimulus.reset(length)
+    return length + 1
+
+
+def random_broadcast(rng, parity, tag1, layer):
+    return model.Broadcast(parity, tag1, layer, rng.getrandbits(16), rng.getrandbits(32), rng.getrandbits(16),
+                           (rng.getrandbits(32), rng.getrandbits(32)), (rng.getrandbits(32), rng.getrandbits(32)))
+
+
+def measurement_word(measurement, layer, slot, tag, rng=None):
+    if measurement.measured:
+        return model.encode_measurement(measurement.zx, measurement.zy, measurement.variance, layer, slot, tag)
+
+    # A word without a measurement may carry any z and R, which the engine ignores
+    if rng is not None and rng.random() < 0.5:
+        return model.encode_measurement(rng.getrandbits(18), rng.getrandbits(18), rng.getrandbits(14), layer, slot,
+                                        tag, measured=False)
+    return model.encode_measurement(0, 0, 0, layer, slot, tag, measured=False)
+
+
+def cluster_measurements(config, words):
+    return [model.bary(word.energy, word.sum_x, word.sum_y, config.min_energy, config.variance) for word in words]
+
+
+# The collector offers each engine a take every fourth cycle
+def collector_ready(stimulus, first, last, phase=0):
+    for cycle in range(first, last):
+        if (cycle - phase) % model.ENGINES:
+            stimulus.not_ready.add(cycle)
+
+
+# Give engine 0 its share of a top schedule: the distributor opens clusters
+# in the order of their layer 0 words on the engine with the fewest, so
+# engine 0 takes every fourth and numbers them from slot 0. Each layer of an
+# event is broadcast when its first word of any engine is accepted.
+def engine_share(stimulus, schedule, events, config, base, rng, engine=0):
+    rank = {}
+    first_word = {}
+    for cycle, stream, word, index in schedule.placements():
+        if index is None:
+            continue
+        key = (index, word.cluster)
+        if word.layer == 0:
+            rank.setdefault(key, sum(1 for other in rank if other[0] == index))
+        first_word.setdefault((index, word.layer), cycle)
+    measurements = {}
+    for index, event in enumerate(events):
+        for cluster in event.order:
+            measurements[index, cluster] = cluster_measurements(config, event.words[cluster])
+    for (index, layer), cycle in sorted(first_word.items(), key=lambda item: item[1]):
+        tag = events[index].tag
+        stimulus.broadcast(base + cycle + BROADCAST_DELAY,
+                           model.broadcast_from(config.params(layer), tag & 1, tag >> 1 & 1, layer),
+                           latest=base + cycle + WORD_DELAY)
+    last = base
+    for cycle, stream, word, index in schedule.placements():
+        if index is None or rank[index, word.cluster] % model.ENGINES != engine:
+            continue
+        slot = rank[index, word.cluster] // model.ENGINES
+        tag = events[index].tag
+        data = measurement_word(measurements[index, word.cluster][word.layer], word.layer, slot, tag, rng)
+        stimulus.put(base + cycle + WORD_DELAY, stream, model.LaneWord(data, word.cluster, tag >> 2))
+        last = base + cycle + WORD_DELAY
+    return last
+
+
+def write_engine_case(context, name, stimulus, text, event_cycles=0, expect_errors=False):
+    timing = context.timing
+    text = f"{text}, {timing.name}"
+    if not stimulus.resets:
+        raise RuntimeError(f"{name}: no reset")
+    length = stimulus.end + ENGINE_DRAIN
+    cycles = stimulus.cycles(length)
+    outcome = model.run_engine(cycles, timing.lanes)
+    engine = outcome.engine
+    first_checked = min(stimulus.resets) + 1
+
+    # The engine ends idle, with every result taken
+    quiet = [output for output in outcome.outputs[-ENGINE_DRAIN // 2:] if output is not None and output[0]]
+    if quiet or engine.buffer or engine.stage or any(engine.head_valid) or any(engine.pipe):
+        raise RuntimeError(f"{name}: the engine is still busy at the end: staging {len(engine.stage)}, heads "
+                           f"{engine.head_valid}, rings {[engine.ring_count(ring) for ring in range(2)]}, buffer "
+                           f"{len(engine.buffer)}, results at the end {len(quiet)}")
+    errors = [output[2] for output in outcome.outputs if output is not None]
+    if not expect_errors and any(errors):
+        raise RuntimeError(f"{name}: error bits {max(errors):04b} set")
+
+    # Levels of every cycle: error, res_valid, reset, err_clear, res_ready
+    control = []
+    previous = None
+    for index, cycle in enumerate(cycles):
+        output = outcome.outputs[index]
+        valid, error = (0, 0) if output is None or index < first_checked else (int(output[0]), output[2])
+        levels = error << 4 | valid << 3 | int(cycle.reset) << 2 | int(cycle.err_clear) << 1 | int(cycle.res_ready)
+        if levels != previous:
+            control.append((index, levels))
+            previous = levels
+    words = [(cycle, lane, word) for cycle in sorted(stimulus.words)
+             for lane, word in sorted(stimulus.words[cycle].items())]
+    params = sorted(stimulus.broadcasts.items())
+    lines = max(len(words), len(control), len(params), len(outcome.results))
+    if lines > ENGINE_MAX_LINES:
+        raise RuntimeError(f"{name}: {lines} lines in one file")
+    meta = [length, len(words), len(params), len(control), len(outcome.results), first_checked, timing.lanes,
+            event_cycles]
+
+    folder = context.output / name
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "meta.hex", "w") as handle:
+        handle.write(header(name, text))
+        handle.writelines(f"{value:08x}\n" for value in meta)
+    with open(folder / "words.hex", "w") as handle:
+        handle.write(header(name, text))
+        for cycle, lane, word in words:
+            value = cycle << 74 | lane << 72 | (word.tag_high & 3) << 70 | (word.cluster & 63) << 64 | word.data
+            handle.write(f"{value:027x}\n")
+    with open(folder / "params.hex", "w") as handle:
+        handle.write(header(name, text))
+        for cycle, item in params:
+            value = cycle
+            for field_value, width in ((item.parity, 1), (item.tag1, 1), (item.layer, 6), (item.spacing, 16),
+                                       (item.spacing_sq, 32), (item.threshold, 16), (item.noise[0], 32),
+                                       (item.noise[1], 32), (item.init[0], 32), (item.init[1], 32)):
+                value = value << width | (field_value & ((1 << width) - 1))
+            handle.write(f"{value:058x}\n")
+    with open(folder / "control.hex", "w") as handle:
+        handle.write(header(name, text))
+        handle.writelines(f"{cycle:08x}{levels:02x}\n" for cycle, levels in control)
+    with open(folder / "expect.hex", "w") as handle:
+        handle.write(header(name, text))
+        handle.writelines(f"{cycle:08x}{int(lost) << 127 | word:032x}\n" for cycle, word, lost in outcome.results)
+
+    # Report the case
+    size = sum((folder / file).stat().st_size for file in ENGINE_FILES)
+    print(f"{name}: wrote {folder}, {size} bytes")
+    print(f"  {length} cycles from {first_checked} checked, {len(words)} words, {len(params)} broadcasts, "
+          f"{len(stimulus.resets)} resets, {len(outcome.results) - len(outcome.discarded)} results taken and "
+          f"{len(outcome.discarded)} taken out by a reset, res_ready low in "
+          f"{len(stimulus.not_ready)} cycles")
+    print(f"  words lost in the staging FIFO {len(engine.lost)}, dropped at a full ring {len(engine.dropped)}, "
+          f"issued without their layer {len(engine.expired)}, results lost at a full buffer {len(engine.overflowed)}")
+    print(f"  peaks: staging FIFO {engine.staging_peak}, rings {engine.ring_peak}, result buffer {engine.buffer_peak}")
+    print(f"  error bits seen {sorted({error for error in errors})}")
+    for key in sorted(engine.coverage):
+        print(f"    {key}: {engine.coverage[key]}")
+    return outcome
+
+
+# Events at the accepted schedule's worst case, as engine 0 of the top sees
+# them: at full rate with 56 clusters, both events in flight, then 53
+# clusters in bursts of four words a cycle as in the case align
+def case_engine_workload(context):
+    timing = context.timing
+    rng = random.Random(8101)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    stimulus = EngineStimulus()
+    start = engine_prelude(stimulus, rng)
+
+    tags = next_tags(5, 7)
+    events = [physics_event(rng, config, tag, 56) for tag in tags]
+    schedule = Schedule()
+    place_full_rate(schedule, events, 0, timing)
+    end = engine_share(stimulus, schedule, events, config, start, rng)
+
+    tags = next_tags(12, 4)
+    events = [physics_event(rng, config, tag, 53) for tag in tags]
+    schedule = Schedule()
+    starts = [timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
+    place_paired(schedule, events, starts, timing, block=(106, 3), burst=True)
+    end = engine_share(stimulus, schedule, events, config, end + 200, rng)
+    collector_ready(stimulus, start, end + ENGINE_DRAIN)
+    write_engine_case(context, "engine_workload", stimulus,
+                      "engine 0 of the top at full rate with 56 clusters, then in bursts with 53",
+                      event_cycles=timing.period)
+
+
+# Clusters of one engine event: slot, cluster id and a measurement for every layer
+@dataclass
+class EngineCluster:
+    slot: int
+    cluster: int
+    measurements: list
+    name: str = ""
+
+
+def chaos_measurements(rng):
+    measurements = []
+    for _ in range(LAYERS):
+        if rng.random() < 0.15:
+            measurements.append(model.Measurement())
+            continue
+        values = []
+        for _ in range(2):
+            kind = rng.random()
+            if kind < 0.1:
+                values.append(rng.choice((-(1 << 17), (1 << 17) - 1)))
+            elif kind < 0.5:
+                values.append(rng.randint(-(1 << 17), (1 << 17) - 1))
+            else:
+                values.append(rng.randint(-3000, 3000))
+        variance = rng.choice((0, 1, 0x3FFF, 0x2000, rng.getrandbits(14), rng.randint(1, 400)))
+        measurements.append(model.Measurement(values[0], values[1], variance, True))
+    return measurements
+
+
+# An event of the given kinds of cluster on slots 0 to count - 1, with cluster
+# ids drawn at random
+def engine_event(rng, config, tag, count, directed=None, chaos=0):
+    ids = rng.sample(range(model.CLUSTER_IDS), count)
+    clusters = []
+    if directed is not None:
+        event, names = directed_event(rng, config, tag, directed, ids[:12])
+        for cluster in event.order:
+            clusters.append(EngineCluster(0, cluster, cluster_measurements(config, event.words[cluster]),
+                                          names[cluster]))
+    rest = ids[len(clusters):]
+    for cluster in rest[:chaos]:
+        clusters.append(EngineCluster(0, cluster, chaos_measurements(rng), "chaos"))
+    rest = rest[chaos:]
+    if rest:
+        event = physics_event(rng, config, tag, len(rest))
+        for cluster, new_id in zip(event.order, rest):
+            clusters.append(EngineCluster(0, new_id, cluster_measurements(config, event.words[cluster]), "shower"))
+    rng.shuffle(clusters)
+    for slot, cluster in enumerate(clusters):
+        cluster.slot = slot
+    return clusters
+
+
+def lane_word(cluster, layer, tag, rng):
+    data = measurement_word(cluster.measurements[layer], layer, cluster.slot, tag, rng)
+    return model.LaneWord(data, cluster.cluster, tag >> 2)
+
+
+def config_broadcast(config, tag, layer, spacing_sq=None):
+    return model.broadcast_from(config.params(layer), tag & 1, tag >> 1 & 1, layer, spacing_sq)
+
+
+# All 32 slots of both parities and every value of the low tag bits, twice.
+# Each event opens its slots in bursts of four layer 0 words a cycle, in an
+# order of its own, sends every later layer in another order, and finishes in
+# bursts again. The event two later, of the same parity, opens the same slots
+# two cycles after each finishing burst, so its layer 0 words reach the id
+# table while the results of those slots are still in the loop.
+def case_engine_slots(context):
+    timing = context.timing
+    rng = random.Random(8202)
+    config = directed_config(rng, timing)
+    stimulus = EngineStimulus()
+    start = engine_prelude(stimulus, rng) + 8
+    layer_period = 75 * timing.stretch
+    period = (35 * layer_period + 2) // 2
+    tags = next_tags(9, 8)
+    events = []
+    for index, tag in enumerate(tags):
+        directed = index if index < 2 else None
+        chaos = 32 if index == 7 else (4 if index >= 2 else 0)
+        events.append(engine_event(rng, config, tag, model.ENGINE_SLOTS, directed, chaos))
+
+    # Parameters: as the layer table gives them, with D2 apart from D x D in
+    # event 6 and drawn at random over the whole range in event 7
+    broadcasts = {}
+    for index, tag in enumerate(tags):
+        for layer in range(LAYERS):
+            if index == 7:
+                broadcasts[index, layer] = random_broadcast(rng, tag & 1, tag >> 1 & 1, layer)
+            elif index == 6:
+                spacing_sq = config.params(layer).spacing_sq + rng.randint(-(1 << 14), 1 << 14)
+                broadcasts[index, layer] = config_broadcast(config, tag, layer, spacing_sq)
+            else:
+                broadcasts[index, layer] = config_broadcast(config, tag, layer)
+
+    # Bursts first, then the single words in the lanes that are left
+    starts = [start + period * index for index in range(len(events))]
+    orders = {}
+    for index, clusters in enumerate(events):
+        for layer in range(LAYERS):
+            orders[index, layer] = rng.sample(range(len(clusters)), len(clusters))
+        if index >= 2:
+            orders[index, 0] = orders[index - 2, LAYERS - 1]
+    for index, clusters in enumerate(events):
+        for layer in (0, LAYERS - 1):
+            base = starts[index] + layer * layer_period
+            for rank, position in enumerate(orders[index, layer]):
+                stimulus.put(base + 8 * (rank // 4), rank % 4, lane_word(clusters[position], layer, tags[index], rng))
+    for index, clusters in enumerate(events):
+        for layer in range(LAYERS):
+            base = starts[index] + layer * layer_period
+            stimulus.broadcast(base - 3, broadcasts[index, layer], latest=base)
+            if layer in (0, LAYERS - 1):
+                continue
+            for rank, position in enumerate(orders[index, layer]):
+                stimulus.put_free(base + 2 * rank, lane_word(clusters[position], layer, tags[index], rng))
+    outcome = write_engine_case(context, "engine_slots", stimulus,
+                                "every slot of both parities and tag value, opened and finished out of slot order")
+    assert len(outcome.results) == len(events) * model.ENGINE_SLOTS, len(outcome.results)
+
+def random_measurement(rng):
+    return model.Measurement(rng.randint(-2000, 2000), rng.randint(-2000, 2000), rng.randint(20, 3000), True)
+
+
+def measured_word(rng, layer, slot, tag, cluster=0):
+    return model.LaneWord(measurement_word(random_measurement(rng), layer, slot, tag), cluster, tag >> 2)
+
+
+# Broadcast every layer of an event, one a cycle, from the given cycle on
+def broadcast_layers(stimulus, config, tag, layers, cycle):
+    for layer in layers:
+        cycle = stimulus.broadcast(cycle, config_broadcast(config, tag, layer)) + 1
+    return cycle
+
+
+# Open clusters with a layer 0 word each and finish them with a layer 35
+# word; returns the cycle after the last word
+def short_clusters(stimulus, rng, tag, slots, ids, cycle, per_cycle=1, gap=1):
+    for layer, offset in ((0, 0), (LAYERS - 1, len(slots) // per_cycle * gap + 40)):
+        for rank, (slot, cluster) in enumerate(zip(slots, ids)):
+            stimulus.put(cycle + offset + rank // per_cycle * gap, rank % per_cycle,
+                         measured_word(rng, layer, slot, tag, cluster))
+    return cycle + 2 * (len(slots) // per_cycle * gap + 40)
+
+
+# Words of one slot into one ring, one a cycle: each waits for the write-back
+# of the one before it, so the ring fills by almost one word a cycle
+def ring_fill(stimulus, rng, tag, slot, cluster, count, cycle, layer=7, lane=0):
+    stimulus.put(cycle, lane, measured_word(rng, 0, slot, tag, cluster))
+    for index in range(count):
+        stimulus.put(cycle + 1 + index, lane, measured_word(rng, layer, slot, tag, cluster))
+    stimulus.put(cycle + 1 + count, lane, measured_word(rng, LAYERS - 1, slot, tag, cluster))
+    return cycle + 2 + count
+
+
+# The deepest fill of one ring that loses no word, found with the model
+def deepest_ring_fill(timing, config, tag):
+    count = model.RING_DEPTH - 8
+    while True:
+        rng = random.Random(1)
+        stimulus = EngineStimulus()
+        cycle = broadcast_layers(stimulus, config, tag, (0, 7, LAYERS - 1), engine_prelude(stimulus, rng))
+        ring_fill(stimulus, rng, tag, 3, 0, count + 1, cycle + 4)
+        outcome = model.run_engine(stimulus.cycles(stimulus.end + 3000), timing.lanes)
+        if outcome.engine.dropped:
+            return count
+        count += 1
+
+
+def case_engine_depths(context):
+    timing = context.timing
+    rng = random.Random(8303)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    stimulus = EngineStimulus()
+    cycle = engine_prelude(stimulus, rng)
+    tags = [4, 5, 6, 7]
+    for tag in tags[:2]:
+        cycle = broadcast_layers(stimulus, config, tag, (0, LAYERS - 1), cycle)
+    notes = []
+
+    # Staging FIFO at its depth: four words in each of four cycles at an
+    # empty queue, then four more later
+    ids = rng.sample(range(model.CLUSTER_IDS), 20)
+    slots = [(tags[k % 2], k) for k in range(20)]
+    for rank in range(16):
+        tag, slot = slots[rank]
+        stimulus.put(cycle + rank // 4, rank % 4, measured_word(rng, 0, slot, tag, ids[rank]))
+    for rank in range(16, 20):
+        tag, slot = slots[rank]
+        stimulus.put(cycle + 30 + rank, 0, measured_word(rng, 0, slot, tag, ids[rank]))
+    cycle += 120
+
+    # One cycle more: five cycles of four layer 35 words lose the last word,
+    # which sets bit 0; err_clear clears it, and the lost word comes again
+    burst = cycle
+    for rank in range(20):
+        tag, slot = slots[rank]
+        stimulus.put(burst + rank // 4, rank % 4, measured_word(rng, LAYERS - 1, slot, tag, ids[rank]))
+    stimulus.clears.add(burst + 60)
+    tag, slot = slots[19]
+    stimulus.put(burst + 80, 2, measured_word(rng, LAYERS - 1, slot, tag, ids[19]))
+    notes.append(("staging FIFO overflow", burst + 5))
+    cycle = burst + 200
+
+    # A new overflow in the cycle of a clearing err_clear is kept
+    ids = rng.sample(range(model.CLUSTER_IDS), 20)
+    cycle = broadcast_layers(stimulus, config, tags[2], (0, LAYERS - 1), cycle)
+    for rank in range(20):
+        stimulus.put(cycle + rank, rank % 4, measured_word(rng, 0, rank, tags[2], ids[rank]))
+    burst = cycle + 80
+    for rank in range(20):
+        stimulus.put(burst + rank // 4, rank % 4, measured_word(rng, LAYERS - 1, rank, tags[2], ids[rank]))
+    stimulus.clears.add(burst + 5)
+    notes.append(("staging FIFO overflow kept over err_clear", burst + 5))
+    cycle = burst + 200
+
+    # A ring at its depth, then one word beyond it on the other ring while
+    # the first ring keeps moving
+    deepest = deepest_ring_fill(timing, config, tags[0])
+    for tag in tags[:2]:
+        cycle = broadcast_layers(stimulus, config, tag, (0, 7, LAYERS - 1), cycle)
+    notes.append((f"ring fill of {deepest} words at one slot", cycle))
+    cycle = ring_fill(stimulus, rng, tags[0], 3, ids[0], deepest, cycle) + 1400
+    overflow = cycle
+    cycle = ring_fill(stimulus, rng, tags[1], 9, ids[1], deepest + 1, cycle)
+    stimulus.clears.add(cycle + 1200)
+    for index in range(8):
+        stimulus.put(overflow + deepest - 8 + 2 * index, 1, measured_word(rng, 7, 12 + index % 2, tags[0], ids[2]))
+        stimulus.put(overflow + deepest + 1 + 2 * index, 2, measured_word(rng, 7, 20, tags[1], ids[3]))
+    stimulus.put(overflow + deepest + 40, 1, measured_word(rng, LAYERS - 1, 12, tags[0], ids[2]))
+    stimulus.put(overflow + deepest + 42, 1, measured_word(rng, LAYERS - 1, 13, tags[0], ids[4]))
+    stimulus.put(overflow - 10, 1, measured_word(rng, 0, 12, tags[0], ids[2]))
+    stimulus.put(overflow - 9, 1, measured_word(rng, 0, 13, tags[0], ids[4]))
+    cycle += 1400
+
+    # Cache wait: a word whose entry holds the layer 8 above its own waits
+    # 64 cycles and takes that entry; one whose broadcast comes late waits for
+    # it; one whose entry holds its layer of the other second tag bit waits
+    # for its own; a younger word of its ring passes the waiting one
+    cycle = broadcast_layers(stimulus, config, tags[0], (0, 10, 13, LAYERS - 1), cycle)
+    cycle = broadcast_layers(stimulus, config, tags[1], (0, 12, LAYERS - 1), cycle)
+    cycle = broadcast_layers(stimulus, config, tags[3], (4,), cycle)
+    cycle += 4
+    stimulus.put(cycle, 0, measured_word(rng, 0, 30, tags[0], ids[5]))
+    stimulus.put(cycle, 1, measured_word(rng, 0, 31, tags[1], ids[6]))
+    stimulus.put(cycle, 2, measured_word(rng, 0, 17, tags[0], ids[7]))
+    stimulus.put(cycle + 30, 0, measured_word(rng, 2, 30, tags[0], ids[5]))
+    stimulus.put(cycle + 31, 0, measured_word(rng, 10, 17, tags[0], ids[7]))
+    stimulus.put(cycle + 30, 1, measured_word(rng, 4, 31, tags[1], ids[6]))
+    stimulus.broadcast(cycle + 70, config_broadcast(config, tags[1], 4))
+    stimulus.put(cycle + 130, 0, measured_word(rng, 5, 30, tags[0], ids[5]))
+    stimulus.broadcast(cycle + 160, config_broadcast(config, tags[0], 5))
+    notes.append(("cache wait", cycle + 30))
+    for slot, tag in ((30, tags[0]), (31, tags[1]), (17, tags[0])):
+        stimulus.put(cycle + 240, slot % 4, measured_word(rng, LAYERS - 1, slot, tag))
+    stimulus.clears.add(cycle + 300)
+    cycle += 400
+
+    # One slot takes any number of words: with a slope clamped by the
+    # largest initial slope variance, 300 predictions at the longest spacing
+    # carry x to the top of its range and y to the bottom, and a measurement
+    # on the other side then clamps both innovations
+    walk = 8
+    cycle = stimulus.broadcast(cycle, model.Broadcast(0, 0, 0, 256, 65536, 0xFFFF, (0, 0),
+                                                      (model.MASK32, model.MASK32)))
+    cycle = stimulus.broadcast(cycle + 1, model.Broadcast(0, 0, 9, 0xFFFF, model.MASK32, 0xFFFF, (7, 7), (5, 5))) + 4
+    cycle = stimulus.broadcast(cycle + 1, config_broadcast(config, walk, LAYERS - 1)) + 4
+    steps = [model.Measurement(0, 0, 10, True), model.Measurement((1 << 17) - 1, -(1 << 17), 10, True)]
+    steps += [model.Measurement()] * 300
+    steps += [model.Measurement(-(1 << 17), (1 << 17) - 1, 10, True)]
+    for index, step in enumerate(steps):
+        layer = 0 if index == 0 else 9
+        stimulus.put(cycle + 20 * index, index % 4, model.LaneWord(measurement_word(step, layer, 27, walk), ids[8], 2))
+    cycle += 20 * len(steps) + 20
+    stimulus.put(cycle, 1, measured_word(rng, LAYERS - 1, 27, walk, ids[8]))
+    cycle += 100
+
+    # Result buffer: 16 results with res_ready low fit, 18 lose two and set
+    # bit 3; err_clear then clears every bit at once
+    for count, low in ((16, 180), (18, 180)):
+        ids = rng.sample(range(model.CLUSTER_IDS), count)
+        tag = tags[count % 4 // 2]
+        cycle = broadcast_layers(stimulus, config, tag, (0, LAYERS - 1), cycle) + 4
+        first = cycle
+        cycle = short_clusters(stimulus, rng, tag, list(range(count)), ids, cycle)
+        stimulus.not_ready.update(range(first + 20, first + 20 + low))
+        cycle += 200
+    stimulus.clears.add(cycle)
+
+    outcome = write_engine_case(context, "engine_depths", stimulus,
+                                "staging FIFO, queue rings, cache wait and result buffer at and beyond their depths",
+                                expect_errors=True)
+    engine = outcome.engine
+    print(f"  deepest ring fill {deepest} words, {notes}")
+    assert len(engine.lost) == 2 and len(engine.dropped) >= 1 and len(engine.overflowed) == 2
+    assert len(engine.expired) == 1 and engine.ring_peak[0] == model.RING_DEPTH
+    assert engine.coverage["innovation clamped high"] and engine.coverage["innovation clamped low"]
+
+# Threshold probes at the engine
+
+def probe_nis(predicted, innovation, variance):
+    total = min(max(predicted.p00 + variance, 1), model.MASK32)
+    y, m = model.recip(total, 32)
+    weight = model.sat_signed((innovation * y) >> m, 32)
+    return min((innovation * weight) >> 8, model.MASK32)
+
+
+# A measurement whose nis on one projection is exactly the target, with an
+# innovation that points back towards 0 and none on the other projection
+def exact_probe(rng, predicted, axis, target):
+    sign = -1 if predicted[axis].position > 0 else 1
+    other = predicted[1 - axis].position
+    if not -(1 << 17) <= other < 1 << 17:
+        return None
+    for _ in range(4000):
+        variance = rng.getrandbits(14)
+        low, high = 0, 1 << 17
+        while low < high:
+            middle = (low + high) // 2
+            if probe_nis(predicted[axis], sign * middle, variance) >= target:
+                high = middle
+            else:
+                low = middle + 1
+        if probe_nis(predicted[axis], sign * low, variance) != target:
+            continue
+        z = [0, 0]
+        z[axis] = predicted[axis].position + sign * low
+        z[1 - axis] = other
+        if -(1 << 17) <= z[axis] < 1 << 17:
+            return model.Measurement(z[0], z[1], variance, True)
+    return None
+
+
+# A cluster whose nis lies one below the threshold on every layer before its
+# crossing layer, and at or one above it there; no crossing when cross is None
+def probe_track(rng, broadcasts, cross, above, axis):
+    measurements = [model.Measurement(rng.randint(-500, 500), rng.randint(-500, 500), rng.randint(50, 3000), True)]
+    first = broadcasts[0]
+    states = [model.initial_state(measurements[0].zx if index == 0 else measurements[0].zy,
+                                  measurements[0].variance, first.init[index]) for index in range(2)]
+    for layer in range(1, LAYERS):
+        params = broadcasts[layer]
+        predicted = [model.predict(states[index], params.spacing, params.spacing_sq, params.noise[index])
+                     for index in range(2)]
+        if cross is None or layer < cross:
+            measurement = exact_probe(rng, predicted, axis, params.threshold - 1)
+        elif layer == cross:
+            measurement = exact_probe(rng, predicted, axis, params.threshold + int(above))
+        else:
+            measurement = model.Measurement(model.sat_signed(predicted[0].position + rng.randint(-60, 60), 18),
+                                            model.sat_signed(predicted[1].position + rng.randint(-60, 60), 18),
+                                            rng.randint(50, 3000), rng.random() < 0.85)
+        if measurement is None:
+            return None
+        measurements.append(measurement)
+        if measurement.measured:
+            z = (measurement.zx, measurement.zy)
+            states = [model.update(predicted[index], z[index], measurement.variance)[0] for index in range(2)]
+        else:
+            states = predicted
+    return measurements
+
+
+# Four events, one for each event parity and second tag bit, two of them in
+# flight on each parity, the second 3 layers behind the first on the other
+# half of the slots. The second one's broadcasts come after its words, which
+# find the first event's layer in their entry and wait. Thresholds follow a
+# pattern for each cache entry so that each bit takes both values among the
+# layers of the entry, and every cluster probes them: nis one below on every
+# layer up to its crossing layer, and at or one above there.
+def case_engine_params(context):
+    timing = context.timing
+    rng = random.Random(8404)
+    stimulus = EngineStimulus()
+    start = engine_prelude(stimulus, rng) + 8
+    layer_period = 80 * timing.stretch
+    lag = 3
+    tags = [12, 13, 14, 15]
+    masks = [[rng.randrange(1, 1 << 16) for _ in range(8)] for _ in range(2)]
+    broadcasts = {}
+    for tag in tags:
+        for layer in range(LAYERS):
+            pattern = 0x5555 if (layer // 8) % 2 == 0 else 0xAAAA
+            threshold = (pattern ^ masks[tag & 1][layer % 8]) or 1
+            spacing = rng.randint(192, 1400)
+            spacing_sq = spacing * spacing if tag < 14 else spacing * spacing + rng.randint(-(1 << 15), 1 << 15)
+            broadcasts[tag, layer] = model.Broadcast(
+                tag & 1, tag >> 1 & 1, layer, spacing, spacing_sq, threshold,
+                (rng.randint(16, 600), rng.randint(16, 600)), (rng.randint(400, 6000), rng.randint(400, 6000)))
+
+    # Crossing layers: in each event every entry of its parity once in each
+    # of two blocks of eight layers, at the threshold in the first event of a
+    # parity and one above it in the second; two clusters never cross
+    events = {}
+    crossings = {}
+    for rank, tag in enumerate(tags):
+        clusters = []
+        ids = rng.sample(range(model.CLUSTER_IDS), 16)
+        for index in range(16):
+            block = index // 8 + 2 * (tag >> 1 & 1)
+            cross = index % 8 + 8 * block or 32
+            if index in (7, 15) and tag >> 1 & 1:
+                cross = None
+            axis = index % 2
+            for _ in range(20):
+                measurements = probe_track(rng, [broadcasts[tag, layer] for layer in range(LAYERS)], cross,
+                                           above=bool(tag >> 1 & 1), axis=axis)
+                if measurements is not None:
+                    break
+            else:
+                raise RuntimeError(f"no probe track for tag {tag} cluster {index}")
+            slot = index + 16 * (tag >> 1 & 1)
+            clusters.append(EngineCluster(slot, ids[index], measurements, f"cross {cross}"))
+            crossings[tag, ids[index]] = cross
+        events[tag] = clusters
+
+    for tag in tags:
+        late = tag >> 1 & 1
+        first = start + lag * layer_period * late
+        for layer in range(LAYERS):
+            base = first + layer * layer_period
+            if late:
+                stimulus.broadcast(base + 24, broadcasts[tag, layer])
+            else:
+                stimulus.broadcast(base - 3, broadcasts[tag, layer], latest=base)
+            order = rng.sample(events[tag], len(events[tag]))
+            for rank, cluster in enumerate(order):
+                stimulus.put_free(base + 4 * rank + tag % 4, lane_word(cluster, layer, tag, rng))
+    outcome = write_engine_case(context, "engine_params", stimulus,
+                                "broadcasts of both parities and second tag bits, nis at and beside the thresholds")
+    for _, word, _ in outcome.results:
+        fields = model.decode_result(word)
+        cross = crossings[fields.tag, fields.cluster]
+        assert fields.start == (cross is not None) and (cross is None or fields.start_layer == cross), fields
+    coverage = outcome.engine.coverage
+    assert min(coverage[f"nis {text} the threshold"] for text in ("equal to", "one below", "one above")) > 0
+
+
+# Send whole events of all their layers, one layer every layer_period cycles
+# with its words two cycles apart in an order of its own, each layer
+# broadcast just before its words
+def place_events(stimulus, rng, events, broadcasts, starts, layer_period, layers=range(LAYERS), spacing=2):
+    for (tag, clusters), first in zip(events, starts):
+        for layer in layers:
+            base = first + layer * layer_period
+            stimulus.broadcast(base - 3, broadcasts[tag, layer], latest=base)
+            order = rng.sample(clusters, len(clusters))
+            for rank, cluster in enumerate(order):
+                stimulus.put_free(base + spacing * rank, lane_word(cluster, layer, tag, rng))
+
+
+def event_broadcasts(config, tags):
+    return {(tag, layer): config_broadcast(config, tag, layer) for tag in tags for layer in range(LAYERS)}
+
+
+# Hold res_ready low in stretches and let it flicker in between, keeping
+# the result buffer at most full: it reaches 16 words, and a result never
+# meets a full buffer. Results are staged in cycles that res_ready does not
+# move, so they come from a run with res_ready high.
+def ready_pattern(stimulus, rng, staged, first, last):
+    count = 0
+    cycle = first
+    wanted = {}
+    while cycle < last:
+        kind = rng.random()
+        length = rng.randint(20, 90) if kind < 0.5 else rng.randint(10, 40)
+        for offset in range(length):
+            if kind < 0.5:
+                wanted[cycle + offset] = offset >= length - rng.randint(1, 3)
+            else:
+                wanted[cycle + offset] = rng.random() < 0.5
+        cycle += length
+    full = 0
+    for cycle in range(first, last):
+        ready = wanted.get(cycle, True)
+        push = cycle in staged
+        after = count + int(push) - int(ready and count > 0)
+        if cycle + 1 in staged and after >= model.RESULT_DEPTH:
+            ready = True
+            after = count + int(push) - 1
+        if not ready:
+            stimulus.not_ready.add(cycle)
+        count = after
+        full += count == model.RESULT_DEPTH
+    return full
+
+
+# Two events of both parities finish together, so the results of both rings
+# meet in the buffer, then four events of short clusters; the collector holds
+# res_ready low for stretches and lets it flicker in between
+def case_engine_ready(context):
+    timing = context.timing
+    rng = random.Random(8505)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    stimulus = EngineStimulus()
+    start = engine_prelude(stimulus, rng) + 8
+    tags = next_tags(2, 2)
+    events = [(tag, engine_event(rng, config, tag, model.ENGINE_SLOTS, chaos=6)) for tag in tags]
+    broadcasts = event_broadcasts(config, next_tags(2, 6))
+    layer_period = 75 * timing.stretch
+    place_events(stimulus, rng, events, broadcasts, [start, start + 1], layer_period)
+    cycle = start + LAYERS * layer_period
+
+    # Short clusters of all four tag values, opened four a cycle, each slot
+    # from every lane in turn: every id table entry is written from each lane
+    # while the other three lanes write other entries
+    for turn in range(model.STREAMS):
+        for tag in next_tags(4, 4):
+            cycle = broadcast_layers(stimulus, config, tag, (0, LAYERS - 1), cycle)
+            ids = rng.sample(range(model.CLUSTER_IDS), model.ENGINE_SLOTS)
+            slots = [4 * group + (lane - turn) % 4 for group in range(8) for lane in range(4)]
+            cycle = short_clusters(stimulus, rng, tag, slots, ids, cycle, per_cycle=4, gap=8)
+
+    # Stage cycles with res_ready high, then the pattern around them
+    probe = model.run_engine(stimulus.cycles(stimulus.end + ENGINE_DRAIN), timing.lanes)
+    staged = {cycle - 1 for cycle, _, _ in probe.results}
+    full = ready_pattern(stimulus, rng, staged, start, stimulus.end + 60)
+    outcome = write_engine_case(context, "engine_ready", stimulus,
+                                "res_ready held low in stretches and flickering, the result buffer up to full")
+    assert [word for _, word, _ in outcome.results] == [word for _, word, _ in probe.results]
+    assert outcome.engine.buffer_peak == model.RESULT_DEPTH and not outcome.engine.overflowed
+    print(f"  result buffer full in {full} cycles")
+
+
+# Words in every free lane of the two cycles before a reset, which fill the
+# input register and the staging FIFO as the reset comes, and of the reset's
+# own cycle, which the engine ignores, and broadcasts in the same cycles
+def around_reset(stimulus, rng, words, reset, broadcast):
+    for cycle in range(reset - 2, reset + 1):
+        for lane in stimulus.free_lanes(cycle):
+            tag, cluster = rng.choice(words)
+            stimulus.put(cycle, lane, lane_word(cluster, LAYERS - 1, tag, rng))
+        if cycle not in stimulus.broadcasts:
+            stimulus.broadcasts[cycle] = broadcast
+
+
+# Resets of one cycle, each in mid-traffic:
+# - the first from the state that the changing inputs leave after power-up;
+# - one while every slot of both parities holds a started cluster, the loop
+#   and the queue are full of layer 35 words, results wait with res_ready
+#   low and an error bit is set. Its words come in the first cycle after it:
+#   every cache entry is probed with a word of the layer and second tag bit
+#   that it held, broadcast only later, and every slot's first word after the
+#   reset is not a layer 0 word, so it must find a cleared status. Layer 0
+#   words lost in a full staging FIFO give the slots new ids.
+# - one during the layer 35 words of two more events, with a word and a
+#   broadcast in the first cycle after it, which start two new events.
+def case_engine_reset(context):
+    timing = context.timing
+    rng = random.Random(8606)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    stimulus = EngineStimulus()
+    start = engine_prelude(stimulus, rng, length=300, density=0.7) + 8
+    layer_period = 75 * timing.stretch
+    tags = next_tags(6, 6)
+    broadcasts = event_broadcasts(config, tags)
+    first = [(tags[k], engine_event(rng, config, tags[k], model.ENGINE_SLOTS, chaos=4)) for k in range(2)]
+    place_events(stimulus, rng, first, broadcasts, [start, start + 1], layer_period, layers=range(9))
+
+    # Layer 35 words of every slot in bursts, with the last layer in entry 3
+    # of both parities, then the reset
+    burst = start + 9 * layer_period
+    for tag in tags[:2]:
+        burst = stimulus.broadcast(burst, broadcasts[tag, LAYERS - 1]) + 1
+    burst += 4
+    words = [(tag, cluster) for tag, clusters in first for cluster in clusters]
+    rng.shuffle(words)
+    for rank, (tag, cluster) in enumerate(words):
+        group = rank // 4
+        stimulus.put(burst + group + 6 * (group // 5), rank % 4, lane_word(cluster, LAYERS - 1, tag, rng))
+    reset_a = burst + 72
+    stimulus.not_ready.update(range(burst + 30, reset_a + 1))
+    stimulus.reset(reset_a)
+    around_reset(stimulus, rng, words, reset_a, broadcasts[tags[0], 3])
+
+    # Probe the cache entries and the cleared status, one layer of each
+    # residue a round: the words come first, the broadcasts 22 cycles later
+    # with other parameters
+    probe_layers = [8, 1, 2, LAYERS - 1, 4, 5, 6, 7]
+    after = {}
+    for tag in tags[:2]:
+        for layer in range(LAYERS):
+            changed = config.params(layer)
+            after[tag, layer] = model.Broadcast(tag & 1, tag >> 1 & 1, layer, changed.spacing + 17,
+                                                changed.spacing_sq + 1000, changed.threshold ^ 0x155,
+                                                (changed.noise[0] + 33, changed.noise[1] + 5),
+                                                (changed.init[0] * 3 // 2, changed.init[1] + 777))
+    cycle = reset_a + 1
+    for round_index, layer in enumerate(probe_layers):
+        base = reset_a + 1 + 30 * round_index
+        for parity, (tag, clusters) in enumerate(first):
+            for rank in range(4):
+                cluster = clusters[4 * round_index + rank]
+                stimulus.put(base + rank // 2, 2 * parity + rank % 2, lane_word(cluster, layer, tag, rng))
+            stimulus.broadcast(base + 22 + parity, after[tag, layer])
+        cycle = base + 30
+
+    # New ids from layer 0 words lost in a full staging FIFO, which fillers
+    # without a measurement keep full
+    flood = cycle + 40
+    for tag in tags[:2]:
+        stimulus.broadcast(flood - 10 + (tag & 1), after[tag, 9])
+    for offset in range(5):
+        for lane in range(4):
+            tag = tags[lane % 2]
+            stimulus.put(flood + offset, lane, model.LaneWord(
+                model.encode_measurement(0, 0, 0, 9, rng.randrange(32), tag, measured=False)))
+    openers = [(tag, cluster) for tag, clusters in first for cluster in clusters]
+    rng.shuffle(openers)
+    new_ids = {}
+    for rank, (tag, cluster) in enumerate(openers):
+        cycle = flood + 5 + rank // 3
+        new_ids[tag, cluster.slot] = rng.randrange(model.CLUSTER_IDS)
+        data = measurement_word(cluster.measurements[0], 0, cluster.slot, tag)
+        stimulus.put(cycle, 1 + rank % 3, model.LaneWord(data, new_ids[tag, cluster.slot], tag >> 2))
+        if rank % 3 == 0:
+            stimulus.put(cycle, 0, model.LaneWord(
+                model.encode_measurement(0, 0, 0, 9, rng.randrange(32), tags[rank % 2], measured=False)))
+
+    # Every slot goes on from layer 9 to 35
+    rounds = cycle + 80
+    for index, layer in enumerate(range(9, LAYERS)):
+        base = rounds + index * layer_period
+        for tag in tags[:2]:
+            stimulus.broadcast(base - 3 + (tag & 1), after[tag, layer])
+        order = rng.sample(words, len(words))
+        for rank, (tag, cluster) in enumerate(order):
+            stimulus.put_free(base + rank, lane_word(cluster, layer, tag, rng), lanes=(rank % 4,))
+    cycle = rounds + (LAYERS - 9) * layer_period + 200
+
+    # Two more events, a reset in their layer 35 words, two new events
+    # from the first cycle after it
+    second = [(tags[2 + k], engine_event(rng, config, tags[2 + k], 16, chaos=2)) for k in range(2)]
+    short_period = 40 * timing.stretch
+    place_events(stimulus, rng, second, broadcasts, [cycle, cycle + 1], short_period)
+    reset_b = cycle + (LAYERS - 1) * short_period + 41
+    stimulus.not_ready.update(range(reset_b - 12, reset_b - 2))
+    stimulus.reset(reset_b)
+    around_reset(stimulus, rng, [(tag, cluster) for tag, clusters in second for cluster in clusters], reset_b,
+                 broadcasts[tags[3], 0])
+    third = [(tags[4 + k], engine_event(rng, config, tags[4 + k], 16, chaos=2)) for k in range(2)]
+    place_events(stimulus, rng, third, broadcasts, [reset_b + 4, reset_b + 5], short_period)
+    stimulus.broadcasts.pop(reset_b + 1, None)
+    stimulus.broadcasts[reset_b + 1] = broadcasts[tags[4], 0]
+    if reset_b + 1 not in stimulus.words:
+        stimulus.put(reset_b + 1, 0, lane_word(third[0][1][0], 0, tags[4], rng))
+
+    outcome = write_engine_case(context, "engine_reset", stimulus,
+                                "resets of one cycle in mid-traffic, the first from a random state",
+                                expect_errors=True)
+
+    # Every layer 0 word of the flood is lost, and the results after it carry the ids of those words
+    lost = [(word >> 56 & 31, word >> 61 & 3) for cycle, _, word in outcome.engine.lost
+            if flood <= cycle < rounds and (word >> 50) & 63 == 0]
+    assert len(lost) == len(openers), len(lost)
+    later = [model.decode_result(word) for cycle, word, taken_out in outcome.results
+             if rounds <= cycle < reset_b and not taken_out]
+    later = [fields for fields in later if fields.tag in tags[:2]]
+    assert len(later) == len(openers), len(later)
+    for tag in tags[:2]:
+        assert sorted(fields.cluster for fields in later if fields.tag == tag) == \
+            sorted(new_ids[tag, cluster.slot] for other, clusters in first if other == tag for cluster in clusters)
+    ids = {}
+    for _, word, lost in outcome.results:
+        fields = model.decode_result(word)
+        if lost:
+            continue
+        ids.setdefault(fields.tag, set()).add(fields.cluster)
+    print(f"  results by tag {[(tag, len(found)) for tag, found in sorted(ids.items())]}")
+
+
+ENGINE_CASE_BUILDERS = {
+    "engine_workload": case_engine_workload,
+    "engine_slots": case_engine_slots,
+    "engine_depths": case_engine_depths,
+    "engine_params": case_engine_params,
+    "engine_ready": case_engine_ready,
+    "engine_reset": case_engine_reset,
+}
+
+
+# Re-read written engine cases
+
+def read_engine_case(folder, name):
+    meta = read_hex(folder / "meta.hex", name)
+    words = read_hex(folder / "words.hex", name)
+    params = read_hex(folder / "params.hex", name)
+    control = read_hex(folder / "control.hex", name)
+    expected = read_hex(folder / "expect.hex", name)
+    length = meta[0]
+    lanes = defaultdict(dict)
+    for value in words:
+        lanes[value >> 74][value >> 72 & 3] = model.LaneWord(value & ((1 << 64) - 1), value >> 64 & 63,
+                                                             value >> 70 & 3)
+    broadcasts = {}
+    for value in params:
+        fields = []
+        for width in (32, 32, 32, 32, 16, 32, 16, 6, 1, 1):
+            fields.append(value & ((1 << width) - 1))
+            value >>= width
+        init_y, init_x, noise_y, noise_x, threshold, spacing_sq, spacing, layer, tag1, parity = fields
+        broadcasts[value] = model.Broadcast(parity, tag1, layer, spacing, spacing_sq, threshold, (noise_x, noise_y),
+                                            (init_x, init_y))
+    levels = []
+    line = 0
+    current = None
+    for cycle in range(length):
+        while line < len(control) and control[line] >> 8 == cycle:
+            current = control[line] & 0xFF
+            line += 1
+        levels.append(current)
+    cycles = [model.EngineCycle(words=tuple(lanes.get(cycle, {}).get(lane) for lane in range(model.STREAMS)),
+                                broadcast=broadcasts.get(cycle), reset=bool(levels[cycle] >> 2 & 1),
+                                err_clear=bool(levels[cycle] >> 1 & 1), res_ready=bool(levels[cycle] & 1))
+              for cycle in range(length)]
+    return meta, words, params, control, expected, cycles, levels
+
+
+def check_engine_case(folder, name, timing, check):
+    meta, words, params, control, expected, cycles, levels = read_engine_case(folder, name)
+    check(f"{name}: eight meta words", len(meta) == 8)
+    check(f"{name}: line counts match meta", meta[1:5] == [len(words), len(params), len(control), len(expected)])
+    check(f"{name}: at most {ENGINE_MAX_LINES} lines in a file", max(meta[1:5]) <= ENGINE_MAX_LINES)
+    check(f"{name}: lanes {meta[6]} as generated", meta[6] == timing.lanes)
+    check(f"{name}: a control line for cycle 0", bool(control) and control[0] >> 8 == 0)
+    resets = [cycle for cycle, value in enumerate(cycles) if value.reset]
+    check(f"{name}: checked from the cycle after the first reset", bool(resets) and meta[5] == resets[0] + 1)
+    check(f"{name}: every reset one cycle long", all(cycle + 1 not in resets for cycle in resets))
+
+    # Results and outputs against a fresh model run
+    outcome = model.run_engine(cycles, timing.lanes)
+    results = [cycle << 128 | int(lost) << 127 | word for cycle, word, lost in outcome.results]
+    check(f"{name}: {len(expected)} expected results match the model", results == expected)
+    mismatched = 0
+    for cycle, output in enumerate(outcome.outputs):
+        valid, error = (0, 0) if output is None or cycle < meta[5] else (int(output[0]), output[2])
+        mismatched += levels[cycle] >> 3 != (error << 1 | valid)
+    check(f"{name}: res_valid and error of every cycle match the model", mismatched == 0, f"{mismatched} cycles")
+    tail = [output for output in outcome.outputs[-ENGINE_DRAIN // 2:] if output is not None and output[0]]
+    check(f"{name}: the engine ends idle", not tail and not outcome.engine.buffer)
+    size = sum((folder / file).stat().st_size for file in ENGINE_FILES)
+    print(f"  {name}: {meta[0]} cycles, {len(words)} words, {len(params)} broadcasts, {len(resets)} resets, "
+          f"{len(expected)} results, {size} bytes")
+    return size
+
+
+def check_engine_cases(output, names, timing, check):
+    total = 0
+    for name in names:
+        folder = output / name
+        present = all((folder / file).is_file() for file in ENGINE_FILES)
+        check(f"{name}: {len(ENGINE_FILES)} files present", present)
+        if present:
+            total += check_engine_case(folder, name, timing, check)
+    if set(names) == set(ENGINE_CASE_BUILDERS):
+        check(f"all engine cases together {total} bytes, below {ENGINE_MAX_BYTES}", total < ENGINE_MAX_BYTES)
+
+
 def main():
+    builders = CASE_BUILDERS | ENGINE_CASE_BUILDERS
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
-    parser.add_argument("cases", nargs="*", help="cases to write, all by default: " + " ".join(CASE_BUILDERS))
+    parser.add_argument("cases", nargs="*", help="cases to write, all by default: " + " ".join(builders))
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=model.LANES,
                         help="update lanes of every engine (default %(default)s)")
     parser.add_argument("--output", type=Path, default=CASES, help="folder of the case folders (default tests/cases)")
     parser.add_argument("--check-only", action="store_true", help="re-read the written cases without writing")
     arguments = parser.parse_args()
-    unknown = [name for name in arguments.cases if name not in CASE_BUILDERS]
+    unknown = [name for name in arguments.cases if name not in builders]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}")
-    names = arguments.cases or list(CASE_BUILDERS)
+    names = arguments.cases or list(builders)
     context = Context(Timing(arguments.lanes), arguments.output.resolve())
     if not arguments.check_only:
         for name in names:
-            CASE_BUILDERS[name](context)
-    return 0 if check_cases(context.output, names, context.timing) else 1
+            builders[name](context)
+    top_names = [name for name in names if name in CASE_BUILDERS]
+    engine_names = [name for name in names if name in ENGINE_CASE_BUILDERS]
+    return 0 if check_cases(context.output, top_names, engine_names, context.timing) else 1
 
 
 if __name__ == "__main__":

@@ -144,6 +144,8 @@ def update(predicted, z, variance, coverage=None):
     nis = min(raw_nis, MASK32)
 
     if coverage is not None:
+        if innovation != z - predicted.position:
+            coverage["innovation clamped " + ("high" if innovation > 0 else "low")] += 1
         if total < 1:
             coverage["S clamped to one LSB"] += 1
         if raw_k0 > 65536:
@@ -573,3 +575,524 @@ def run(config, cycles, lanes=LANES):
     for index, cycle in enumerate(cycles):
         top.cycle(index, cycle)
     return top.finish()
+
+
+# Engine
+
+# One kf_engine at its ports, cycle by cycle: an input register, the staging
+# FIFO, one ring of 64 words for each event parity with two head words each,
+# the issue stage with its busy bits and parameter cache, the 15-cycle loop
+# and the result buffer. A model cycle is one clock cycle. Its inputs are
+# those driven during the cycle, its outputs those seen before its closing
+# edge.
+
+ENGINE_SLOTS = 32
+RING_DEPTH = 64
+CACHE_ENTRIES = 16
+CACHE_WAIT = 64
+RESULT_DEPTH = 16
+LOOP_EDGES = 15
+LAST_LAYER = LAYERS - 1
+ENGINE_RESULT_MASK = (1 << 126) - 1
+
+filter_update = update
+
+
+@dataclass(frozen=True)
+class Broadcast:
+    parity: int
+    tag1: int
+    layer: int
+    spacing: int
+    spacing_sq: int
+    threshold: int
+    noise: tuple
+    init: tuple
+
+    @property
+    def index(self):
+        return (self.parity & 1) << 3 | (self.layer & 7)
+
+    @property
+    def key(self):
+        return (self.tag1 & 1) << 6 | (self.layer & 63)
+
+
+def broadcast_from(params, parity, tag1, layer, spacing_sq=None):
+    return Broadcast(parity & 1, tag1 & 1, layer, params.spacing & 0xFFFF,
+                     (params.spacing_sq if spacing_sq is None else spacing_sq) & MASK32, params.threshold & 0xFFFF,
+                     tuple(value & MASK32 for value in params.noise), tuple(value & MASK32 for value in params.init))
+
+
+def encode_measurement(zx, zy, variance, layer, slot, tag, measured=True):
+    return ((zx & 0x3FFFF) | (zy & 0x3FFFF) << 18 | (variance & 0x3FFF) << 36 | (layer & 63) << 50
+            | (slot & 31) << 56 | (tag & 3) << 61 | (0 if measured else 1) << 63)
+
+
+# A lane's word: the measurement word, and the cluster id and high tag bits
+# that go with it (read by the engine for layer 0 words only)
+@dataclass(frozen=True)
+class LaneWord:
+    data: int
+    cluster: int = 0
+    tag_high: int = 0
+
+
+@dataclass
+class EngineCycle:
+    words: tuple = (None, None, None, None)
+    broadcast: object = None
+    reset: bool = False
+    err_clear: bool = False
+    res_ready: bool = True
+
+
+@dataclass(frozen=True)
+class SlotStatus:
+    initialized: bool = False
+    start: bool = False
+    start_layer: int = 0
+    count: int = 0
+
+
+# One pass through the loop: the x or y half of a word with one lane, the
+# whole word with two
+@dataclass
+class Pass:
+    second: bool
+    layer: int
+    address: int
+    tag: int
+    measured: bool
+    write: bool
+    first: bool
+    last: bool
+    outputs: dict
+    crossed: bool
+
+
+class EngineModel:
+    def __init__(self, lanes=LANES):
+        if lanes not in (1, 2):
+            raise ValueError(f"{lanes} lanes")
+        self.lanes = lanes
+        self.coverage = Counter()
+        self.lost = []
+        self.dropped = []
+        self.expired = []
+        self.overflowed = []
+        self.discarded = []
+        self.ring_peak = [0, 0]
+        self.staging_peak = 0
+        self.buffer_peak = 0
+        self.started = False
+
+        # Storage without a reset: the id table, the regfiles and the data
+        # registers beside the valid bits. None stands for a value that no
+        # input has set.
+        self.id_table = [None] * 128
+        self.id_pending = [None] * 4
+        self.queue_ram = [None] * 128
+        self.state_ram = [[None, None] for _ in range(64)]
+        self.cache_key = [None] * CACHE_ENTRIES
+        self.cache_params = [None] * CACHE_ENTRIES
+        self.in_word = [None] * 4
+        self.broadcast_data = None
+        self.queue_read_data = None
+        self.head_data = [None] * 4
+        self.issue_ring = 0
+        self.issue_word = None
+        self.update = None
+        self.status_initialized = False
+        self.state_read = [None, None]
+        self.x_capture = None
+        self.staged_word = None
+        self.clear()
+
+    # The registers that the reset clears
+    def clear(self):
+        self.in_valid = [False] * 4
+        self.broadcast_valid = False
+        self.cache_valid = [False] * CACHE_ENTRIES
+        self.stage = []
+        self.ring_write = [0, 0]
+        self.ring_read = [0, 0]
+        self.arriving = [False, False]
+        self.last_read_ring = 0
+        self.head_valid = [False] * 4
+        self.head_wait = [0] * 4
+        self.issue_valid = False
+        self.issue_pass = False
+        self.last_ring = 0
+        self.busy = [False] * 64
+        self.update_valid = False
+        self.pipe = [None] * (LOOP_EDGES - 1)
+        self.status = [SlotStatus()] * 64
+        self.staged_valid = False
+        self.buffer = []
+        self.queue_error = 0
+        self.cache_error = False
+        self.result_error = False
+
+    def error(self):
+        return int(self.result_error) << 3 | int(self.cache_error) << 2 | self.queue_error
+
+    def ring_count(self, ring):
+        return (self.ring_write[ring] - self.ring_read[ring]) & 127
+
+    # The id table takes every layer 0 word of an enabled lane one cycle after
+    # the word is registered, whether or not the staging FIFO has room for it
+    def write_ids(self, cycle):
+        for pending in self.id_pending:
+            if pending is not None:
+                self.id_table[pending[0]] = pending[1]
+        self.id_pending = [None] * 4
+        if cycle.reset:
+            return
+        for k, word in enumerate(cycle.words):
+            if word is not None and (word.data >> 50) & 63 == 0:
+                index = ((word.data >> 61) & 3) << 5 | ((word.data >> 56) & 31)
+                self.id_pending[k] = (index, (word.tag_high & 3, word.cluster & 63))
+
+    # One lane pass of the filter on the state read for it
+    def lane(self, stage, initialized, state, axis):
+        measured = stage["measured"]
+        params = stage["params"]
+        if not measured and not initialized:
+            return None, False
+        if params is None:
+            raise RuntimeError(f"slot {stage['address']} layer {stage['layer']} issued with parameters "
+                               "that no broadcast set")
+        z = stage["z"][axis]
+        if not initialized:
+            return initial_state(z, stage["variance"], params.init[axis]), False
+        if state is None:
+            raise RuntimeError(f"slot {stage['address']} read before its state was written")
+        predicted = predict(state, params.spacing, params.spacing_sq, params.noise[axis])
+        if not measured:
+            return predicted, False
+        new, nis = filter_update(predicted, z, stage["variance"], self.coverage)
+        for offset, text in ((0, "equal to"), (-1, "one below"), (1, "one above")):
+            if nis == params.threshold + offset:
+                self.coverage[f"nis {text} the threshold"] += 1
+        return new, nis >= params.threshold
+
+    def result_word(self, status, back):
+        x_state = self.x_capture if self.lanes == 1 else back.outputs.get(0)
+        y_state = back.outputs.get(1)
+        entry = self.id_table[back.tag << 5 | (back.address & 31)]
+        if entry is None:
+            raise RuntimeError(f"result of slot {back.address} with tag bits {back.tag} from an id entry "
+                               "that no layer 0 word wrote")
+        fields = ResultFields(start_layer=status.start_layer, start=status.start,
+                              no_measurement=not status.initialized, measured=status.count,
+                              cluster=entry[1], tag=entry[0] << 2 | back.tag)
+        if status.initialized:
+            positions = [x_state.position, y_state.position]
+            fields.x_position, fields.y_position = (sat_signed(value, 25) for value in positions)
+            fields.x_slope = x_state.slope >> 8
+            fields.y_slope = y_state.slope >> 8
+            fields.saturated = [fields.x_position, fields.y_position] != positions
+            if fields.saturated:
+                self.coverage["saturated result"] += 1
+            if fields.start:
+                self.coverage["result with the start flag"] += 1
+        else:
+            self.coverage["result without measurement"] += 1
+        return encode_result(fields) & ENGINE_RESULT_MASK
+
+    # Run one cycle; return the outputs seen in it, (res_valid, res_data,
+    # error), or None before the first reset
+    def cycle(self, index, cycle):
+        if not self.started:
+            self.write_ids(cycle)
+            if cycle.reset:
+                self.started = True
+                self.clear()
+            return None
+        lanes = self.lanes
+        res_valid = bool(self.buffer)
+        output = (res_valid, self.buffer[0] if res_valid else None, self.error())
+        pop = res_valid and cycle.res_ready
+
+        # Staging FIFO: the valid lanes in lane order, as far as there is room
+        free = STAGING_DEPTH - len(self.stage)
+        accepted = []
+        lost = False
+        rank = 0
+        for k in range(4):
+            if self.in_valid[k]:
+                if rank < free:
+                    accepted.append(self.in_word[k])
+                else:
+                    lost = True
+                    self.lost.append((index, k, self.in_word[k]))
+                rank += 1
+        stage_pop = bool(self.stage)
+        stage_head = self.stage[0] if stage_pop else None
+        head_ring = (stage_head >> 61) & 1 if stage_pop else 0
+        counts = [self.ring_count(0), self.ring_count(1)]
+        queue_write = stage_pop and counts[head_ring] < RING_DEPTH
+        ring_overflow = stage_pop and counts[head_ring] >= RING_DEPTH
+        if ring_overflow:
+            self.dropped.append((index, stage_head))
+
+        # Issue: the four head words
+        read_address = None
+        if self.issue_word is not None:
+            read_address = self.issue_ring << 5 | ((self.issue_word >> 56) & 31)
+        hit = [False] * 4
+        ready = [False] * 4
+        waiting = [False] * 4
+        for h in range(4):
+            if not self.head_valid[h]:
+                continue
+            word = self.head_data[h]
+            slot = (word >> 56) & 31
+            layer = (word >> 50) & 63
+            address = (h // 2) << 5 | slot
+            entry = (h // 2) << 3 | (layer & 7)
+            hit[h] = self.cache_valid[entry] and self.cache_key[entry] == (((word >> 62) & 1) << 6 | layer)
+            slot_busy = self.busy[address] or (self.issue_valid and read_address == address)
+            behind_same = h % 2 == 1 and self.head_valid[h ^ 1] and (self.head_data[h ^ 1] >> 56) & 31 == slot
+            waiting[h] = not hit[h]
+            expired = self.head_wait[h] >= CACHE_WAIT
+            ready[h] = not slot_busy and (hit[h] or expired) and not behind_same
+            if slot_busy and (hit[h] or expired):
+                self.coverage["head word waits for its slot"] += 1
+            if not hit[h]:
+                self.coverage["head word waits for its layer"] += 1
+        ring_ready = [ready[0] or ready[1], ready[2] or ready[3]]
+        issue_open = lanes == 2 or not self.issue_valid or self.issue_pass
+        if ring_ready[0] and ring_ready[1]:
+            pick_ring = 1 - self.last_ring
+        else:
+            pick_ring = 1 if ring_ready[1] else 0
+        pick_young = not ready[2 * pick_ring]
+        pick = 2 * pick_ring + int(pick_young)
+        issue_any = issue_open and (ring_ready[0] or ring_ready[1])
+        take = [False] * 4
+        if issue_any:
+            take[pick] = True
+            if ring_ready[0] and ring_ready[1]:
+                self.coverage["both rings ready"] += 1
+            if pick_young:
+                self.coverage["younger head word first"] += 1
+            if not hit[pick]:
+                self.expired.append((index, self.head_data[pick]))
+        cache_miss = issue_any and not hit[pick]
+
+        # Refill the head words from the rings
+        want = [False, False]
+        for r in range(2):
+            taken = take[2 * r] or take[2 * r + 1]
+            settled = (int(self.head_valid[2 * r]) + int(self.head_valid[2 * r + 1]) + int(self.arriving[r])
+                       - int(taken)) & 3
+            want[r] = counts[r] != 0 and settled <= 1
+        read_ring = (1 - self.last_read_ring) if want[0] and want[1] else int(want[1])
+        queue_read = want[0] or want[1]
+        next_valid = [False] * 4
+        next_data = [None] * 4
+        next_wait = [0] * 4
+        for r in range(2):
+            old, young = 2 * r, 2 * r + 1
+            keep_old = self.head_valid[old] and not take[old]
+            keep_young = self.head_valid[young] and not take[young]
+            wait_old = self.head_wait[old] + int(waiting[old] and self.head_wait[old] < CACHE_WAIT)
+            wait_young = self.head_wait[young] + int(waiting[young] and self.head_wait[young] < CACHE_WAIT)
+            next_valid[old] = keep_old or keep_young or self.arriving[r]
+            if keep_old:
+                next_data[old], next_wait[old] = self.head_data[old], wait_old
+            elif keep_young:
+                next_data[old], next_wait[old] = self.head_data[young], wait_young
+            else:
+                next_data[old] = self.queue_read_data
+            next_valid[young] = (keep_old and keep_young) or ((keep_old or keep_young) and self.arriving[r])
+            if keep_old and keep_young:
+                next_data[young], next_wait[young] = self.head_data[young], wait_young
+                if self.arriving[r]:
+                    raise RuntimeError(f"cycle {index}: a third head word for ring {r}")
+            else:
+                next_data[young] = self.queue_read_data
+
+        # Update stage: the pass issued in the cycle before, with the status
+        # and state read for it
+        entering = None
+        if self.update_valid:
+            stage = self.update
+            initialized = self.status_initialized and stage["layer"] != 0
+            axes = (0, 1) if lanes == 2 else ((1,) if stage["second"] else (0,))
+            outputs = {}
+            crossed = False
+            for axis in axes:
+                outputs[axis], crossing = self.lane(stage, initialized, self.state_read[axis], axis)
+                crossed |= crossing
+            entering = Pass(second=stage["second"], layer=stage["layer"], address=stage["address"],
+                            tag=stage["tag"], measured=stage["measured"],
+                            write=stage["measured"] or initialized,
+                            first=stage["layer"] == 0 and not stage["second"],
+                            last=lanes == 2 or stage["second"], outputs=outputs, crossed=crossed)
+
+        # Write-back at edge 15 of the loop, and the release one cycle before
+        back = self.pipe[-1]
+        release = self.pipe[-2]
+        finish = False
+        word = None
+        status_new = None
+        if back is not None:
+            old = SlotStatus() if back.first else self.status[back.address]
+            status_new = SlotStatus(
+                initialized=old.initialized or back.measured,
+                start=old.start or back.crossed,
+                start_layer=back.layer if (not old.start and back.crossed) else old.start_layer,
+                count=(old.count + int(back.measured and back.last)) & 63,
+            )
+            if back.crossed and old.start:
+                self.coverage["later crossing changes nothing"] += 1
+            if back.layer == LAST_LAYER and back.last:
+                finish = True
+                word = self.result_word(status_new, back)
+
+        # Result buffer
+        full = len(self.buffer) >= RESULT_DEPTH
+        push = self.staged_valid and not full
+        if self.staged_valid and full:
+            self.overflowed.append((index, self.staged_word))
+
+        # The closing edge. Every value below is formed from the state before
+        # the edge, then all of them are taken at once.
+        next_queue_read_data = self.queue_read_data
+        if queue_read:
+            next_queue_read_data = self.queue_ram[read_ring << 6 | (self.ring_read[read_ring] & 63)]
+        next_state_read = list(self.state_ram[read_address]) if self.issue_valid else self.state_read
+        next_status_initialized = read_address is not None and self.status[read_address].initialized
+        next_x_capture = self.x_capture
+        if back is not None and back.layer == LAST_LAYER and not back.last:
+            next_x_capture = back.outputs.get(0)
+        next_update = None
+        if self.issue_word is not None:
+            w = self.issue_word
+            next_update = {"second": self.issue_pass, "layer": (w >> 50) & 63, "address": read_address,
+                           "tag": (w >> 61) & 3, "measured": not (w >> 63) & 1, "variance": (w >> 36) & 0x3FFF,
+                           "z": (to_signed(w, 18), to_signed(w >> 18, 18)),
+                           "params": self.cache_params[self.issue_ring << 3 | ((w >> 50) & 7)]}
+        next_issue_ring, next_issue_word = self.issue_ring, self.issue_word
+        next_issue_valid, next_issue_pass, next_last_ring = self.issue_valid, self.issue_pass, self.last_ring
+        if not issue_open:
+            next_issue_pass = True
+        else:
+            next_issue_ring = pick_ring
+            next_issue_word = self.head_data[pick] if self.head_valid[pick] else None
+            next_issue_valid = issue_any
+            next_issue_pass = False
+            if issue_any:
+                next_last_ring = pick_ring
+        update_valid_next = self.issue_valid
+        next_busy = list(self.busy)
+        for address in range(64):
+            if self.issue_valid and not self.issue_pass and read_address == address:
+                next_busy[address] = True
+            elif release is not None and release.last and release.address == address:
+                next_busy[address] = False
+        next_stage = self.stage[1:] if stage_pop else list(self.stage)
+        next_stage += accepted
+        next_ring_write = list(self.ring_write)
+        next_ring_read = list(self.ring_read)
+        next_last_read_ring = self.last_read_ring
+        if queue_write:
+            next_ring_write[head_ring] = (next_ring_write[head_ring] + 1) & 127
+        if queue_read:
+            next_ring_read[read_ring] = (next_ring_read[read_ring] + 1) & 127
+            next_last_read_ring = read_ring
+        next_buffer = self.buffer[1:] if pop else list(self.buffer)
+        if push:
+            next_buffer.append(self.staged_word)
+        next_queue_error = (0 if cycle.err_clear else self.queue_error) | int(ring_overflow) << 1 | int(lost)
+        next_cache_error = (self.cache_error and not cycle.err_clear) or cache_miss
+        next_result_error = (self.result_error and not cycle.err_clear) or (self.staged_valid and full)
+
+        # Storage without a reset
+        if queue_write:
+            self.queue_ram[head_ring << 6 | (self.ring_write[head_ring] & 63)] = stage_head
+        if back is not None and back.write:
+            for axis, value in back.outputs.items():
+                self.state_ram[back.address][axis] = value
+        if self.broadcast_valid:
+            entry = self.broadcast_data.index
+            self.cache_key[entry] = self.broadcast_data.key
+            self.cache_params[entry] = self.broadcast_data
+            self.cache_valid[entry] = True
+        self.write_ids(cycle)
+        self.queue_read_data = next_queue_read_data
+        self.state_read = next_state_read
+        self.status_initialized = next_status_initialized
+        self.x_capture = next_x_capture
+        self.update = next_update
+        self.issue_ring, self.issue_word = next_issue_ring, next_issue_word
+        self.in_word = [None if lane_word is None else lane_word.data for lane_word in cycle.words]
+        self.broadcast_data = cycle.broadcast
+        self.head_data = next_data
+        self.staged_word = word
+        if cycle.reset:
+            # The buffered results that are not taken in this cycle are lost.
+            # The open clock gates give every cache entry the registered
+            # broadcast, which no check may take for a layer's parameters.
+            self.discarded.append((index, self.buffer[1:] if pop else list(self.buffer)))
+            self.clear()
+            self.cache_params = [None] * CACHE_ENTRIES
+            return output
+
+        # Registers with a reset
+        self.in_valid = [lane_word is not None for lane_word in cycle.words]
+        self.broadcast_valid = cycle.broadcast is not None
+        self.stage = next_stage
+        self.ring_write, self.ring_read = next_ring_write, next_ring_read
+        self.arriving = [queue_read and read_ring == 0, queue_read and read_ring == 1]
+        self.last_read_ring = next_last_read_ring
+        self.head_valid = next_valid
+        self.head_wait = next_wait
+        self.issue_valid, self.issue_pass, self.last_ring = next_issue_valid, next_issue_pass, next_last_ring
+        self.busy = next_busy
+        self.update_valid = update_valid_next
+        self.pipe = [entering] + self.pipe[:-1]
+        if back is not None:
+            self.status[back.address] = status_new
+        self.staged_valid = finish
+        self.buffer = next_buffer
+        self.queue_error, self.cache_error, self.result_error = next_queue_error, next_cache_error, next_result_error
+
+        # Depths seen
+        self.staging_peak = max(self.staging_peak, len(self.stage))
+        self.buffer_peak = max(self.buffer_peak, len(self.buffer))
+        for ring in range(2):
+            self.ring_peak[ring] = max(self.ring_peak[ring], self.ring_count(ring))
+        return output
+
+
+@dataclass
+class EngineOutcome:
+    outputs: list
+    results: list
+    discarded: list
+    engine: EngineModel
+
+
+# Run an engine over a list of EngineCycle. The results are the words taken,
+# as (cycle, word, False), in the order in which they left, and among them
+# the words that a reset took out of the buffer, as (cycle of the reset,
+# word, True).
+def run_engine(cycles, lanes=LANES):
+    engine = EngineModel(lanes)
+    outputs = []
+    results = []
+    discarded = []
+    for index, cycle in enumerate(cycles):
+        output = engine.cycle(index, cycle)
+        outputs.append(output)
+        if output is not None and output[0] and cycle.res_ready:
+            results.append((index, output[1], False))
+        while engine.discarded:
+            reset, words = engine.discarded.pop(0)
+            results += [(reset, word, True) for word in words]
+            discarded += words
+    return EngineOutcome(outputs, results, discarded, engine)

@@ -218,5 +218,118 @@ expect("EVENTS", outcome.events, 1)
 expect("primer event discarded without counting", outcome.coverage["discarded after reset"], 3)
 
 
+# Engine at its ports
+
+def engine_run(events, length, lanes=1):
+    cycles = [model.EngineCycle() for _ in range(length)]
+    cycles[0] = model.EngineCycle(reset=True)
+    for cycle, change in events:
+        for key, value in change.items():
+            setattr(cycles[cycle], key, value)
+    return model.run_engine(cycles, lanes)
+
+
+def engine_word(layer, slot, tag, zx=100, zy=-100, variance=500, measured=True, cluster=5):
+    return model.LaneWord(model.encode_measurement(zx, zy, variance, layer, slot, tag, measured), cluster, tag >> 2)
+
+
+def engine_broadcast(tag, layer, threshold=2304):
+    return model.Broadcast(tag & 1, tag >> 1 & 1, layer, 256 + layer, (256 + layer) ** 2, threshold, (10, 20),
+                           (1000, 2000))
+
+
+# One cluster of 36 words gives the result of the fit, with the id and tag of its layer 0 word
+rng = random.Random(11)
+events = []
+fit = model.ClusterFit()
+for layer in range(model.LAYERS):
+    broadcast = engine_broadcast(6, layer)
+    params = model.LayerParams(broadcast.spacing, broadcast.threshold, broadcast.noise, broadcast.init)
+    measurement = model.Measurement(rng.randint(-900, 900), rng.randint(-900, 900), rng.randint(20, 900),
+                                    rng.random() < 0.8 or layer == 0)
+    fit.step(layer, measurement, params)
+    events.append((2 + 40 * layer, {"broadcast": broadcast}))
+    events.append((6 + 40 * layer, {"words": (None, engine_word(layer, 19, 6, measurement.zx, measurement.zy,
+                                                                 measurement.variance, measurement.measured, 44),
+                                              None, None)}))
+outcome = engine_run(events, 1600)
+fields = fit.fields()
+fields.cluster = 44
+fields.tag = 6
+expect("engine result of one cluster", [word for _, word, _ in outcome.results],
+       [model.encode_result(fields) & model.ENGINE_RESULT_MASK])
+expect("result 24 cycles after the last word with one lane", outcome.results[0][0] - (6 + 40 * 35), 24)
+
+# Staging FIFO: four words in each of four cycles at an empty queue fit, a fifth cycle loses its last word
+for cycles, lost in ((4, []), (5, [3])):
+    events = [(1, {"broadcast": engine_broadcast(4, 7)})]
+    for cycle in range(cycles):
+        events.append((10 + cycle, {"words": tuple(engine_word(7, 4 * cycle + lane, 4) for lane in range(4))}))
+    outcome = engine_run(events, 200)
+    expect(f"staging FIFO with {cycles} cycles of four words loses lanes", [lane for _, lane, _ in outcome.engine.lost],
+           lost)
+    expect(f"staging FIFO overflow bit after {cycles} cycles", any(output[2] & 1 for output in outcome.outputs[1:]),
+           bool(lost))
+
+# A ring holds 64 words: words of one slot wait for each other's write-back
+events = [(1, {"broadcast": engine_broadcast(4, 7)})]
+for index in range(80):
+    events.append((10 + index, {"words": (engine_word(7, 3, 4), None, None, None)}))
+outcome = engine_run(events, 2000)
+expect("a ring fills to 64 words", outcome.engine.ring_peak[0], 64)
+expect("queue overflow bit once a ring is full", any(output[2] & 2 for output in outcome.outputs[1:]), True)
+
+# Busy slot: the next word of a slot issues only after the write-back at edge
+# 15 of the one before, and a word of another slot passes them
+events = [(1, {"broadcast": engine_broadcast(4, 0)}), (2, {"broadcast": engine_broadcast(4, 7)}),
+          (3, {"broadcast": engine_broadcast(4, model.LAYERS - 1)}),
+          (10, {"words": (engine_word(0, 3, 4, cluster=3), engine_word(0, 8, 4, cluster=8), None, None)}),
+          (60, {"words": (engine_word(7, 3, 4), engine_word(7, 3, 4), None, None)}),
+          (61, {"words": (engine_word(model.LAYERS - 1, 3, 4), None, None, None)}),
+          (62, {"words": (engine_word(model.LAYERS - 1, 8, 4), None, None, None)})]
+outcome = engine_run(events, 300)
+expect("a word of another slot passes the words of a busy slot", [(word >> 116) & 63 for _, word, _ in outcome.results],
+       [8, 3])
+expect("the busy slot's last word waits for two write-backs", outcome.results[1][0] - 61 >= 24 + 2 * 16, True)
+
+# Cache wait: a word whose entry holds another layer waits 64 cycles and sets bit 2
+events = [(1, {"broadcast": engine_broadcast(4, 15)}), (10, {"words": (engine_word(7, 3, 4), None, None, None)})]
+outcome = engine_run(events, 300)
+expect("a word without its layer issues after its wait", len(outcome.engine.expired), 1)
+first = next(index for index, output in enumerate(outcome.outputs) if output is not None and output[2] & 4)
+expect("cache error after 64 cycles at the head", first - 10 > 64, True)
+
+# Result buffer: 16 results wait with res_ready low, the 17th is lost and sets bit 3
+for count, lost in ((16, 0), (17, 1)):
+    events = [(1, {"broadcast": engine_broadcast(4, 0)}), (2, {"broadcast": engine_broadcast(4, model.LAYERS - 1)})]
+    for slot in range(count):
+        events.append((10 + slot, {"words": (engine_word(0, slot, 4), None, None, None)}))
+        events.append((80 + slot, {"words": (engine_word(model.LAYERS - 1, slot, 4), None, None, None)}))
+    events += [(cycle, {"res_ready": False}) for cycle in range(1, 200)]
+    outcome = engine_run(events, 400)
+    expect(f"{count} results with res_ready low", (len(outcome.results), len(outcome.engine.overflowed)),
+           (count - lost, lost))
+
+# err_clear clears the sticky bits, but not a new error of the same cycle
+events = [(1, {"broadcast": engine_broadcast(4, 7)})]
+for cycle in range(5):
+    events.append((10 + cycle, {"words": tuple(engine_word(7, 4 * cycle + lane, 4) for lane in range(4))}))
+events += [(15, {"err_clear": True}), (40, {"err_clear": True})]
+outcome = engine_run(events, 200)
+expect("err_clear in the cycle of an overflow keeps it", outcome.outputs[16][2] & 1, 1)
+expect("err_clear later clears it", outcome.outputs[41][2], 0)
+
+# Reset: results still buffered are taken out, errors and the queue are cleared
+events = [(1, {"broadcast": engine_broadcast(4, 0)}), (2, {"broadcast": engine_broadcast(4, model.LAYERS - 1)})]
+for cycle in range(5):
+    events.append((10 + cycle, {"words": tuple(engine_word(0, 4 * cycle + lane, 4) for lane in range(4))}))
+    events.append((60 + cycle, {"words": tuple(engine_word(model.LAYERS - 1, 4 * cycle + lane, 4)
+                                               for lane in range(4))}))
+events += [(cycle, {"res_ready": False}) for cycle in range(1, 200)]
+events.append((150, {"reset": True}))
+outcome = engine_run(events, 300)
+expect("results taken out by the reset", (len(outcome.discarded), outcome.outputs[150][2]), (16, 9))
+expect("nothing valid after a reset", {output[:1] + output[2:] for output in outcome.outputs[151:]}, {(False, 0)})
+
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
