@@ -227,6 +227,9 @@ $(BUILD)/%/views/abstract.done: $(BUILD)/%/hash/views.md5
 	@cp $(BUILD)/$*/11_final.v $(BUILD)/$*/views/$*.v
 	@cp $(BUILD)/$*/11_final.spef $(BUILD)/$*/views/$*.spef
 	@touch $@
+$(BUILD)/%/views/shift.done: $(BUILD)/%/hash/views.md5
+	$(call run_view,shift)
+	@touch $@
 $(BUILD)/%/views/ss.done: $(BUILD)/%/hash/views.md5
 	$(call run_view,ss)
 	@touch $@
@@ -251,8 +254,8 @@ engine-final: $(BUILD)/$(ENGINE)/11_final.odb
 top-final: $(BUILD)/$(TOP)/11_final.odb
 engine-gds: $(BUILD)/$(ENGINE)/11_final.gds
 top-gds: $(BUILD)/$(TOP)/11_final.gds
-engine-views: $(foreach view,abstract $(CORNERS),$(BUILD)/$(ENGINE)/views/$(view).done)
-top-views: $(foreach view,abstract $(CORNERS),$(BUILD)/$(TOP)/views/$(view).done)
+engine-views: $(foreach view,abstract shift $(CORNERS),$(BUILD)/$(ENGINE)/views/$(view).done)
+top-views: $(foreach view,abstract shift $(CORNERS),$(BUILD)/$(TOP)/views/$(view).done)
 
 # Every hand-off view of both levels
 handoff: engine-gds engine-views top-gds top-views
@@ -353,10 +356,10 @@ own-ir:
 # SLVT share and banned families of each level's final netlist
 own-cells:
 	@status=0; \
-	for level in $(ENGINE) $(TOP); do \
-	  $(PYTHON) scripts/cell_report.py $(BUILD)/$$level/11_final.v --top $$level --banned --pending signoff/pending \
-	    || status=1; \
-	done; \
+	$(PYTHON) scripts/cell_report.py $(OWN_ENGINE)/11_final.v --top $(ENGINE) --banned --pending signoff/pending \
+	  || status=1; \
+	$(PYTHON) scripts/cell_report.py $(OWN_TOP)/11_final.v --top $(TOP) --banned --pending signoff/pending \
+	  || status=1; \
 	exit $$status
 
 # Utilization and floorplan of each level's final DEF
@@ -425,28 +428,49 @@ equiv:
 ci-equiv: ci-flow
 	$(MAKE) equiv
 
-# Whole sign-off of both levels from the built views, then the project's own checks
-# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+# Whole sign-off of the frozen build and of its ECO at both levels, then the project's own checks of each
+# The frozen build is made first, because the ECO rules read its databases without rebuilding them.
+# SIGNOFF_FLAGS=--record writes the figures of every run to runs/signoff.csv.
 SIGNOFF_FLAGS :=
-.PHONY: signoff
-signoff: handoff
+ECO_CHECKS := own-eco-layout own-eco-abstract own-eco-banned
+ECO_OWN := OWN_ENGINE=$(BUILD)/$(ENGINE)_eco OWN_TOP=$(BUILD)/$(TOP)_eco \
+  OWN_SIGNOFF_ENGINE=$(SIGNOFF_OUT)/$(ENGINE)_eco OWN_SIGNOFF_TOP=$(SIGNOFF_OUT)/$(TOP)_eco FLAT_OUT=$(OWN_CHECKS)/flat_eco
+.PHONY: signoff eco own-eco-checks $(ECO_CHECKS)
+eco:
+	$(MAKE) handoff
+	$(MAKE) kit
+	$(MAKE) eco-engine
+	$(MAKE) eco-top
+signoff: eco
 	@status=0; \
-	signoff run signoff/$(ENGINE).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(ENGINE) $(TOP) $(ENGINE)_eco $(TOP)_eco; do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) -k scan-check-engine scan-check-top xcheck own-checks || status=1; \
+	$(MAKE) -k own-checks own-eco-checks $(ECO_OWN) || status=1; \
 	exit $$status
 
-# Pictures of the final layouts without supply nets; the engine's without signal wires, so that its
-# regfiles, keep-outs and clock tree show
-PICTURES := $(BUILD)/pictures
-DISPLAY_kf_engine := Nets/Signal=false Blockages/Placement=true
-DISPLAY_kf_top :=
-PICTURE_LEF_kf_engine :=
-PICTURE_LEF_kf_top := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
-.PHONY: pictures
-pictures: $(PICTURES)/$(ENGINE)_routed.png $(PICTURES)/$(TOP)_routed.png
-$(PICTURES)/%_routed.png: $(BUILD)/%/11_final.def flow/picture.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen KF_PLATFORM=$(PLATFORM) KF_DEF=$< KF_IMAGE=$@ KF_EXTRA_LEF="$(PICTURE_LEF_$*)" \
-	  KF_DISPLAY="$(DISPLAY_$*)" openroad -exit -no_init flow/picture.tcl > $(PICTURES)/$*.log 2>&1 \
-	  || { tail -n 20 $(PICTURES)/$*.log; exit 1; }
+# The ECO against the frozen build: macros and supply wiring, the engine's abstract, and banned cells
+own-eco-checks:
+	@status=0; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+own-eco-layout:
+	@status=0; \
+	for level in $(ENGINE) $(TOP); do \
+	  $(PYTHON) scripts/eco_check.py layout --eco $(BUILD)/$${level}_eco/11_final.def \
+	    --frozen $(BUILD)/$$level/11_final.def --config signoff/$${level}_eco.toml || status=1; \
+	done; \
+	exit $$status
+own-eco-abstract:
+	$(PYTHON) scripts/eco_check.py abstract --eco $(BUILD)/$(ENGINE)_eco/views/$(ENGINE).lef \
+	  --frozen $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
+own-eco-banned:
+	@status=0; \
+	for level in $(ENGINE) $(TOP); do \
+	  $(PYTHON) scripts/eco_check.py banned --netlist $(BUILD)/$${level}_eco/11_final.v --top $$level \
+	    --list $(KIT)/banned_cells.txt || status=1; \
+	done; \
+	exit $$status
+
+include eco/eco.mk

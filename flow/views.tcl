@@ -12,6 +12,13 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$top_module.lef
   write_sdc $build_dir/views/$top_module.sdc
   puts "wrote $build_dir/views/$top_module.lef and $top_module.sdc"
+} elseif {$view eq "shift"} {
+  # Write the shift constraints as timed, in a session of their own
+  set sdc_file constraints/$level.shift.sdc
+  open_corners 11_final ss
+  read_timing_after_tree
+  write_sdc $build_dir/views/$top_module.shift.sdc
+  puts "wrote $build_dir/views/$top_module.shift.sdc"
 } else {
   # Time the view without port drivers, because the model would add the clock driver to every arc.
   # Each corner is written in a session of its own, because with several loaded every view gets the

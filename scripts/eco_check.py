@@ -116,11 +116,20 @@ def compare_layout(args):
     log(f"reading {args.frozen}")
     units, cells, frozen_macros, frozen_wires = read_def(args.frozen)
     log(f"frozen DEF: {cells} cell instances without fill, taps and macros")
+    failures = 0
+    if args.config:
+        # Hold the change budget's denominator in the ECO configuration to this count
+        text = Path(args.config).read_text()
+        found = re.search(r"cells_moved\)\s*\*\s*100\s*/\s*(\d+)", text)
+        if not found:
+            raise CheckError(f"{args.config}: no change budget over a cell count found")
+        if int(found.group(1)) != cells:
+            log(f"FAIL: {args.config} divides by {found.group(1)} cells, the frozen DEF has {cells}")
+            failures += 1
     log(f"reading {args.eco}")
     eco_units, _, eco_macros, eco_wires = read_def(args.eco)
     if eco_units != units:
         raise CheckError(f"the ECO DEF has {eco_units} units a micron, the frozen one {units}")
-    failures = 0
 
     # Compare macros by name
     for name in sorted(frozen_macros.keys() | eco_macros.keys()):
@@ -214,6 +223,7 @@ def main():
     layout = commands.add_parser("layout", help="macros and supply wiring of an ECO DEF against the frozen DEF")
     layout.add_argument("--eco", required=True)
     layout.add_argument("--frozen", required=True)
+    layout.add_argument("--config", help="ECO sign-off configuration whose change budget counts the frozen cells")
     abstract = commands.add_parser("abstract", help="an ECO LEF against the frozen LEF, comments aside")
     abstract.add_argument("--eco", required=True)
     abstract.add_argument("--frozen", required=True)

@@ -146,10 +146,10 @@ keep = ["ports", "logic", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 
 # Changed instances: cells added, removed, resized and moved against the frozen DEF, in percent of the
-# 102,022 cell instances of the frozen build without fill, taps and macros. The engines' own changes count
+# 103,158 cell instances of the frozen build without fill, taps and macros. The engines' own changes count
 # at their level. A cell that is resized and moved counts twice. Count again with the ECO layout check
 # whenever the frozen build is remade.
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100 / 102022"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100 / 103158"
 max = 8.0
