@@ -28,4 +28,5 @@ if {[info exists ::env(KF_DISPLAY)]} {
     lappend options -display_option [list $item $value]
   }
 }
-save_image -resolution 0.25 {*}$options $image
+set resolution [expr {[info exists ::env(KF_RESOLUTION)] ? $::env(KF_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $image

@@ -1,33 +1,33 @@
 name,figure,value
-kf_engine,bench_cycles,21057
+kf_engine,bench_cycles,13624
 kf_engine,bench_event_cycles,1008
 kf_engine,bench_update_lanes,1
-kf_engine,cell_area_um2,11706.3
-kf_engine,core_area_um2,19637.5
-kf_engine,die_area_um2,19744.8
+kf_engine,cell_area_um2,11668.3
+kf_engine,core_area_um2,20067.9
+kf_engine,die_area_um2,20176.4
 kf_engine,excepted_endpoints,0
 kf_engine,exceptions,2
-kf_engine,hold_slack_ns,0.007333
+kf_engine,hold_slack_ns,0.007723
 kf_engine,period_ns,0.8911
-kf_engine,power_mw,86.9705
-kf_engine,setup_slack_ns,0.029258
+kf_engine,power_mw,94.2404
+kf_engine,setup_slack_ns,0.029431
 kf_engine,synth_cells,60805
 kf_engine,timed_endpoints,58486
-kf_engine,wire_length_um,411288
+kf_engine,wire_length_um,408481
 kf_top,bench_cycles,21057
 kf_top,bench_event_cycles,1008
 kf_top,bench_update_lanes,1
-kf_top,cell_area_um2,15208.4
-kf_top,core_area_um2,124534
-kf_top,die_area_um2,124803
+kf_top,cell_area_um2,15114.2
+kf_top,core_area_um2,123030
+kf_top,die_area_um2,123298
 kf_top,excepted_endpoints,202
 kf_top,exceptions,11
-kf_top,hold_slack_ns,0.006005
+kf_top,hold_slack_ns,0.007337
 kf_top,lane_event_cycles,1008
 kf_top,max_delays_ns,2.6736
 kf_top,period_ns,0.8911
-kf_top,power_mw,436.158
-kf_top,setup_slack_ns,0.015999
+kf_top,power_mw,464.335
+kf_top,setup_slack_ns,0.032152
 kf_top,synth_cells,70623
 kf_top,timed_endpoints,82692
-kf_top,wire_length_um,775802
+kf_top,wire_length_um,777963
