@@ -218,3 +218,47 @@ until routing.
      -
      -
      - `r12_mutants.rst`
+   * - R13
+     - ec50aac
+     - kf_engine
+     - final (flow)
+     - +22.9
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 11,733
+     - `r13_outline_balance.rst`
+   * - R13
+     - ec50aac
+     - kf_top
+     - final (flow)
+     - +22.2
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 15,218
+     - `r13_outline_balance.rst`
+   * - R14
+     - 10a53ca
+     - kf_engine
+     - sign-off
+     - +29.4
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 11,668
+     - `r14_closing.rst`
+   * - R14
+     - 10a53ca
+     - kf_top
+     - sign-off
+     - +32.2
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 15,114
+     - `r14_closing.rst`
