@@ -63,9 +63,116 @@ top's own chains and bits 4 + 8k to 11 + 8k are those of engine k. A chain
 output inverts its input, because the kit's scan flop has only an inverting
 output.
 
+Engine abstract
+---------------
+
+The engine is a hardened block of 200.88 x 100.44 um (``kf_engine.lef``) with
+every signal pin on its south edge, on M5, and its supply pins on M6.
+It routes on M1 to M6, so the top crosses it on M7 and above only. Place it R0
+with its pin edge facing south, or MX with the pin edge facing north, and
+with its origin on the 0.432 um grid in x and the 2.16 um grid in y, which
+keeps its pins on the top's tracks and its rows on the top's rows. The top's
+M7 straps over each engine stand 5.4 um apart for each net and reach its M6
+supply pins. Other orientations are not timed or checked.
+
+Port budgets by mode
+--------------------
+
+Budgets count from the mean clock arrival at the block's own registers.
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output sees 3 fF.
+
+=================  ==================  ==================  ===========================
+Ports              Functional          Scan shift          Reference clock
+=================  ==================  ==================  ===========================
+``in*``            400 ps input        3.0 ns              ``clk``
+``res_*``          450 ps output       3.0 ns              ``clk``
+``s_axi_*``        890 ps each way     3.0 ns              ``axi_clk``
+``scan_*``,        100 ps each way     3.0 ns              ``clk``
+``test_mode``
+=================  ==================  ==================  ===========================
+
+The engine's ports have 312 ps on each side in functional mode (35% of the
+period, since the top's spine registers face every port) and 3.5 ns in scan
+shift.
+
+Scan chains
+-----------
+
+The scan flops are stitched by location after placement, so the order of each
+chain follows the layout and is given by the netlist (``kf_top.v``), from
+``scan_in[k]`` through the chain's flops to ``scan_out[k]``. Each chain
+inverts once a flop.
+
+=========  ============  ======  ==========================================
+Chains     Ports         Flops   Clocks
+=========  ============  ======  ==========================================
+top 0, 1   bits 0, 1     4,876   ``clk``
+           and 4,877
+top 2      bit 2         4,877   ``clk``
+top 3      bit 3         4,877   ``clk`` and ``axi_clk``
+engine k   bits 4 + 8k   1,765   ``clk``, 8 chains an engine
+           to 11 + 8k    or
+                         1,766
+=========  ============  ======  ==========================================
+
+Chain 3 passes from the core domain into the AXI domain. In scan shift both
+clocks come from one tester source, and the AXI tree is delayed at its root to
+the core tree's insertion (445 against 446 ps at SS on placement estimates),
+so the chain shifts with ordinary hold margins.
+
+Power and IR drop
+-----------------
+
+The 3% static drop is shared as 1.0% inside each engine and 2.0% at the top.
+In run R14 the engine drops 0.96% (VSS) on its own and the top 1.17% (VSS) at
+``u_engine3``, 2.13% in all. The block draws 464.3 mW at TT on the testbench's
+workload, of which each engine draws 94.2 mW. The drop was taken with the
+block fed at its 46 supply pin shapes on M9 for each net, so place a bump
+over each of them.
+
+Late kit update
+---------------
+
+The kit release that bans SLVT flip-flops and clock gates and the x1 XOR and
+XNOR cells, and raises the capacitance of M1 to M7 by 10%, is taken by ECO
+(``make eco``). The frozen build of run R14 had no SLVT flip-flop or clock
+gate, so the ECO swaps each ``XOR2x1`` and ``XNOR2x1`` for the ``x2`` cell of
+the same threshold voltage, which is narrower, and repairs hold with a few
+buffers. Outlines, pins, macros and the power grid are unchanged, and the
+engine's abstract is the frozen one. If your top was built with the frozen
+engine, it needs only the ECO engine's Liberty views and GDS. The figures of
+the ECO are in its run records.
+
 Hand-off views
 --------------
 
-``make`` builds the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
-of each level under ``build/``. Each Liberty view is written with one corner
-loaded and without port drivers, so that hold at the fast corner is not hidden.
+``make handoff`` builds the frozen build's views under ``build/kf_engine`` and
+``build/kf_top``, and ``make eco`` the ECO's under ``build/kf_engine_eco`` and
+``build/kf_top_eco``:
+
+==================================  ==========================================
+File                                Contents
+==================================  ==========================================
+``11_final.gds``                    layout, with the engines' layouts merged
+``views/LEVEL.lef``                 abstract
+``views/LEVEL_ss.lib``, ``_tt``,    timing model at each corner
+``_ff``
+``views/LEVEL.v``                   netlist without fill
+``views/LEVEL.spef``                parasitics
+``views/LEVEL.sdc``                 functional constraints as timed
+``views/LEVEL.shift.sdc``           scan shift constraints as timed
+==================================  ==========================================
+
+Each Liberty view is written with one corner loaded and without port drivers,
+so that hold at the fast corner is not hidden. The kit has one set of
+extraction rules for every corner, so one SPEF serves SS, TT and FF. The ECO's
+SPEF is extracted with the updated rules.
+
+Estimates
+---------
+
+The SRAMs and regfiles have typical Liberty only. Paths through them, the
+block's power and its IR drop are therefore estimates, timed with a 10% derate
+on those macros, and their power is the 4 mW each that the specification
+gives. The timing models of both levels carry those estimates into your own
+analysis.
