@@ -262,3 +262,47 @@ until routing.
      - 0
      - 15,114
      - `r14_closing.rst`
+   * - R15
+     - 2f66d9f
+     - kf_engine
+     - sign-off
+     - +29.4
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 11,668
+     - `r15_eco_engine.rst`
+   * - R15
+     - 2f66d9f
+     - kf_top
+     - sign-off
+     - +32.2
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 15,114
+     - `r15_eco_top.rst`
+   * - R15
+     - 2f66d9f
+     - kf_engine ECO
+     - sign-off
+     - +19.3
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 11,667
+     - `r15_eco_engine.rst`
+   * - R15
+     - 2f66d9f
+     - kf_top ECO
+     - sign-off
+     - +19.7
+     - 0.0
+     - +7.4
+     - 0
+     - 0
+     - 15,113
+     - `r15_eco_top.rst`

@@ -14,6 +14,22 @@ kf_engine,setup_slack_ns,0.029431
 kf_engine,synth_cells,60805
 kf_engine,timed_endpoints,58486
 kf_engine,wire_length_um,408481
+kf_engine_eco,bench_cycles,13624
+kf_engine_eco,bench_event_cycles,1008
+kf_engine_eco,bench_update_lanes,1
+kf_engine_eco,cell_area_um2,11667.1
+kf_engine_eco,core_area_um2,20067.9
+kf_engine_eco,die_area_um2,20176.4
+kf_engine_eco,eco_changed_pct,0.666586
+kf_engine_eco,excepted_endpoints,0
+kf_engine_eco,exceptions,2
+kf_engine_eco,hold_slack_ns,0.007805
+kf_engine_eco,period_ns,0.8911
+kf_engine_eco,power_mw,94.6578
+kf_engine_eco,setup_slack_ns,0.019346
+kf_engine_eco,synth_cells,60805
+kf_engine_eco,timed_endpoints,58486
+kf_engine_eco,wire_length_um,408643
 kf_top,bench_cycles,21057
 kf_top,bench_event_cycles,1008
 kf_top,bench_update_lanes,1
@@ -31,3 +47,21 @@ kf_top,setup_slack_ns,0.032152
 kf_top,synth_cells,70623
 kf_top,timed_endpoints,82692
 kf_top,wire_length_um,777963
+kf_top_eco,bench_cycles,21057
+kf_top_eco,bench_event_cycles,1008
+kf_top_eco,bench_update_lanes,1
+kf_top_eco,cell_area_um2,15112.9
+kf_top_eco,core_area_um2,123030
+kf_top_eco,die_area_um2,123298
+kf_top_eco,eco_changed_pct,0.207449
+kf_top_eco,excepted_endpoints,202
+kf_top_eco,exceptions,11
+kf_top_eco,hold_slack_ns,0.007367
+kf_top_eco,lane_event_cycles,1008
+kf_top_eco,max_delays_ns,2.6736
+kf_top_eco,period_ns,0.8911
+kf_top_eco,power_mw,466.561
+kf_top_eco,setup_slack_ns,0.019723
+kf_top_eco,synth_cells,70623
+kf_top_eco,timed_endpoints,82692
+kf_top_eco,wire_length_um,778000
