@@ -213,6 +213,9 @@ def main():
     truncated_def(engine / "11_final.def", cut, 2000)
     abstract = scratch / "kf_engine.pin_moved.lef"
     pin_moved(engine / "views/kf_engine.lef", abstract)
+    stale_budget = scratch / "kf_engine_eco.toml"
+    stale_budget.write_text(re.sub(r"(cells_moved\) \* 100 / )(\d+)", lambda found: f"{found.group(1)}{int(found.group(2)) + 1}",
+                                   (ROOT / "signoff/kf_engine_eco.toml").read_text()))
     banned_list = build / "kit/banned_cells.txt"
     if not banned_list.is_file():
         sys.exit(f"no {banned_list}: make the updated kit first")
@@ -247,6 +250,9 @@ def main():
             PYTHON, "scripts/eco_check.py", "layout", "--eco", moved, "--frozen", engine / "11_final.def"]),
         ("ECO layout with one supply path of the top lost", [
             PYTHON, "scripts/eco_check.py", "layout", "--eco", lost, "--frozen", top / "11_final.def"]),
+        ("ECO change budget over one cell more than the frozen engine has", [
+            PYTHON, "scripts/eco_check.py", "layout", "--eco", engine / "11_final.def", "--frozen", engine / "11_final.def",
+            "--config", stale_budget]),
         ("ECO layout of a DEF cut inside its components", [
             PYTHON, "scripts/eco_check.py", "layout", "--eco", cut, "--frozen", engine / "11_final.def"]),
         ("ECO abstract with an engine pin moved", [
