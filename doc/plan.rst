@@ -51,26 +51,26 @@ clamp that the formula shows.
 The position unit ``u`` is the unit of the input position sums. The spacing
 unit ``du`` is the unit of the layer spacing.
 
-========================  ======  ========================================
-Quantity                  Format  LSB
-========================  ======  ========================================
-Layer energy ``E``        u16     one energy count
-Position sum ``X``, ``Y`` s24     energy count x u
-Measurement ``z``         s18     u/16
-Measurement variance R    u14     (u/16)^2
-Spacing ``D``             u16     du/256
-Spacing squared ``D2``    u32     D x D
-Process noise ``Q``       u32     (u/16)^2 / du^2, added to P11
-Initial slope variance    u32     (u/16)^2 / du^2
-Start threshold ``T``     u16     1/256 (chi-square, 8 fraction bits)
-Position ``p``            s32     u/16
-Slope ``s``               s32     2^-16 (u/16)/du
-P00                       u32     (u/16)^2
-P01                       s32     (u/16)^2 / du
-P11                       u32     (u/16)^2 / du^2
-Gains ``K0``              u17     2^-16, at most 65,536
-Gain ``K1``               s32     2^-16 / du
-========================  ======  ========================================
+=========================  ======  ========================================
+Quantity                   Format  LSB
+=========================  ======  ========================================
+Layer energy ``E``         u16     one energy count
+Position sum ``X``, ``Y``  s24     energy count x u
+Measurement ``z``          s18     u/16
+Measurement variance R     u14     (u/16)^2
+Spacing ``D``              u16     du/256
+Spacing squared ``D2``     u32     D x D
+Process noise ``Q``        u32     (u/16)^2 / du^2, added to P11
+Initial slope variance     u32     (u/16)^2 / du^2
+Start threshold ``T``      u16     1/256 (chi-square, 8 fraction bits)
+Position ``p``             s32     u/16
+Slope ``s``                s32     2^-16 (u/16)/du
+P00                        u32     (u/16)^2
+P01                        s32     (u/16)^2 / du
+P11                        u32     (u/16)^2 / du^2
+Gains ``K0``               u17     2^-16, at most 65,536
+Gain ``K1``                s32     2^-16 / du
+=========================  ======  ========================================
 
 Reciprocal
 ~~~~~~~~~~
@@ -175,19 +175,19 @@ The loop runs from the state read to the written-back state in 15 cycles, two
 fewer than the bound of 17. Edge n is the n-th rising edge after the state
 read address is sampled.
 
-=======  ===============================================================
-Edge     Work
-=======  ===============================================================
-1        state data out of the regfiles, operand selection
-2 to 3   prediction products (s x D, P01 x D, P11 x D, P11 x D2)
-4        prediction sums, innovation, S
-5 to 9   reciprocal of S: leading one, normalization, seed, Newton step
-10 to 11 K0, K1 and w
-12 to 13 update products (K0 x r, K1 x r, K0 x P00p, K0 x P01p,
-         K1 x P01p, r x w)
-14       final sums, saturation, threshold compare, write data
-15       state regfile write
-=======  ===============================================================
+=========  ===============================================================
+Edge       Work
+=========  ===============================================================
+1          state data out of the regfiles, operand selection
+2 to 3     prediction products (s x D, P01 x D, P11 x D, P11 x D2)
+4          prediction sums, innovation, S
+5 to 9     reciprocal of S: leading one, normalization, seed, Newton step
+10 to 11   K0, K1 and w
+12 to 13   update products (K0 x r, K1 x r, K0 x P00p, K0 x P01p,
+           K1 x P01p, r x w)
+14         final sums, saturation, threshold compare, write data
+15         state regfile write
+=========  ===============================================================
 
 A multiply that has two edges is split into partial products at the first edge
 and summed at the second. The state written at edge 15 is read correctly by a

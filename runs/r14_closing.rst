@@ -76,7 +76,7 @@ Mode       Check    Slack      Path                                             
 =========  =======  =========  ======================================================  =====================
 func SS    setup    +16.0 ps   u_engine3/u_lane0.gain1_innovation_low_12[16] to        inside engine 3
                                u_engine3/u_lane0.gain1_innovation_13[63]
-func FF    hold     +7.7 ps    u_dist.lane_valid[2][0] to u_dist.lane_valid[3][4]/SI  top
+func FF    hold     +7.7 ps    u_dist.lane_valid[2][0] to u_dist.lane_valid[3][4]/SI   top
 shift FF   hold     +7.7 ps    the same path                                           top
 shift FF   removal  +13.1 ps   axi_rst_n to u_axi_reset_sync.first_stage/RESETN        top, from the port
 =========  =======  =========  ======================================================  =====================
