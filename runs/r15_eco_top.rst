@@ -71,3 +71,18 @@ because a release run had been started beside the engine's. Both were run
 again alone with the same commands in the same clone, and the own checks of
 the ECO after them. Not checked: the DRC deck ran on a sample of the die's
 windows, as at every sign-off, and no flat timing at TT was run.
+
+Release runs
+------------
+
+After the recorded sign-offs, ``signoff run --release`` ran for each
+configuration in the same clone, one at a time, each with its own output
+folder::
+
+   SIGNOFF PASS kf_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kf_engine_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS kf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each release run also passed its record check against the figures that run
+R15 wrote to ``runs/signoff.csv``.
