@@ -11,6 +11,12 @@ include tools/tools.mk
 ENGINE := kf_engine
 TOP := kf_top
 
+# Module and constraints of each level, which a derivative level takes from the level that it derives from
+MODULE_kf_engine := kf_engine
+MODULE_kf_top := kf_top
+CONSTRAINTS_kf_engine := kf_engine
+CONSTRAINTS_kf_top := kf_top
+
 # Sources of each level
 SOURCES_kf_engine ?= rtl/kf_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
 SOURCES_kf_top ?= rtl/kf_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
@@ -23,6 +29,8 @@ STD_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7s
 
 # Outline in um as "width height", once frozen; empty derives it from the netlist
 OUTLINE :=
+OUTLINE_kf_engine = $(OUTLINE)
+OUTLINE_kf_top = $(OUTLINE)
 
 # Synthesis settings
 EFFORT := 2
@@ -52,33 +60,36 @@ endef
 define run_stage
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "running $(1) of $*"
-	@KF_LEVEL=$* KF_BUILD=$(BUILD)/$* KF_PLATFORM=$(PLATFORM) KF_THREADS=$(THREADS) KF_OUTLINE="$(OUTLINE)" \
-	  /usr/bin/time -f "$(1) %e s %M KB" -o $(BUILD)/$*/logs/$(1).time \
+	@KF_LEVEL=$* KF_BUILD=$(BUILD)/$* KF_PLATFORM=$(PLATFORM) KF_KIT=$(KIT) KF_THREADS=$(THREADS) \
+	  KF_OUTLINE="$(OUTLINE_$*)" /usr/bin/time -f "$(1) %e s %M KB" -o $(BUILD)/$*/logs/$(1).time \
 	  $(LAYOUT) flow/$(1).tcl > $(BUILD)/$*/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$*/logs/$(1).log; echo "FAIL: $(1) of $*"; exit 1; }
 	@cat $(BUILD)/$*/logs/$(1).time
 endef
 
-FLOW_COMMON = flow/common.tcl flow/dont_use.tcl flow/$*/settings.tcl constraints/$*.func.sdc
+FLOW_COMMON = flow/common.tcl flow/dont_use.tcl flow/$*/settings.tcl constraints/$(CONSTRAINTS_$*).func.sdc \
+  $(FLOW_EXTRA_$*)
 
 # Synthesis
-$(BUILD)/%/hash/synth.md5: $$(SOURCES_$$*) constraints/$$*.func.sdc tools/synth.tcl tools/tools.mk flow/dont_use.tcl FORCE
+$(BUILD)/%/hash/synth.md5: $$(SOURCES_$$*) constraints/$$(CONSTRAINTS_$$*).func.sdc tools/synth.tcl tools/tools.mk \
+  flow/dont_use.tcl $$(KIT_DEPS_$$*) FORCE
 	$(content_hash)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/hash/synth.md5 scripts/cell_report.py
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
 	@echo "running synthesis of $*"
-	@KF_TOP=$* KF_OUT=$(BUILD)/$*/synth KF_LIB_DIR=$(LIB_DIR) KF_THREADS=$(THREADS) \
-	  KF_MACRO_LIBS="$(MACRO_LIBS_$*)" KF_BLACKBOXES="$(BLACKBOXES_$*)" KF_SOURCES="$(SOURCES_$*)" \
-	  KF_SDC=constraints/$*.func.sdc KF_EFFORT=$(EFFORT) KF_LEAK_PRICE=$(LEAK_PRICE) KF_DONT_USE="$(DONT_USE)" \
+	@KF_TOP=$(MODULE_$*) KF_OUT=$(BUILD)/$*/synth KF_LIB_DIR=$(or $(STD_LIB_DIR_$*),$(LIB_DIR)) \
+	  KF_THREADS=$(THREADS) KF_MACRO_LIBS="$(MACRO_LIBS_$*)" KF_BLACKBOXES="$(BLACKBOXES_$*)" \
+	  KF_SOURCES="$(SOURCES_$*)" KF_SDC=constraints/$(CONSTRAINTS_$*).func.sdc KF_EFFORT=$(EFFORT) \
+	  KF_LEAK_PRICE=$(LEAK_PRICE) KF_DONT_USE="$(strip $(DONT_USE) $(DONT_USE_$*))" \
 	  /usr/bin/time -f "synth %e s %M KB" -o $(BUILD)/$*/logs/synth.time \
 	  $(SYNTHESIZE) > $(BUILD)/$*/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$*/logs/synth.log; echo "FAIL: synthesis of $*"; exit 1; }
 	@cat $(BUILD)/$*/logs/synth.time
 	@cp $(BUILD)/$*/synth/synth.v $(BUILD)/$*/synth.v.new
 	@cp $(BUILD)/$*/synth/reports/* $(BUILD)/$*/reports/
-	$(PYTHON) scripts/cell_report.py $(BUILD)/$*/synth.v.new --top $* \
-	  --liberty $(STD_LIBS) $(MACRO_LIBS_$*) --output $(BUILD)/$*/reports/synth_families.rpt
+	$(PYTHON) scripts/cell_report.py $(BUILD)/$*/synth.v.new --top $(MODULE_$*) \
+	  --liberty $(or $(STD_LIBS_$*),$(STD_LIBS)) $(MACRO_LIBS_$*) --output $(BUILD)/$*/reports/synth_families.rpt
 	@mv $(BUILD)/$*/synth.v.new $@
 
 # Layout stages
@@ -176,7 +187,8 @@ $(BUILD)/%/hash/9_cts.md5: $(BUILD)/%/8_place.odb flow/cts.tcl $$(FLOW_COMMON) $
 $(BUILD)/%/9_cts.odb: $(BUILD)/%/hash/9_cts.md5
 	$(call run_backend,cts,cts)
 
-$(BUILD)/%/hash/9_shift.md5: $(BUILD)/%/9_cts.odb flow/shift_hold.tcl constraints/%.shift.sdc $$(FLOW_COMMON) \
+$(BUILD)/%/hash/9_shift.md5: $(BUILD)/%/9_cts.odb flow/shift_hold.tcl constraints/$$(CONSTRAINTS_$$*).shift.sdc \
+  $$(FLOW_COMMON) \
   $$(BACKEND_COMMON) FORCE
 	$(content_hash)
 $(BUILD)/%/9_shift.odb: $(BUILD)/%/hash/9_shift.md5
@@ -201,7 +213,7 @@ $(BUILD)/%/hash/gds.md5: $(BUILD)/%/11_final.def flow/gds.py $$(GDS_MACROS_$$*) 
 $(BUILD)/%/11_final.gds: $(BUILD)/%/hash/gds.md5
 	@echo "running GDS merge of $*"
 	@/usr/bin/time -f "gds %e s %M KB" -o $(BUILD)/$*/logs/gds.time \
-	  $(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$*/11_final.def --top $* --output $@.new \
+	  $(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$*/11_final.def --top $(MODULE_$*) --output $@.new \
 	  --layers $(PLATFORM)/KLayout/asap7.lyt --lef $(LEF_FILES) $(MACRO_LEFS_$*) \
 	  --gds $(GDS_FILES) $(GDS_MACROS_$*) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/gds.log; echo "FAIL: GDS of $*"; exit 1; }
@@ -212,8 +224,8 @@ $(BUILD)/%/11_final.gds: $(BUILD)/%/hash/gds.md5
 define run_view
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/views
 	@echo "running $(1) view of $*"
-	@KF_LEVEL=$* KF_BUILD=$(BUILD)/$* KF_PLATFORM=$(PLATFORM) KF_THREADS=$(THREADS) KF_OUTLINE="$(OUTLINE)" \
-	  KF_VIEW=$(1) /usr/bin/time -f "view $(1) %e s %M KB" -o $(BUILD)/$*/logs/views_$(1).time \
+	@KF_LEVEL=$* KF_BUILD=$(BUILD)/$* KF_PLATFORM=$(PLATFORM) KF_KIT=$(KIT) KF_THREADS=$(THREADS) \
+	  KF_OUTLINE="$(OUTLINE_$*)" KF_VIEW=$(1) /usr/bin/time -f "view $(1) %e s %M KB" -o $(BUILD)/$*/logs/views_$(1).time \
 	  $(LAYOUT) flow/views.tcl > $(BUILD)/$*/logs/views_$(1).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$*/logs/views_$(1).log; echo "FAIL: $(1) view of $*"; exit 1; }
 	@cat $(BUILD)/$*/logs/views_$(1).time
@@ -224,8 +236,8 @@ $(BUILD)/%/hash/views.md5: $(BUILD)/%/11_final.odb $(BUILD)/%/11_final.spef flow
 	$(content_hash)
 $(BUILD)/%/views/abstract.done: $(BUILD)/%/hash/views.md5
 	$(call run_view,abstract)
-	@cp $(BUILD)/$*/11_final.v $(BUILD)/$*/views/$*.v
-	@cp $(BUILD)/$*/11_final.spef $(BUILD)/$*/views/$*.spef
+	@cp $(BUILD)/$*/11_final.v $(BUILD)/$*/views/$(MODULE_$*).v
+	@cp $(BUILD)/$*/11_final.spef $(BUILD)/$*/views/$(MODULE_$*).spef
 	@touch $@
 $(BUILD)/%/views/shift.done: $(BUILD)/%/hash/views.md5
 	$(call run_view,shift)
@@ -474,3 +486,6 @@ own-eco-banned:
 	exit $$status
 
 include eco/eco.mk
+
+# Two-lane derivative
+include flow/lanes2.mk

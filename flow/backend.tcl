@@ -7,13 +7,13 @@ set corner_suffix {ss SS tt TT ff FF}
 
 # Library views of one corner
 proc read_corner_libraries {corner} {
-  global lib_dir corner_suffix corner_macro_libs
+  global std_lib_dir corner_suffix corner_macro_libs
   set suffix [dict get $corner_suffix $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group [list INVBUF_${vt}_${suffix}_nldm_220122.lib.gz SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
                         AO_${vt}_${suffix}_nldm_211120.lib.gz OA_${vt}_${suffix}_nldm_211120.lib.gz \
                         SEQ_${vt}_${suffix}_nldm_220123.lib] {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$group
+      read_liberty -corner $corner $std_lib_dir/asap7sc7p5t_$group
     }
   }
   foreach lib [dict get $corner_macro_libs $corner] {

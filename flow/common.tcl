@@ -6,17 +6,25 @@ set platform_dir $::env(KF_PLATFORM)
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $build_dir/reports
 
+# Kit views, which a level's settings may point at an updated kit
+set std_lib_dir $lib_dir
+set rc_setup $platform_dir/setRC.tcl
+set rc_rules $platform_dir/rcx_patterns.rules
+set shift_sdc_file constraints/$level.shift.sdc
+set extra_dont_use {}
+set opt_config {}
+
 set_thread_count $::env(KF_THREADS)
 
 source flow/$level/settings.tcl
 
 # Library views of the slow corner
 proc read_libraries {} {
-  global lib_dir macro_libs
+  global std_lib_dir macro_libs
   foreach vt {LVT RVT SLVT} {
     foreach group [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
                         AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
-      read_liberty $lib_dir/asap7sc7p5t_$group
+      read_liberty $std_lib_dir/asap7sc7p5t_$group
     }
   }
   foreach lib $macro_libs {
@@ -36,12 +44,15 @@ proc free_test_controls {} {
 
 # Constraints and wire values for timing
 proc read_timing {} {
-  global sdc_file platform_dir
+  global sdc_file rc_setup extra_dont_use
   read_sdc $sdc_file
   free_test_controls
-  source $platform_dir/setRC.tcl
+  source $rc_setup
   source flow/dont_use.tcl
-  set_dont_use $dont_use_cells
+  set_dont_use [concat $dont_use_cells $extra_dont_use]
+  if {[llength $::opt_config] > 0} {
+    set_opt_config {*}$::opt_config
+  }
 }
 
 # Open the checkpoint of an earlier stage

@@ -16,7 +16,7 @@ write_verilog -remove_cells $fill_cells $build_dir/11_final.v
 # Extract the routed wires
 # Keep the parasitics of a layout with router shorts, so that its views can still be written. The route
 # stage counts and fails those shorts.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
 write_spef $build_dir/11_final.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/11_final.spef

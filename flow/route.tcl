@@ -107,7 +107,7 @@ set wiring_faults [check_wiring]
 save_stage 10_route
 
 # Reports on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage route $corners [list "global overflow" 0 "router violations" $violations \
   "checked violations" $checked "wiring faults" $wiring_faults]
 if {$violations > 0} {

@@ -6,7 +6,7 @@ set corners {ss ff}
 # Time the shift constraints with the scan enable and test mode held as the mode holds them
 # Both shift clocks come from one tester source, so the paths between them, and the reset inputs that
 # test mode passes around the synchronizers, get hold checks that the functional mode leaves out.
-set sdc_file constraints/$level.shift.sdc
+set sdc_file $shift_sdc_file
 set free_test_controls 0
 open_corners 9_cts $corners
 read_timing_after_tree

@@ -14,7 +14,7 @@ if {$view eq "abstract"} {
   puts "wrote $build_dir/views/$top_module.lef and $top_module.sdc"
 } elseif {$view eq "shift"} {
   # Write the shift constraints as timed, in a session of their own
-  set sdc_file constraints/$level.shift.sdc
+  set sdc_file $shift_sdc_file
   open_corners 11_final ss
   read_timing_after_tree
   write_sdc $build_dir/views/$top_module.shift.sdc

@@ -4,7 +4,11 @@ set top_module kf_top
 set sdc_file constraints/kf_top.func.sdc
 
 # Macros, with the engine from its placed abstract
-set engine_dir [file dirname $build_dir]/kf_engine
+# A derivative names the level of its own engine before it reads these settings.
+if {![info exists engine_level]} {
+  set engine_level kf_engine
+}
+set engine_dir [file dirname $build_dir]/$engine_level
 set macro_lefs [list $platform_dir/lef/fakeram7_64x256.lef $platform_dir/lef/fakeram7_128x64.lef $engine_dir/abstract.lef]
 set macro_libs [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_128x64.lib $engine_dir/abstract.lib]
 

@@ -1,0 +1,3 @@
+# Two-lane engine back-end settings
+
+source flow/kf_engine/backend.tcl

@@ -1,0 +1,3 @@
+# Two-lane engine grid
+
+source flow/kf_engine/grid.tcl

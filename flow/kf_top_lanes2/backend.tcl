@@ -1,0 +1,3 @@
+# Two-lane top back-end settings
+
+source flow/kf_top/backend.tcl

@@ -1,0 +1,3 @@
+# Two-lane top grid
+
+source flow/kf_top/grid.tcl

@@ -1,0 +1,6 @@
+# Two-lane top settings
+
+set engine_level kf_engine_lanes2
+source flow/kf_top/settings.tcl
+source flow/kit_update.tcl
+set shift_sdc_file constraints/kf_top.shift.sdc

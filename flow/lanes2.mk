@@ -1,0 +1,68 @@
+# Two-lane derivative rules
+
+# kf_engine with LANES = 2 from its own package, placed four times in kf_top_lanes2, on the updated kit
+ENGINE2 := kf_engine_lanes2
+TOP2 := kf_top_lanes2
+MODULE_kf_engine_lanes2 := kf_engine
+MODULE_kf_top_lanes2 := kf_top
+CONSTRAINTS_kf_engine_lanes2 := kf_engine
+CONSTRAINTS_kf_top_lanes2 := kf_top
+OUTLINE_kf_engine_lanes2 = $(OUTLINE)
+OUTLINE_kf_top_lanes2 = $(OUTLINE)
+
+SOURCES_kf_engine_lanes2 := rtl/lanes2/kf_pkg.sv $(filter-out rtl/kf_pkg.sv,$(SOURCES_kf_engine))
+SOURCES_kf_top_lanes2 := rtl/lanes2/kf_pkg.sv $(filter-out rtl/kf_pkg.sv,$(SOURCES_kf_top))
+BLACKBOXES_kf_engine_lanes2 :=
+BLACKBOXES_kf_top_lanes2 := kf_engine
+MACRO_LIBS_kf_engine_lanes2 := $(MACRO_LIBS_kf_engine)
+MACRO_LIBS_kf_top_lanes2 := $(MACRO_LIBS_kf_top)
+
+# Updated kit from synthesis on
+# The kit's Liberty marks the banned cells dont_use, and synthesis is told so again.
+KIT_DEPS_kf_engine_lanes2 = $(KIT)/kit_update.rpt
+KIT_DEPS_kf_top_lanes2 = $(KIT)/kit_update.rpt
+STD_LIB_DIR_kf_engine_lanes2 = $(KIT)/lib
+STD_LIB_DIR_kf_top_lanes2 = $(KIT)/lib
+KIT_STD_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT)/lib/asap7sc7p5t_$(group)_*VT_SS_*.lib*))
+STD_LIBS_kf_engine_lanes2 = $(KIT_STD_LIBS)
+STD_LIBS_kf_top_lanes2 = $(KIT_STD_LIBS)
+KIT_BANNED := *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL XOR2x1_ASAP7_75t_* XNOR2x1_ASAP7_75t_*
+DONT_USE_kf_engine_lanes2 := $(KIT_BANNED)
+DONT_USE_kf_top_lanes2 := $(KIT_BANNED)
+
+# Layout inputs beyond each level's own folder
+FLOW_EXTRA_kf_engine_lanes2 = flow/kit_update.tcl $(sort $(wildcard flow/kf_engine/*.tcl)) $(KIT)/kit_update.rpt
+FLOW_EXTRA_kf_top_lanes2 = flow/kit_update.tcl $(sort $(wildcard flow/kf_top/*.tcl)) $(KIT)/kit_update.rpt
+
+# The top is placed with the routed two-lane engine's views
+ENGINE2_VIEWS := $(BUILD)/$(ENGINE2)/abstract.lef $(BUILD)/$(ENGINE2)/abstract.lib
+FLOORPLAN_EXTRA_kf_engine_lanes2 :=
+FLOORPLAN_EXTRA_kf_top_lanes2 := $(ENGINE2_VIEWS)
+BACKEND_EXTRA_kf_engine_lanes2 :=
+BACKEND_EXTRA_kf_top_lanes2 := $(foreach corner,ss tt ff,$(BUILD)/$(ENGINE2)/views/$(ENGINE)_$(corner).lib)
+GDS_MACROS_kf_engine_lanes2 :=
+GDS_MACROS_kf_top_lanes2 := $(BUILD)/$(ENGINE2)/11_final.gds
+MACRO_LEFS_kf_engine_lanes2 := $(MACRO_LEFS_kf_engine)
+MACRO_LEFS_kf_top_lanes2 := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_128x64.lef \
+  $(BUILD)/$(ENGINE2)/abstract.lef
+
+$(BUILD)/$(ENGINE2)/abstract.lef: $(BUILD)/$(ENGINE2)/views/$(ENGINE).lef
+	cp $< $@
+$(BUILD)/$(ENGINE2)/abstract.lib: $(BUILD)/$(ENGINE2)/views/$(ENGINE)_ss.lib
+	cp $< $@
+$(BUILD)/$(ENGINE2)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE2)/views/abstract.done
+	@test -f $@
+$(BUILD)/$(ENGINE2)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE2)/views/%.done
+	@test -f $@
+
+# Targets by level and stage: lanes2-engine-STAGE and lanes2-top-STAGE
+LANES2_STAGES := $(STAGES) cts:9_cts.odb shift:9_shift.odb route:10_route.odb final:11_final.odb gds:11_final.gds
+$(foreach stage,$(LANES2_STAGES),$(eval $(call level_targets,lanes2-engine,$(stage),$(ENGINE2))))
+$(foreach stage,$(LANES2_STAGES),$(eval $(call level_targets,lanes2-top,$(stage),$(TOP2))))
+.PHONY: lanes2-engine-views lanes2-top-views lanes2-engine-abstract handoff-lanes2
+lanes2-engine-views: $(foreach view,abstract shift $(CORNERS),$(BUILD)/$(ENGINE2)/views/$(view).done)
+lanes2-top-views: $(foreach view,abstract shift $(CORNERS),$(BUILD)/$(TOP2)/views/$(view).done)
+lanes2-engine-abstract: $(ENGINE2_VIEWS)
+
+# Every hand-off view of both derivative levels
+handoff-lanes2: lanes2-engine-gds lanes2-engine-views lanes2-top-gds lanes2-top-views
