@@ -34,8 +34,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Price leakage so that SLVT stays under a third of the cells
-set_layout_estimate -figures [list leak_price $::env(KF_LEAK_PRICE)]
+# Price leakage so that SLVT stays under a third of the cells, and aim short of the period where a level asks
+set estimate [list leak_price $::env(KF_LEAK_PRICE)]
+if {[info exists ::env(KF_AIM)] && $::env(KF_AIM) ne ""} {
+  lappend estimate aim $::env(KF_AIM)
+}
+set_layout_estimate -figures $estimate
 
 # Read the design
 foreach box $::env(KF_BLACKBOXES) {
