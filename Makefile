@@ -72,7 +72,7 @@ FLOW_COMMON = flow/common.tcl flow/dont_use.tcl flow/$*/settings.tcl constraints
 
 # Synthesis
 $(BUILD)/%/hash/synth.md5: $$(SOURCES_$$*) constraints/$$(CONSTRAINTS_$$*).func.sdc tools/synth.tcl tools/tools.mk \
-  flow/dont_use.tcl $$(KIT_DEPS_$$*) FORCE
+  flow/dont_use.tcl $$(KIT_DEPS_$$*) $$(SYNTH_EXTRA_$$*) FORCE
 	$(content_hash)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/hash/synth.md5 scripts/cell_report.py
@@ -81,7 +81,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/hash/synth.md5 scripts/cell_report.py
 	@KF_TOP=$(MODULE_$*) KF_OUT=$(BUILD)/$*/synth KF_LIB_DIR=$(or $(STD_LIB_DIR_$*),$(LIB_DIR)) \
 	  KF_THREADS=$(THREADS) KF_MACRO_LIBS="$(MACRO_LIBS_$*)" KF_BLACKBOXES="$(BLACKBOXES_$*)" \
 	  KF_SOURCES="$(SOURCES_$*)" KF_SDC=constraints/$(CONSTRAINTS_$*).func.sdc KF_EFFORT=$(EFFORT) \
-	  KF_LEAK_PRICE=$(LEAK_PRICE) KF_DONT_USE="$(strip $(DONT_USE) $(DONT_USE_$*))" \
+	  KF_LEAK_PRICE=$(LEAK_PRICE) KF_DONT_USE="$(strip $(DONT_USE) $(DONT_USE_$*))" KF_AIM=$(AIM_$*) \
 	  /usr/bin/time -f "synth %e s %M KB" -o $(BUILD)/$*/logs/synth.time \
 	  $(SYNTHESIZE) > $(BUILD)/$*/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$*/logs/synth.log; echo "FAIL: synthesis of $*"; exit 1; }
@@ -200,7 +200,15 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/hash/10_route.md5
 	$(call run_backend,route,route)
 	@grep -E "overflow|violations|faults" $(BUILD)/$*/reports/route_summary.rpt
 
-$(BUILD)/%/hash/11_final.md5: $(BUILD)/%/10_route.odb flow/final.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+# A level may repair its routed layout in a stage of its own, which the final database then starts from
+$(BUILD)/%/hash/10_repair.md5: $(BUILD)/%/10_route.odb flow/route_repair.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+	$(content_hash)
+$(BUILD)/%/10_repair.odb: $(BUILD)/%/hash/10_repair.md5
+	$(call run_backend,route_repair,route_repair)
+	@grep -E "changed|routed again|violations|faults" $(BUILD)/$*/reports/route_repair_summary.rpt
+
+$(BUILD)/%/hash/11_final.md5: $(BUILD)/%/$$(or $$(ROUTED_$$*),10_route).odb flow/final.tcl $$(FLOW_COMMON) \
+  $$(BACKEND_COMMON) FORCE
 	$(content_hash)
 $(BUILD)/%/11_final.odb: $(BUILD)/%/hash/11_final.md5
 	$(call run_backend,final,final)
@@ -382,6 +390,21 @@ own-utilization:
 	$(PYTHON) scripts/check_floorplan.py --final --level $(TOP) --def $(OWN_TOP)/11_final.def \
 	  --settings flow/$(TOP)/settings.tcl --lef $(PLATFORM)/lef --lef $(OWN_ENGINE)/views/$(ENGINE).lef || status=1; \
 	exit $$status
+
+# Pictures of the final layouts without supply nets; the engine's without signal wires, so that its
+# regfiles, keep-outs and clock tree show
+PICTURES := $(BUILD)/pictures
+DISPLAY_kf_engine := Nets/Signal=false Blockages/Placement=true
+DISPLAY_kf_top :=
+PICTURE_LEF_kf_engine :=
+PICTURE_LEF_kf_top := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
+.PHONY: pictures
+pictures: $(PICTURES)/$(ENGINE)_routed.png $(PICTURES)/$(TOP)_routed.png
+$(PICTURES)/%_routed.png: $(BUILD)/%/11_final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KF_PLATFORM=$(PLATFORM) KF_DEF=$< KF_IMAGE=$@ KF_EXTRA_LEF="$(PICTURE_LEF_$*)" \
+	  KF_DISPLAY="$(DISPLAY_$*)" openroad -exit -no_init flow/picture.tcl > $(PICTURES)/$*.log 2>&1 \
+	  || { tail -n 20 $(PICTURES)/$*.log; exit 1; }
 
 # Late kit update, written into the build folder from the installed kit: Liberty of every corner with the
 # banned cells marked dont_use, and the layer RC and extraction rules with M1 to M7 capacitance +10%

@@ -13,6 +13,7 @@ set rc_rules $platform_dir/rcx_patterns.rules
 set shift_sdc_file constraints/$level.shift.sdc
 set extra_dont_use {}
 set opt_config {}
+set routed_stage 10_route
 
 set_thread_count $::env(KF_THREADS)
 

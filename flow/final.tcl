@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 set corners {ss ff}
-open_corners 10_route $corners
+open_corners $routed_stage $corners
 read_timing_after_tree
 
 # Fill the rows and join the new supply pins

@@ -9,6 +9,8 @@ CONSTRAINTS_kf_engine_lanes2 := kf_engine
 CONSTRAINTS_kf_top_lanes2 := kf_top
 OUTLINE_kf_engine_lanes2 = $(OUTLINE)
 OUTLINE_kf_top_lanes2 = $(OUTLINE)
+# Routed stage that the final database starts from
+ROUTED_kf_engine_lanes2 := 10_repair
 
 SOURCES_kf_engine_lanes2 := rtl/lanes2/kf_pkg.sv $(filter-out rtl/kf_pkg.sv,$(SOURCES_kf_engine))
 SOURCES_kf_top_lanes2 := rtl/lanes2/kf_pkg.sv $(filter-out rtl/kf_pkg.sv,$(SOURCES_kf_top))
@@ -29,6 +31,14 @@ STD_LIBS_kf_top_lanes2 = $(KIT_STD_LIBS)
 KIT_BANNED := *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL XOR2x1_ASAP7_75t_* XNOR2x1_ASAP7_75t_*
 DONT_USE_kf_engine_lanes2 := $(KIT_BANNED)
 DONT_USE_kf_top_lanes2 := $(KIT_BANNED)
+SYNTH_EXTRA_kf_engine_lanes2 := flow/lanes2.mk
+SYNTH_EXTRA_kf_top_lanes2 := flow/lanes2.mk
+
+# Aim the top's synthesis at 85% of the period
+# Its estimate met the clock with 1 ps to spare on the updated kit, but the placed netlist missed it by
+# 185 ps in the barycenter units' multiplier and reciprocal rows, which the source adds up row by row. At
+# 85% the first placement missed by 7.8 ps, for no more area.
+AIM_kf_top_lanes2 := 0.85
 
 # Layout inputs beyond each level's own folder
 FLOW_EXTRA_kf_engine_lanes2 = flow/kit_update.tcl $(sort $(wildcard flow/kf_engine/*.tcl)) $(KIT)/kit_update.rpt
@@ -56,7 +66,7 @@ $(BUILD)/$(ENGINE2)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE2)/views/%.done
 	@test -f $@
 
 # Targets by level and stage: lanes2-engine-STAGE and lanes2-top-STAGE
-LANES2_STAGES := $(STAGES) cts:9_cts.odb shift:9_shift.odb route:10_route.odb final:11_final.odb gds:11_final.gds
+LANES2_STAGES := $(STAGES) cts:9_cts.odb shift:9_shift.odb route:10_route.odb repair:10_repair.odb final:11_final.odb gds:11_final.gds
 $(foreach stage,$(LANES2_STAGES),$(eval $(call level_targets,lanes2-engine,$(stage),$(ENGINE2))))
 $(foreach stage,$(LANES2_STAGES),$(eval $(call level_targets,lanes2-top,$(stage),$(TOP2))))
 .PHONY: lanes2-engine-views lanes2-top-views lanes2-engine-abstract handoff-lanes2
@@ -66,3 +76,14 @@ lanes2-engine-abstract: $(ENGINE2_VIEWS)
 
 # Every hand-off view of both derivative levels
 handoff-lanes2: lanes2-engine-gds lanes2-engine-views lanes2-top-gds lanes2-top-views
+
+# Pictures of both derivative levels
+DISPLAY_kf_engine_lanes2 := $(DISPLAY_kf_engine)
+DISPLAY_kf_top_lanes2 := $(DISPLAY_kf_top)
+PICTURE_LEF_kf_engine_lanes2 :=
+PICTURE_LEF_kf_top_lanes2 := $(BUILD)/$(ENGINE2)/views/$(ENGINE).lef
+.PHONY: pictures-lanes2
+pictures-lanes2: $(PICTURES)/$(ENGINE2)_routed.png $(PICTURES)/$(TOP2)_routed.png
+
+# Own checks of the derivative
+include scripts/lanes2_checks.mk

@@ -7,37 +7,8 @@ read_timing_after_tree
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Keep vias off the pin columns of macros whose supply rails start beside their pins
-# A via onto such a pin needs an M4 patch for its minimum area, and the patch reaches the rail. Blocking
-# M5 over the pin column makes the router reach those pins along M4 from outside the macro.
 set block [ord::get_db_block]
-set pin_column_reach 0.08
-set pin_column_blockages {}
-foreach inst [$block getInsts] {
-  if {![string match $rail_pin_masters [[$inst getMaster] getName]]} {
-    continue
-  }
-  set column {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$column eq {}} {
-      set column $edges
-    } else {
-      lassign $column x1 y1 x2 y2
-      set column [list [expr {min($x1, [lindex $edges 0])}] [expr {min($y1, [lindex $edges 1])}] \
-        [expr {max($x2, [lindex $edges 2])}] [expr {max($y2, [lindex $edges 3])}]]
-    }
-  }
-  set reach [expr {round($pin_column_reach * [$block getDbUnitsPerMicron])}]
-  lassign $column x1 y1 x2 y2
-  lappend pin_column_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-    [expr {$x1 - $reach}] $y1 [expr {$x2 + $reach}] $y2]
-  puts [format "M5 blocked over the pin column of %s from %.3f to %.3f" [$inst getName] \
-    [microns [expr {$x1 - $reach}]] [microns [expr {$x2 + $reach}]]]
-}
+set pin_column_blockages [block_pin_columns]
 
 # Route globally
 # Overflow stops the stage, because the route is only accepted without it.
@@ -79,22 +50,6 @@ detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_ro
 # Drop the pin column blockages, which only steer the router
 foreach obstruction $pin_column_blockages {
   odb::dbObstruction_destroy $obstruction
-}
-
-# Violations listed in a router report, which must exist even when empty
-proc count_violations {report_file} {
-  if {![file exists $report_file]} {
-    error "FAIL: no violation report $report_file"
-  }
-  set count 0
-  set report [open $report_file]
-  foreach line [split [read $report] \n] {
-    if {[string match -nocase "*violation type*" $line]} {
-      incr count
-    }
-  }
-  close $report
-  return $count
 }
 
 # Count the router's violations, then check the routed layout again without the blockages
