@@ -171,6 +171,144 @@ def invented_ir(folder):
     return engine, top
 
 
+def turned_macro(source, target, master, orientation):
+    """The DEF with every placement of one macro master given another orientation"""
+    turned = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            found = re.match(rf"(\s*- \S+ {master} \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\S+)( ;.*)", line)
+            if found and found.group(2) != orientation:
+                line = f"{found.group(1)}{orientation}{found.group(3)}\n"
+                turned += 1
+            writer.write(line)
+    if turned == 0:
+        sys.exit(f"no {master} to turn in {source}")
+
+
+def weak_xor(source, target):
+    """The netlist with one x2 XOR swapped for the x1 XOR of the same threshold"""
+    text = Path(source).read_text()
+    text, count = re.subn(r"^(\s*XOR2)x2(_ASAP7_75t_(?:L|R)\b)", r"\1x1\2", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"no x2 XOR in {source}")
+    target.write_text(text)
+
+
+def invented_shares(folder, engine_pct, top_pct, at_engine_pct):
+    """Sign-off folders of both levels with made-up drops in percent of a 0.7 V supply"""
+    engine = folder / "engine"
+    top = folder / "top"
+    for run in (engine, top):
+        (run / "ir").mkdir(parents=True, exist_ok=True)
+    supply = 0.7
+    for run, percent in ((engine, engine_pct), (top, top_pct)):
+        items = [{"name": f"drop/{net}", "status": "pass",
+                  "text": f"{percent:.2f} % (invented), {10 * supply * percent:.1f} mV at invented"} for net in ("VDD", "VSS")]
+        (run / "report.json").write_text(json.dumps({"checks": {"ir": {"items": items}}}))
+    drop = supply * at_engine_pct / 100
+    for net, level, at_engine in (("VDD", supply, supply - drop), ("VSS", 0.0, drop)):
+        (top / "ir" / f"{net}.log").write_text(f"Supply voltage   : {level:.2e} V\n")
+        rows = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+        rows += [f"u_engine{index},{net},M1,100.0,100.0,{at_engine:.4f}" for index in range(4)]
+        (top / "ir" / f"{net}.voltage.csv").write_text("\n".join(rows) + "\n")
+    return engine, top
+
+
+def derivative_checks(args, build, scratch, no_pending):
+    """Bad inputs of a derivative's own checks, each made only when the files it starts from exist"""
+    engine_level, top_level = args.engine_level, args.top_level
+    engine = build / engine_level
+    top = build / top_level
+    lef = f"{args.platform}/lef"
+    kit = Path(args.kit).resolve()
+    banned_list = kit / "banned_cells.txt"
+
+    # Name every bad input
+    turned = scratch / f"{engine_level}.turned.def"
+    dense = scratch / f"{engine_level}_settings.tcl"
+    sdc = scratch / "kf_top.func.tight.sdc"
+    skew_sdc = scratch / "kf_top.func.skew.sdc"
+    flat = scratch / "flat"
+    apart = scratch / f"{top_level}.apart.def"
+    shares_over = scratch / "ir_engine_over"
+    slvt_netlist = scratch / f"{engine_level}.slvt_flop.v"
+    xor_netlist = scratch / f"{engine_level}.weak_xor.v"
+    engine_limits = ROOT / f"signoff/{engine_level}.limits.toml"
+    top_limits = ROOT / f"signoff/{top_level}.limits.toml"
+
+    # The dense settings start from the level's own, so that the check must follow their source lines
+    def settings_denser():
+        dense.write_text(f"# Denser {engine_level} settings\n\nsource flow/{engine_level}/settings.tcl\n"
+                         "set utilization 0.70\n")
+
+    def flat_sdc():
+        tighter_sdc(ROOT / "constraints/kf_top.func.sdc", sdc, 450.0)
+
+    def skew_constraints():
+        tighter_sdc(ROOT / "constraints/kf_top.func.sdc", skew_sdc, 100.0)
+
+    flat_inputs = [top / "11_final.v", engine / "11_final.v", top / "11_final.spef", engine / "11_final.spef"]
+    checks = [
+        (f"placed floorplan of {engine_level} with its queue regfile mirrored",
+         [engine / "8_place.def"], lambda: turned_macro(engine / "8_place.def", turned, "fakeregfile_128x64", "FN"), [
+             PYTHON, "scripts/check_floorplan.py", "--level", engine_level, "--def", turned,
+             "--settings", f"flow/{engine_level}/settings.tcl", "--lef", lef, "--pending", no_pending]),
+        (f"{engine_level} utilization against a target of 70%",
+         [engine / "11_final.def"], settings_denser, [
+             PYTHON, "scripts/check_floorplan.py", "--final", "--level", engine_level, "--def", engine / "11_final.def",
+             "--settings", dense, "--lef", lef, "--pending", no_pending]),
+        (f"flat timing of {top_level} with a 450 ps core clock",
+         [*flat_inputs, kit / "lib"], flat_sdc, [
+             PYTHON, "scripts/flat_timing.py", "--level", top_level, "--kit", kit,
+             "--top-netlist", top / "11_final.v", "--engine-netlist", engine / "11_final.v",
+             "--top-spef", top / "11_final.spef", "--engine-spef", engine / "11_final.spef", "--sdc", f"func={sdc}",
+             "--corners", "ss", "--platform", args.platform, "--layout", args.layout, "--threads", str(args.threads),
+             "--jobs", "1", "--out", flat, "--pending", no_pending]),
+        (f"clock skew of {top_level} against a 100 ps core clock",
+         [flat / "func_ss/arrivals.tsv"], skew_constraints, [
+             PYTHON, "scripts/clock_tree.py", flat / "func_ss/arrivals.tsv", "--level", top_level, "--sdc", skew_sdc,
+             "--pending", no_pending]),
+        (f"channels of {top_level} with the east engines 5 um further east",
+         [top / "11_final.def", engine / "views/kf_engine.lef"], lambda: engines_apart(top / "11_final.def", apart, 5.0), [
+             PYTHON, "scripts/channels.py", "--level", top_level, "--def", apart,
+             "--lef", engine / "views/kf_engine.lef", "--pending", no_pending]),
+        ("IR drop with the engine over its share and the sum within 3%",
+         [engine_limits, top_limits], lambda: invented_shares(shares_over, 1.30, 1.00, 1.00), [
+             PYTHON, "scripts/ir_total.py", "--level", top_level, "--engine-run", shares_over / "engine",
+             "--top-run", shares_over / "top", "--engine-limits", engine_limits, "--top-limits", top_limits,
+             "--pending", no_pending]),
+        (f"IR drop of {top_level} without the top's report",
+         [engine_limits, top_limits], lambda: invented_shares(shares_over, 1.30, 1.00, 1.00), [
+             PYTHON, "scripts/ir_total.py", "--level", top_level, "--engine-run", shares_over / "engine",
+             "--top-run", scratch / "ir/none", "--engine-limits", engine_limits, "--top-limits", top_limits,
+             "--pending", no_pending]),
+        (f"cell report of {engine_level} with an SLVT flip-flop",
+         [engine / "11_final.v", banned_list], lambda: slvt_flop(engine / "11_final.v", slvt_netlist), [
+             PYTHON, "scripts/cell_report.py", slvt_netlist, "--top", "kf_engine", "--level", engine_level, "--banned",
+             "--banned-list", banned_list, "--pending", no_pending]),
+        (f"banned cells of {engine_level} with one x1 XOR",
+         [engine / "11_final.v", banned_list], lambda: weak_xor(engine / "11_final.v", xor_netlist), [
+             PYTHON, "scripts/cell_report.py", xor_netlist, "--top", "kf_engine", "--level", engine_level, "--banned",
+             "--banned-list", banned_list, "--pending", no_pending]),
+    ]
+
+    # Make each bad input just before its check, since the skew reads what the flat timing wrote
+    passed = 0
+    for name, needs, make, command in checks:
+        missing = [path for path in needs if not Path(path).exists()]
+        if missing:
+            log(f"FAIL: {name} cannot be made, {missing[0]} is missing")
+            continue
+        try:
+            make()
+        except SystemExit as error:
+            log(f"FAIL: {name} cannot be made, {error}")
+            continue
+        passed += expect_failure(name, [str(part) for part in command], scratch)
+    log(f"{passed} passed, {len(checks) - passed} failed")
+    return 0 if passed == len(checks) else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="build folder with both levels' final results")
@@ -178,6 +316,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--layout", required=True, help="layout tool command that runs a Tcl script")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--engine-level", choices=["kf_engine", "kf_engine_lanes2"], default="kf_engine")
+    parser.add_argument("--top-level", choices=["kf_top", "kf_top_lanes2"], default="kf_top")
+    parser.add_argument("--kit", help="updated kit folder, which a derivative is built on")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -189,6 +330,12 @@ def main():
     # Keep every known miss unlisted, so that no row can hide a failure
     no_pending = scratch / "pending"
     no_pending.write_text("")
+
+    # Take a derivative's own checks alone, without the release's kit and ECO checks
+    if (args.engine_level, args.top_level) != ("kf_engine", "kf_top"):
+        if (args.engine_level, args.top_level) != ("kf_engine_lanes2", "kf_top_lanes2") or not args.kit:
+            parser.error("a derivative takes both of its levels and --kit")
+        return derivative_checks(args, build, scratch, no_pending)
     dense = scratch / "kf_engine_settings.tcl"
     dense.write_text((ROOT / "flow/kf_engine/settings.tcl").read_text().replace("set utilization 0.66", "set utilization 0.70"))
 

@@ -6,6 +6,7 @@ import gzip
 import re
 import sys
 from collections import Counter
+from pathlib import Path
 
 from pending import read_pending, settle
 
@@ -70,10 +71,21 @@ def flatten(modules, top):
     return cells
 
 
+def read_banned_list(path):
+    """Cells that an updated kit bans, one a line"""
+    if not Path(path).is_file():
+        sys.exit(f"FAIL: {path} is missing")
+    cells = {line.strip() for line in Path(path).read_text().splitlines() if line.strip()}
+    if not cells:
+        sys.exit(f"FAIL: {path} lists no cell")
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--level", help="level whose pending rows are read (default: the top module)")
     parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files that give cell areas")
     parser.add_argument("--max-slvt-share", type=float, default=0.35)
     parser.add_argument("--output", help="also write the report here")
@@ -82,11 +94,19 @@ def main():
                         "keeps LVT, and all banned cells within the 8%% of cells that an ECO may change "
                         "(design review, DR-12)")
     parser.add_argument("--max-banned-share", type=float, default=0.08)
+    parser.add_argument("--banned-list", help="cells that the updated kit bans, as the kit update writes them; "
+                        "with --banned, no instance of them may remain")
     parser.add_argument("--pending", help="open items; a miss passes while LEVEL_slvt_share or LEVEL_banned_cells "
                         "is listed")
     args = parser.parse_args()
+    if args.banned_list and not args.banned:
+        parser.error("--banned-list needs --banned")
+    level = args.level or args.top
+    banned_cells = read_banned_list(args.banned_list) if args.banned_list else None
 
     print(f"reading {args.netlist}", file=sys.stderr)
+    if not Path(args.netlist).is_file():
+        sys.exit(f"FAIL: {args.netlist} is missing")
     modules = read_netlist(args.netlist)
     if args.top not in modules:
         sys.exit(f"FAIL: module {args.top} not found in {args.netlist}")
@@ -131,6 +151,10 @@ def main():
         ("x1 XOR and XNOR cells", f"{weak_xor}"),
         ("banned families in all", f"{banned} ({100 * banned / total:.2f}% of cells)"),
     ]
+    if banned_cells is not None:
+        listed = {kind: count for kind, count in standard.items() if kind in banned_cells}
+        rows.append(("cells the kit bans", ", ".join(f"{count} {kind}" for kind, count in sorted(listed.items()))
+                     or "none"))
     width = max(len(name) for name, _ in rows)
     text = "\n".join(f"{name:<{width}}  {value}" for name, value in rows)
     print(text)
@@ -139,14 +163,18 @@ def main():
             handle.write(text + "\n")
 
     # Judge the limits, against the pending list when one is given
-    results = {f"{args.top}_slvt_share": [
+    results = {f"{level}_slvt_share": [
         (slvt_share <= args.max_slvt_share,
          f"SLVT share {100 * slvt_share:.1f}% against {100 * args.max_slvt_share:.0f}%")]}
     if args.banned:
-        results[f"{args.top}_banned_cells"] = [
+        results[f"{level}_banned_cells"] = [
             (slvt_sequential + slvt_gates == 0, f"{slvt_sequential + slvt_gates} SLVT flip-flops, latches and clock gates"),
             (banned <= args.max_banned_share * total,
              f"banned families {100 * banned / total:.2f}% of cells against {100 * args.max_banned_share:.0f}%")]
+        if banned_cells is not None:
+            count = sum(listed.values())
+            results[f"{level}_banned_cells"].append(
+                (count == 0, f"{count} instances of the {len(banned_cells)} cells that {args.banned_list} bans"))
     if args.pending:
         failures = sum(settle(key, items, read_pending(args.pending)) for key, items in results.items())
     else:
@@ -155,7 +183,7 @@ def main():
             print(("PASS: " if met else "FAIL: ") + message)
             failures += 0 if met else 1
     if failures:
-        sys.exit(f"FAIL: cell report of {args.top}, {failures} failed")
+        sys.exit(f"FAIL: cell report of {level}, {failures} failed")
     print("PASS: cell report", file=sys.stderr)
 
 

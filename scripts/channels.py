@@ -11,14 +11,14 @@ from check_floorplan import box_of, read_lef_sizes
 from pending import read_pending, settle
 
 ROOT = Path(__file__).resolve().parent.parent
-KEY = "kf_top_channels"
 TOLERANCE = 0.001
 LIMITS = """
 Two engines are neighbours when their boxes face each other with no engine between them. The gap
 between neighbours side by side (the vertical channel) must be more than 0 and at most 10 um, as the
 specification (Arborvitae-KF specification, Floorplan) sets it. Engines one above the other face
 each other across the spine, which carries every east to west wire of the top, so that gap must be
-at least the 47.0 um that the same section derives for the spine's wires. A known miss is listed under the key kf_top_channels.
+at least the 47.0 um that the same section derives for the spine's wires. A known miss is listed under the key
+LEVEL_channels (kf_top_channels for the release).
 """
 
 
@@ -80,6 +80,8 @@ def neighbours(boxes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=LIMITS,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2"], default="kf_top",
+                        help="top level whose pending row is read")
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF file or folder with the engine's size")
     parser.add_argument("--master", default="kf_engine")
@@ -118,7 +120,7 @@ def main():
     if not any(axis == "side by side" for axis, *_ in pairs):
         results.append((False, "no two engines stand side by side"))
 
-    failures = settle(KEY, results, read_pending(args.pending))
+    failures = settle(f"{args.level}_channels", results, read_pending(args.pending))
     if failures:
         log(f"FAIL: engine channels, {failures} failed")
         return 1

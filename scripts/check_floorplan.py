@@ -10,17 +10,40 @@ from pathlib import Path
 
 from pending import read_pending, settle
 
+ROOT = Path(__file__).resolve().parent.parent
 TOLERANCE = 0.01
 BUFFER = re.compile(r"^(BUF|HB|INV)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
+# Level that each level derives from, whose floorplan rules it keeps
+BASE_LEVELS = {"kf_engine": "kf_engine", "kf_top": "kf_top",
+               "kf_engine_lanes2": "kf_engine", "kf_top_lanes2": "kf_top"}
 
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
+
+def read_settings(path, settings=None, reading=()):
+    """Top-level set commands of a settings file and of the files it sources, the last value of each"""
+    settings = {} if settings is None else settings
+    path = Path(path).resolve()
+    if path in reading:
+        sys.exit(f"FAIL: {path} sources itself")
+    for line in path.read_text().splitlines():
         found = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2).strip("{}")
+            continue
+
+        # Follow a source line as the flow does, from the project's root
+        found = re.match(r"^source\s+(\S+)\s*$", line)
+        if found:
+            name = found.group(1)
+            if "$" in name or "[" in name:
+                sys.exit(f"FAIL: {path} sources {name}, which cannot be followed here")
+            included = Path(name) if Path(name).is_absolute() else ROOT / name
+            if not included.is_file():
+                sys.exit(f"FAIL: {path} sources {name}, which is missing")
+            read_settings(included, settings, (*reading, path))
+        elif line.startswith("source"):
+            sys.exit(f"FAIL: cannot read the source line '{line.strip()}' in {path}")
     return settings
 
 
@@ -211,7 +234,7 @@ def trace_chains(design, count, sync_patterns):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["kf_engine", "kf_top"])
+    parser.add_argument("--level", required=True, choices=sorted(BASE_LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", help="sign-off limits with the routing layers (default signoff/LEVEL.limits.toml)")
@@ -222,11 +245,16 @@ def main():
                         help="open items; a final utilization miss passes while LEVEL_utilization is listed")
     args = parser.parse_args()
 
+    base = BASE_LEVELS[args.level]
     checker = Checker()
     print(f"reading {args.def_file}")
+    if not Path(args.def_file).is_file():
+        sys.exit(f"FAIL: {args.def_file} is missing")
     design = read_def(args.def_file)
     if not design["components"] or "die" not in design:
         sys.exit(f"FAIL: {args.def_file} holds no placed design")
+    if not Path(args.settings).is_file():
+        sys.exit(f"FAIL: {args.settings} is missing")
     settings = read_settings(args.settings)
     limits = tomllib.loads(Path(args.limits or f"signoff/{args.level}.limits.toml").read_text())
     sizes = read_lef_sizes(args.lef)
@@ -248,13 +276,13 @@ def main():
     if args.final:
         utilization = final_utilization(design, sizes)
         print(f"utilization without fill over the core {utilization:.1f}%")
-        if args.level == "kf_engine":
+        if base == "kf_engine":
             target = 100 * float(settings["utilization"])
             met = abs(utilization - target) <= 1.0
             checker.failures += settle(f"{args.level}_utilization", [
                 (met, f"final utilization {utilization:.1f}% against {target:.0f}% within 1 point")],
                 read_pending(args.pending))
-    elif args.level == "kf_engine":
+    elif base == "kf_engine":
         target = 100 * float(settings["utilization"])
         growth = float(settings["growth"])
         checker.check(utilization <= target + 1.0,
@@ -301,7 +329,7 @@ def main():
 
     macros = {n: c for n, c in design["components"].items() if sizes[c[0]][1] > 1.0}
     keepout = float(settings["keepout"])
-    if args.level == "kf_engine":
+    if base == "kf_engine":
         pins_on("*", "bottom")
         queue = [n for n, c in macros.items() if c[0] == "fakeregfile_128x64"]
         state = [n for n, c in macros.items() if c[0] == "fakeregfile_64x64"]

@@ -10,7 +10,6 @@ from pathlib import Path
 from pending import read_pending, settle
 
 ROOT = Path(__file__).resolve().parent.parent
-KEY = "kf_top_clock_skew"
 LIMITS = """
 The arrivals are those that the flat timing sessions write (arrivals.tsv in each session's folder),
 at every register and SRAM clock pin of the whole hierarchy. The spread of one clock's arrivals at
@@ -18,7 +17,8 @@ the registers over the flat design must be at most 10% of its period (89.1 ps fo
 891.1 ps). The SRAM and regfile clock pins are reported beside them, since the clock tree hangs each
 on the register tree through a buffer of its own and their offset is part of their timing. The
 specification (Arborvitae-KF specification, Clocks and resets) sets no skew of its own, so this
-share is the project's rule. A known miss is listed under the key kf_top_clock_skew.
+share is the project's rule. A known miss is listed under the key LEVEL_clock_skew (kf_top_clock_skew
+for the release).
 """
 
 
@@ -53,6 +53,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=LIMITS,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("arrivals", nargs="+", help="arrivals.tsv of a flat timing session")
+    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2"], default="kf_top",
+                        help="top level whose pending row is read")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/kf_top.func.sdc"),
                         help="constraints that give the clock's period")
@@ -106,7 +108,7 @@ def main():
         results.append((spread <= limit,
                         f"{args.clock} skew at the registers in {session} is {spread:.1f} ps (limit {limit:.1f} ps)"))
 
-    failures = settle(KEY, results, read_pending(args.pending))
+    failures = settle(f"{args.level}_clock_skew", results, read_pending(args.pending))
     if failures:
         log(f"FAIL: clock skew, {failures} failed")
         return 1

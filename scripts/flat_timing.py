@@ -15,13 +15,15 @@ from pathlib import Path
 from pending import read_pending
 
 ROOT = Path(__file__).resolve().parent.parent
-KEY = "kf_top_flat_timing"
+LEVELS = ("kf_top", "kf_top_lanes2")
 KINDS = ("setup", "hold", "recovery", "removal")
-LIMITS = f"""
+LIMITS = """
 Each mode and corner is timed in a session of its own, because corners loaded together mix their
 delays. The worst setup, hold, recovery and removal slack of every session must be at least 0 ps.
-A known miss is listed under the key {KEY} of the pending list, with the worst slack that
-each missed check may reach written as the check and a figure in ps (for example "hold -248 ps").
+A known miss is listed under the key LEVEL_flat_timing of the pending list (kf_top_flat_timing for
+the release), with the worst slack that each missed check may reach written as the check and a
+figure in ps (for example "hold -248 ps"). A level built on the updated kit (--kit) is timed with
+that kit's Liberty, and its sessions must report the kit's Liberty and extraction rules.
 """
 
 
@@ -37,7 +39,7 @@ def run_session(args, mode, corner, sdc):
         (out / stale).unlink(missing_ok=True)
     environment = dict(
         os.environ,
-        KF_LEVEL="kf_top",
+        KF_LEVEL=args.level,
         KF_BUILD=str(Path(args.top_netlist).resolve().parent),
         KF_PLATFORM=args.platform,
         KF_THREADS=str(args.threads),
@@ -50,6 +52,8 @@ def run_session(args, mode, corner, sdc):
         KF_ENGINE_SPEF=str(Path(args.engine_spef).resolve()),
         KF_OUT=str(out),
     )
+    if args.kit:
+        environment["KF_KIT"] = str(Path(args.kit).resolve())
     command = shlex.split(args.layout) + [str(ROOT / "scripts/flat_timing.tcl")]
     log(f"starting {mode} at {corner}")
     started = time.time()
@@ -60,6 +64,16 @@ def run_session(args, mode, corner, sdc):
     return out, seconds, result.returncode
 
 
+def kit_views(log_path):
+    """Liberty folder and extraction rules that a session reports"""
+    views = {}
+    for line in Path(log_path).read_text(errors="replace").splitlines():
+        found = re.match(r"flat views: (liberty|rules) (\S+)$", line)
+        if found:
+            views[found.group(1)] = Path(found.group(2)).resolve()
+    return views
+
+
 def read_slacks(path):
     with open(path) as handle:
         return {row["kind"]: row for row in csv.DictReader(handle, delimiter="\t")}
@@ -68,6 +82,8 @@ def read_slacks(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=LIMITS,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", choices=LEVELS, default="kf_top", help="top level whose settings are read")
+    parser.add_argument("--kit", help="updated kit folder, which the level's settings take the views from")
     parser.add_argument("--top-netlist", required=True, help="the top's final netlist")
     parser.add_argument("--engine-netlist", required=True, help="the engine's final netlist")
     parser.add_argument("--top-spef", required=True)
@@ -82,6 +98,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the sessions' logs and reports")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
     args = parser.parse_args()
+    key = f"{args.level}_flat_timing"
 
     sdc_files = {"func": ROOT / "constraints/kf_top.func.sdc", "shift": ROOT / "constraints/kf_top.shift.sdc"}
     if args.sdc:
@@ -89,9 +106,17 @@ def main():
         for item in args.sdc:
             mode, _, path = item.partition("=")
             sdc_files[mode] = Path(path).resolve()
+    kit_files = []
+    if args.kit:
+        kit = Path(args.kit)
+        kit_files = [kit / "kit_update.rpt", kit / "setRC.tcl", kit / "rcx_patterns.rules", kit / "lib"]
     for path in [args.top_netlist, args.engine_netlist, args.top_spef, args.engine_spef, *sdc_files.values()]:
         if not Path(path).is_file():
             log(f"FAIL: {path} is missing")
+            return 1
+    for path in kit_files:
+        if not path.exists():
+            log(f"FAIL: {path} is missing, so the updated kit is incomplete")
             return 1
 
     # Run the sessions side by side
@@ -105,14 +130,14 @@ def main():
     # Read the worst slacks against the pending list
     rows = read_pending(args.pending)
     floors = {kind: 0.0 for kind in KINDS}
-    if KEY in rows:
+    if key in rows:
         for kind in KINDS:
-            found = re.search(rf"\b{kind}\s+(-?\d+(?:\.\d+)?)\s*ps\b", rows[KEY])
+            found = re.search(rf"\b{kind}\s+(-?\d+(?:\.\d+)?)\s*ps\b", rows[key])
             if found:
                 floors[kind] = min(float(found.group(1)), 0.0)
-                log(f"{KEY} is listed, so {kind} slacks down to {floors[kind]:g} ps pass")
+                log(f"{key} is listed, so {kind} slacks down to {floors[kind]:g} ps pass")
         if not any(floors.values()):
-            log(f"FAIL: {KEY} is listed without a check and a slack in ps")
+            log(f"FAIL: {key} is listed without a check and a slack in ps")
             return 1
 
     failures = 0
@@ -124,6 +149,17 @@ def main():
             log(f"FAIL: {mode} at {corner} ended without its slacks, see {out / 'flat.log'}")
             failures += 1
             continue
+
+        # Hold a session on the updated kit to the kit's views
+        if args.kit:
+            views = kit_views(out / "flat.log")
+            wanted = {"liberty": kit_files[3].resolve(), "rules": kit_files[2].resolve()}
+            wrong = [name for name in wanted if views.get(name) != wanted[name]]
+            if wrong:
+                log(f"FAIL: {mode} at {corner} took its {' and '.join(wrong)} from "
+                    f"{', '.join(str(views.get(name, 'nowhere')) for name in wrong)}, not from {args.kit}")
+                failures += 1
+                continue
         slacks = read_slacks(summary)
         for kind in KINDS:
             if kind not in slacks:
@@ -140,11 +176,11 @@ def main():
                 log(f"FAIL: {kind} in {mode} at {corner} is {slack:.1f} ps, under {floors[kind]:g} ps")
                 failures += 1
             elif slack < 0:
-                log(f"{kind} in {mode} at {corner} is listed as {KEY} down to {floors[kind]:g} ps")
+                log(f"{kind} in {mode} at {corner} is listed as {key} down to {floors[kind]:g} ps")
         log(f"{mode} at {corner} took {seconds:.0f} s")
 
-    if KEY in rows and not missed_any and failures == 0:
-        log(f"FAIL: {KEY} is listed as pending, but every slack is met; remove the row")
+    if key in rows and not missed_any and failures == 0:
+        log(f"FAIL: {key} is listed as pending, but every slack is met; remove the row")
         failures += 1
     if failures:
         log(f"FAIL: flat timing, {failures} failed")

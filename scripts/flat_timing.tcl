@@ -21,6 +21,8 @@ foreach name $macro_names {
 }
 define_corners $corner
 read_corner_libraries $corner
+puts "flat views: liberty $std_lib_dir"
+puts "flat views: rules $rc_rules"
 read_verilog $::env(KF_TOP_NETLIST)
 read_verilog $::env(KF_ENGINE_NETLIST)
 link_design -hier $top_module

@@ -8,20 +8,22 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 from pending import read_pending, settle
 
 ROOT = Path(__file__).resolve().parent.parent
-KEY = "kf_top_ir_total"
 NETS = ("VDD", "VSS")
 LIMITS = """
 The figures are read from the sign-off command's results of each level (report.json and the ir/
 folder in its --out folder), never computed again. For each supply net, the engine's own worst drop
 plus the top's worst drop at an engine must be at most 3% of the supply, the whole static budget that
 the specification (Arborvitae-KF specification, Power and IR drop) shares as 1.0% in the engine and
-2.0% at the top. A missing report or figure fails. Given a DEF, the report must be of that layout.
-A known miss is listed under the key kf_top_ir_total.
+2.0% at the top. Given the locked limits of both levels, each level's own worst drop must stay within
+the level's share and the sum within both shares together (1.2%, 1.8% and 3% for the two-lane
+derivative). A missing report or figure fails. Given a DEF, the report must be of that layout. A known
+miss is listed under the key LEVEL_ir_total (kf_top_ir_total for the release).
 """
 
 
@@ -92,6 +94,16 @@ def drops_at(run, net, pattern):
     return drops
 
 
+def level_share(path):
+    """The static drop share in percent that a locked limits file gives its level"""
+    if not Path(path).is_file():
+        raise Missing(f"{path} is missing")
+    share = tomllib.loads(Path(path).read_text()).get("limits", {}).get("ir_drop_pct")
+    if not isinstance(share, (int, float)):
+        raise Missing(f"{path} gives no [limits] ir_drop_pct")
+    return float(share)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=LIMITS,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -99,13 +111,29 @@ def main():
     parser.add_argument("--top-run", required=True, help="the top's sign-off folder")
     parser.add_argument("--engine-def", help="the engine's final DEF, which the report must be of")
     parser.add_argument("--top-def", help="the top's final DEF, which the report must be of")
+    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2"], default="kf_top",
+                        help="top level whose pending row is read")
     parser.add_argument("--engines", default="u_engine*", help="engine instances at the top")
-    parser.add_argument("--limit", type=float, default=3.0, help="whole drop in percent of the supply")
+    parser.add_argument("--engine-limits", help="the engine's locked limits, whose drop share it must keep")
+    parser.add_argument("--top-limits", help="the top's locked limits, whose drop share it must keep")
+    parser.add_argument("--limit", type=float,
+                        help="whole drop in percent of the supply (default: both shares together, else 3)")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
     args = parser.parse_args()
 
+    if bool(args.engine_limits) != bool(args.top_limits):
+        log("FAIL: give the limits of both levels or of neither")
+        return 1
+
     results = []
     try:
+        # Take the shares from the locked limits
+        shares = {}
+        if args.engine_limits:
+            shares = {"engine": level_share(args.engine_limits), "top": level_share(args.top_limits)}
+            log(f"drop shares {shares['engine']:g} % in the engine and {shares['top']:g} % at the top")
+        limit = args.limit if args.limit is not None else round(sum(shares.values()), 6) if shares else 3.0
+
         engine_report = read_report(args.engine_run, args.engine_def)
         top_report = read_report(args.top_run, args.top_def)
         supply = max(supply_volts(args.top_run, net) for net in NETS)
@@ -119,15 +147,24 @@ def main():
             worst = max(drops, key=drops.get)
             top_pct = 100 * drops[worst] / supply
             total = engine_pct + top_pct
-            results.append((total <= args.limit,
+            results.append((total <= limit,
                             f"{net} drops {total:.3f} % in all, {engine_pct:.3f} % in the engine and {top_pct:.3f} % "
-                            f"at the top at {worst} (limit {args.limit:g} %)"))
+                            f"at the top at {worst} (limit {limit:g} %)"))
+
+            # Hold each level to its own share
+            if shares:
+                top_own, top_text = net_drop(args.top_run, top_report, net)
+                log(f"{net}: top's own worst drop {top_text}")
+                results.append((engine_pct <= shares["engine"],
+                                f"{net} drops {engine_pct:.3f} % in the engine (share {shares['engine']:g} %)"))
+                results.append((top_own <= shares["top"],
+                                f"{net} drops {top_own:.3f} % at the top (share {shares['top']:g} %)"))
     except (Missing, OSError, ValueError, IndexError) as error:
         log(f"FAIL: {error}")
         log("FAIL: IR drop of both levels")
         return 1
 
-    failures = settle(KEY, results, read_pending(args.pending))
+    failures = settle(f"{args.level}_ir_total", results, read_pending(args.pending))
     if failures:
         log(f"FAIL: IR drop of both levels, {failures} failed")
         return 1

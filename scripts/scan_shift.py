@@ -16,6 +16,9 @@ TOP = "kf_top"
 ENGINE_CHAINS = 8
 TOP_OWN_CHAINS = 4
 ENGINES = 4
+# Engine level placed in each top level
+TOP_ENGINES = {TOP: ENGINE, "kf_top_lanes2": "kf_engine_lanes2"}
+LEVELS = [*TOP_ENGINES.values(), *TOP_ENGINES]
 MODEL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 THRESHOLDS = ["R", "L", "SL"]
 
@@ -185,6 +188,8 @@ class ChainTracer:
 
 
 def report_lengths(path):
+    if not Path(path).is_file():
+        sys.exit(f"FAIL: {path} is missing")
     lengths = {}
     for line in Path(path).read_text().splitlines():
         match = re.match(r"chain (\d+): (\d+) flops", line)
@@ -239,7 +244,7 @@ def cell_models(platform, scratch, masters):
 
 def write_chain_include(path, level, labels, lengths, inverts):
     lines = ["// Chains under test", ""]
-    if level == TOP:
+    if level in TOP_ENGINES:
         lines.append("`define SCAN_LEVEL_TOP")
     lines += [
         "package scan_chains_pkg;",
@@ -256,7 +261,7 @@ def write_chain_include(path, level, labels, lengths, inverts):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=[ENGINE, TOP], required=True)
+    parser.add_argument("--level", choices=LEVELS, required=True)
     parser.add_argument("--build", default="build", help="flow build folder, read only")
     parser.add_argument("--scratch", required=True, help="folder for netlists, models and the simulation")
     parser.add_argument("--platform", required=True)
@@ -271,6 +276,7 @@ def main():
     args = parser.parse_args()
 
     started = time.time()
+    engine_level = TOP_ENGINES.get(args.level, args.level)
     build = (ROOT / args.build).resolve()
     scratch = Path(args.scratch).resolve() / args.level
     scratch.mkdir(parents=True, exist_ok=True)
@@ -280,10 +286,10 @@ def main():
     if not args.netlist:
         write_netlist(args.level, build, netlist_path, args.layout, args.threads)
     engine_path = None
-    if args.level == TOP:
-        engine_path = Path(args.engine_netlist).resolve() if args.engine_netlist else scratch / f"{ENGINE}.v"
+    if args.level in TOP_ENGINES:
+        engine_path = Path(args.engine_netlist).resolve() if args.engine_netlist else scratch / f"{engine_level}.v"
         if not args.engine_netlist:
-            write_netlist(ENGINE, build, engine_path, args.layout, args.threads)
+            write_netlist(engine_level, build, engine_path, args.layout, args.threads)
 
     # Trace the chains in the netlists
     failed_traces = set()
@@ -302,13 +308,13 @@ def main():
     log(f"read {netlist_path}: {len(netlist.instances)} instances")
     tracer = ChainTracer(netlist, engine_chains)
 
-    engine_report = report_lengths(build / ENGINE / "reports/scan_chains.rpt")
-    if args.level == ENGINE:
+    engine_report = report_lengths(build / engine_level / "reports/scan_chains.rpt")
+    if args.level not in TOP_ENGINES:
         expected = [engine_report.get(chain) for chain in range(ENGINE_CHAINS)]
         labels = [f"chain {chain}" for chain in range(ENGINE_CHAINS)]
         engines = [None] * ENGINE_CHAINS
     else:
-        top_report = report_lengths(build / TOP / "reports/scan_chains.rpt")
+        top_report = report_lengths(build / args.level / "reports/scan_chains.rpt")
         expected = [top_report.get(chain) for chain in range(TOP_OWN_CHAINS)]
         labels = [f"top chain {chain}" for chain in range(TOP_OWN_CHAINS)]
         engines = [None] * TOP_OWN_CHAINS

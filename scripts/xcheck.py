@@ -11,7 +11,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCHES = {"kf_top": "xcheck_top_tb", "kf_engine": "xcheck_engine_tb"}
+BENCHES = {"kf_top": "xcheck_top_tb", "kf_engine": "xcheck_engine_tb",
+           "kf_top_lanes2": "xcheck_top_tb", "kf_engine_lanes2": "xcheck_engine_tb"}
 
 
 def log(message):
@@ -21,7 +22,11 @@ def log(message):
 def run_level(level, args, scratch):
     """Simulate one level and return its passed and failed checks."""
     rtl = Path(args.rtl).resolve()
-    design = json.loads((ROOT / f"designs/{level}.json").read_text())
+    description = ROOT / f"designs/{level}.json"
+    if not description.is_file():
+        log(f"{level}: missing {description}")
+        return 0, 1
+    design = json.loads(description.read_text())
     sources = [rtl / name for name in design["files"]]
     sources += sorted((rtl / "rtl/macros").glob("*.sv"))
     sources += [ROOT / "tb/cells/ICGx1_ASAP7_75t_L.v", ROOT / "tb/xcheck_tb.sv"]
@@ -49,7 +54,7 @@ def run_level(level, args, scratch):
             match = re.fullmatch(r"(\d+) passed, (\d+) failed", line.strip())
             if match:
                 counts = int(match.group(1)), int(match.group(2))
-            elif line.startswith((level, "  ")):
+            elif line.startswith((design["top"], "  ")):
                 log(line.rstrip())
         exit_code = process.wait()
     log(f"{level} simulated in {time.time() - started:.0f} s")
