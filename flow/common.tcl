@@ -14,6 +14,8 @@ set shift_sdc_file constraints/$level.shift.sdc
 set extra_dont_use {}
 set opt_config {}
 set routed_stage 10_route
+set routed_setup_options {-skip_pin_swap}
+set late_clock_registers {}
 
 set_thread_count $::env(KF_THREADS)
 

@@ -157,6 +157,22 @@ foreach {clock reference} $balanced_clocks {
   puts [format "%s delayed by %d buffers to %.1f ps, %s at %.1f ps" $clock $added $arrival $reference $target]
 }
 
+# Delay the clocks of listed registers by whole buffers
+# Each entry names a register whose capture path runs long while its own launch paths have time to spare,
+# with the count of buffers that its clock pin takes.
+foreach {register count} $late_clock_registers {
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} {
+    error "FAIL: no register $register"
+  }
+  set box [$inst getBBox]
+  for {set added 0} {$added < $count} {incr added} {
+    insert_buffer -load_pins [list $register/CLK] -buffer_cell $delay_buffer -buffer_name late_clock \
+      -net_name late_clock -location [list [microns [$box xMin]] [microns [$box yMin]]]
+  }
+  puts "delayed the clock of $register by $count buffers"
+}
+
 # Repair against the port budgets of the built tree
 read_timing_after_tree
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ OUTLINE_kf_engine_lanes2 = $(OUTLINE)
 OUTLINE_kf_top_lanes2 = $(OUTLINE)
 # Routed stage that the final database starts from
 ROUTED_kf_engine_lanes2 := 10_repair
+ROUTED_kf_top_lanes2 := 10_repair
 
 SOURCES_kf_engine_lanes2 := rtl/lanes2/kf_pkg.sv $(filter-out rtl/kf_pkg.sv,$(SOURCES_kf_engine))
 SOURCES_kf_top_lanes2 := rtl/lanes2/kf_pkg.sv $(filter-out rtl/kf_pkg.sv,$(SOURCES_kf_top))
@@ -84,6 +85,42 @@ PICTURE_LEF_kf_engine_lanes2 :=
 PICTURE_LEF_kf_top_lanes2 := $(BUILD)/$(ENGINE2)/views/$(ENGINE).lef
 .PHONY: pictures-lanes2
 pictures-lanes2: $(PICTURES)/$(ENGINE2)_routed.png $(PICTURES)/$(TOP2)_routed.png
+
+# Equivalence of each routed derivative level with its source
+CLOCKS_kf_engine_lanes2 := clk
+CLOCKS_kf_top_lanes2 := clk axi_clk
+.PHONY: equiv-lanes2 equiv-lanes2-engine equiv-lanes2-top
+equiv-lanes2-engine:
+	$(call check_equivalence,$(ENGINE2))
+equiv-lanes2-top:
+	$(call check_equivalence,$(TOP2))
+equiv-lanes2:
+	@status=0; \
+	$(MAKE) equiv-lanes2-engine || status=1; \
+	$(MAKE) equiv-lanes2-top || status=1; \
+	exit $$status
+
+# Continuous integration of the derivative, the same steps as the release's
+.PHONY: ci-lanes2 ci-lanes2-function ci-lanes2-flow ci-lanes2-slack ci-lanes2-checks ci-lanes2-early ci-lanes2-equiv
+ci-lanes2: ci-lanes2-function ci-lanes2-flow ci-lanes2-slack ci-lanes2-checks ci-lanes2-early ci-lanes2-equiv
+ci-lanes2-function:
+	signoff run signoff/$(ENGINE2).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(ENGINE2).function
+	signoff run signoff/$(TOP2).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(TOP2).function
+ci-lanes2-flow:
+	$(MAKE) lanes2-engine-repair lanes2-engine-check lanes2-engine-abstract
+	$(MAKE) lanes2-top-repair lanes2-top-check
+ci-lanes2-slack: ci-lanes2-flow
+	$(PYTHON) scripts/check_slack.py --level $(ENGINE2) --stage route_repair \
+	  --summary $(BUILD)/$(ENGINE2)/reports/route_repair_summary.rpt
+	$(PYTHON) scripts/check_slack.py --level $(TOP2) --stage route_repair \
+	  --summary $(BUILD)/$(TOP2)/reports/route_repair_summary.rpt
+ci-lanes2-checks: ci-lanes2-flow
+	$(MAKE) lanes2-scan-check-engine lanes2-scan-check-top lanes2-xcheck
+ci-lanes2-early: ci-lanes2-flow
+	signoff run signoff/$(ENGINE2).toml --early $(BUILD)/$(ENGINE2)/8_place.def --out $(SIGNOFF_OUT)/$(ENGINE2).early
+	signoff run signoff/$(TOP2).toml --early $(BUILD)/$(TOP2)/8_place.def --out $(SIGNOFF_OUT)/$(TOP2).early
+ci-lanes2-equiv: ci-lanes2-flow
+	$(MAKE) equiv-lanes2
 
 # Own checks of the derivative
 include scripts/lanes2_checks.mk

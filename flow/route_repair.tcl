@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # New and resized cells take their wires from the placement until they are routed.
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
-repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
+repair_timing -setup {*}$routed_setup_options -setup_margin $routed_setup_margin
 
 # Legalize the new and resized cells alone, with every other cell locked
 set changed {}
