@@ -314,7 +314,13 @@ ci-slack: ci-flow
 ci-checks: ci-flow
 	$(MAKE) scan-check-engine scan-check-top xcheck
 
-ci: ci-function ci-flow ci-slack ci-checks ci-early ci-equiv
+ci-release: ci-function ci-flow ci-slack ci-checks ci-early ci-equiv
+
+# Both products' chains side by side, each stage with its thread count pinned
+CI_THREADS := 6
+.PHONY: ci ci-release
+ci:
+	$(MAKE) -j2 --output-sync=target THREADS=$(CI_THREADS) ci-release ci-lanes2
 
 # Scan shift through every chain of a placed level, and four-state outputs after reset
 # The scan checks read the placed databases as they are and never run the flow.
@@ -437,16 +443,20 @@ EQUIVALENCE := $(CHECKS)/equivalence
 CLOCKS_kf_engine := clk
 CLOCKS_kf_top := clk axi_clk
 
+# Last routed stage of a level
+routed = $(or $(ROUTED_$(1)),10_route)
+
 define check_equivalence
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "writing the routed netlist of $(1)"
-	@KF_BUILD=$(BUILD)/$(1) KF_STAGE=10_route KF_NETLIST=$(BUILD)/$(1)/10_route.v KF_THREADS=$(CHECK_THREADS) \
-	  $(LAYOUT) scripts/write_netlist.tcl > $(BUILD)/$(1)/logs/route_netlist.log 2>&1 \
+	@KF_BUILD=$(BUILD)/$(1) KF_STAGE=$(call routed,$(1)) KF_NETLIST=$(BUILD)/$(1)/$(call routed,$(1)).v \
+	  KF_THREADS=$(CHECK_THREADS) $(LAYOUT) scripts/write_netlist.tcl > $(BUILD)/$(1)/logs/route_netlist.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/route_netlist.log; echo "FAIL: routed netlist of $(1)"; exit 1; }
-	@grep -q "^read .*/10_route.odb" $(BUILD)/$(1)/logs/route_netlist.log \
-	  || { echo "FAIL: the netlist of $(1) was not written from 10_route.odb"; exit 1; }
-	@$(CHECK_EQUIVALENCE) --top $(1) --netlist $(BUILD)/$(1)/10_route.v --stages $(BUILD)/$(1)/synth/stages \
-	  --work $(EQUIVALENCE)/$(1) --clocks "$(CLOCKS_$(1))" --libs "$(STD_LIBS) $(MACRO_LIBS_$(1))" \
+	@grep -q "^read .*/$(call routed,$(1)).odb" $(BUILD)/$(1)/logs/route_netlist.log \
+	  || { echo "FAIL: the netlist of $(1) was not written from $(call routed,$(1)).odb"; exit 1; }
+	@$(CHECK_EQUIVALENCE) --top $(MODULE_$(1)) --netlist $(BUILD)/$(1)/$(call routed,$(1)).v \
+	  --stages $(BUILD)/$(1)/synth/stages --work $(EQUIVALENCE)/$(1) --clocks "$(CLOCKS_$(1))" \
+	  --libs "$(or $(STD_LIBS_$(1)),$(STD_LIBS)) $(MACRO_LIBS_$(1))" \
 	  --sources "$(SOURCES_$(1))" --blackboxes "$(BLACKBOXES_$(1))" --hold scan_en=0 --drop-output scan_out
 endef
 
