@@ -385,6 +385,19 @@ def check_rules(schedule, timing):
     return violations
 
 
+# Cycles from the first to the last word of the longest event, primer apart
+def longest_span(schedule):
+    spans = defaultdict(list)
+    for cycle, _, _, index in schedule.placements():
+        if index is not None:
+            spans[index].append(cycle)
+    return max(max(cycles_seen) - min(cycles_seen) for cycles_seen in spans.values())
+
+
+# Cycles that check_case asks between the longest event span and TIMEOUT
+SPAN_MARGIN = 400
+
+
 def busiest_window(schedule, timing):
     per_cycle = defaultdict(int)
     for cycle, _, _, _ in schedule.placements():
@@ -571,10 +584,45 @@ def directed_config(rng, timing):
     # Layer 5 starts a zero slope variance so S can be zero there
     rows[5][3] = 0
     rows[5][4] = 0
+
+    # With two lanes layer 4 starts a slope variance above 2^28 in both
+    # projections, which the tracks that open there carry into each lane
+    if timing.lanes == 2:
+        rows[4][3] |= 1 << 28
+        rows[4][4] |= 1 << 28
     return model.Config(rows, variance_table(zero_bin=36), min_energy=32, timeout=timing.timeout)
 
 
-def directed_tracks(rng, config, variant):
+DIRECTED_TRACKS = 12
+ZERO_VARIANCE_ENERGY = {layer: 0 for layer in range(5)} | {5: 560, 6: 600}
+
+# With two lanes each projection has a datapath of its own, so the corners
+# that the tracks above reach in one projection alone are reached in the
+# other too: the first event adds, on every engine of the top, an
+# innovation on a zero variance that drives w beyond its range in x or in y
+# only, up or down, and the opening on layer 4 above; the second adds the y
+# and x mirrors of its own and the first event's one-sided tracks.
+TWO_LANE_TRACKS = {
+    0: [(f"w beyond its range, {name}", {"energy": ZERO_VARIANCE_ENERGY, "offset": {6: size}})
+        for name, size in (("x up", (3000.0, 0.0)), ("x down", (-3000.0, 0.0)), ("y up", (0.0, 3000.0)),
+                           ("y down", (0.0, -3000.0)))
+        for _ in range(model.ENGINES)]
+    + [("slope variance above 2^28", {"energy": {layer: 0 for layer in range(4)}})] * model.ENGINES,
+    1: [("zero variance in y", {"energy": ZERO_VARIANCE_ENERGY, "offset": {6: (0.0, 300.0)}}),
+        ("large innovation in y on the initializing layer", {"energy": {0: 0, 1: 0, 2: 0},
+                                                            "offset": {3: (0.0, 200.0)}}),
+        ("saturated position in y", {"energy": {0: 1000, 1: 1000} | {layer: 0 for layer in range(2, LAYERS)},
+                                     "sums": {0: (1000, -4000000), 1: (1000, 4000000)}}),
+        ("x crossing only", {"offset": {layer: (45.0, 0.0) for layer in range(17, LAYERS)}}),
+        ("crossing on layer 35 in y", {"offset": {35: (0.0, -2000.0)}})],
+}
+
+
+def directed_count(variant, lanes):
+    return DIRECTED_TRACKS + (len(TWO_LANE_TRACKS[variant]) if lanes == 2 else 0)
+
+
+def directed_tracks(rng, config, variant, lanes=1):
     quiet = dict(slope_x=0.02, slope_y=-0.03, noise_scale=0.3, peak_energy=6000, shape=3.0,
                  start_layer=0, peak_layer=12)
     tracks = []
@@ -614,12 +662,15 @@ def directed_tracks(rng, config, variant):
         add("crossing on layer 35", offset={35: (2000.0, 0.0)})
         add("measured on layers 0 and 35", energy={layer: 0 for layer in range(1, 35)})
         add("normal shower")
+    if lanes == 2:
+        for name, changes in TWO_LANE_TRACKS[variant]:
+            add(name, **{key: dict(value) for key, value in changes.items()})
     return tracks
 
 
-def directed_event(rng, config, tag, variant, ids):
+def directed_event(rng, config, tag, variant, ids, lanes=1):
     depth = depths(config)
-    tracks = directed_tracks(rng, config, variant)
+    tracks = directed_tracks(rng, config, variant, lanes)
     order = ids[:len(tracks)]
     words = {}
     names = {}
@@ -636,8 +687,12 @@ def case_directed(context):
     tags = next_tags(14, 3)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
-    first, first_names = directed_event(rng, config, tags[0], 0, rng.sample(range(model.CLUSTER_IDS), 12))
-    second, second_names = directed_event(rng, config, tags[1], 1, [63, 0] + rng.sample(range(1, 63), 10))
+    first, first_names = directed_event(rng, config, tags[0], 0,
+                                        rng.sample(range(model.CLUSTER_IDS), directed_count(0, timing.lanes)),
+                                        timing.lanes)
+    second, second_names = directed_event(rng, config, tags[1], 1,
+                                          [63, 0] + rng.sample(range(1, 63), directed_count(1, timing.lanes) - 2),
+                                          timing.lanes)
     third = physics_event(rng, config, tags[2], 12)
     events = [first, second, third]
     starts = [PRIMER_GAP + timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
@@ -969,6 +1024,13 @@ def case_thresholds(context):
         events.append(Event(tag, order, words))
     starts = [PRIMER_GAP + timing.at(36 * (model.CLUSTER_IDS // 4) * index) for index in range(len(events))]
     place_paired(schedule, events, starts, timing, layer_period=32)
+
+    # Two words a cycle for 64 clusters spread an event over twice a full-rate
+    # event's time, 1,151 cycles with two lanes, so TIMEOUT is raised to keep
+    # the margin of check_case, in whole hundreds of cycles (3,000 with one
+    # lane as before, 1,600 with two)
+    needed = longest_span(schedule) + SPAN_MARGIN
+    config.timeout = max(config.timeout, -(-needed // 100) * 100)
     outcome = write_case(context, "thresholds", config, schedule,
                          "nis next to the threshold on every layer up to the first crossing")
 
@@ -1091,13 +1153,9 @@ def check_case(folder, name, timing, check):
           and all(word.layer == 0 for word in primer) and first.tag == (primer[0].tag + 1) % model.TAGS)
 
     # Complete events finish well before TIMEOUT, and the drain covers the last timeout
-    spans = defaultdict(list)
-    for cycle, _, _, index in schedule.placements():
-        if index is not None:
-            spans[index].append(cycle)
-    longest = max(max(cycles_seen) - min(cycles_seen) for cycles_seen in spans.values())
+    longest = longest_span(schedule)
     check(f"{name}: longest event span {longest} cycles well inside TIMEOUT {config.timeout}",
-          longest + 400 <= config.timeout)
+          longest + SPAN_MARGIN <= config.timeout)
     last_first = max((record["first_cycle"] for record in outcome.event_records), default=0)
     check(f"{name}: drain {meta[6]} covers the last event's timeout",
           len(stimulus) + meta[6] >= last_first + max(config.timeout, model.RESET_TIMEOUT) + model.CLUSTER_IDS)
@@ -1378,9 +1436,19 @@ def case_engine_workload(context):
     place_paired(schedule, events, starts, timing, block=(106, 3), burst=True)
     end = engine_share(stimulus, schedule, events, config, end + 200, rng)
     collector_ready(stimulus, start, end + ENGINE_DRAIN)
-    write_engine_case(context, "engine_workload", stimulus,
-                      "engine 0 of the top at full rate with 56 clusters, then in bursts with 53",
-                      event_cycles=timing.period)
+    outcome = write_engine_case(context, "engine_workload", stimulus,
+                                "engine 0 of the top at full rate with 56 clusters, then in bursts with 53",
+                                event_cycles=timing.period)
+
+    # The words of a cluster come a window apart, 18 cycles with two lanes,
+    # and none waits for its slot, so the loop has written each update's
+    # state back in time for the next one's read: within 17 cycles with two
+    # lanes
+    gaps = outcome.engine.read_gaps
+    print(f"  reads of one slot {timing.window} cycles apart: {gaps[timing.window]} of {sum(gaps.values())}, "
+          f"none closer; words waiting for their slot {outcome.engine.coverage['head word waits for its slot']}")
+    assert min(gaps) == timing.window and gaps[timing.window] > 0
+    assert outcome.engine.coverage["head word waits for its slot"] == 0
 
 
 # Clusters of one engine event: slot, cluster id and a measurement for every layer
@@ -1414,11 +1482,11 @@ def chaos_measurements(rng):
 
 # An event of the given kinds of cluster on slots 0 to count - 1, with cluster
 # ids drawn at random
-def engine_event(rng, config, tag, count, directed=None, chaos=0):
+def engine_event(rng, config, tag, count, directed=None, chaos=0, lanes=1):
     ids = rng.sample(range(model.CLUSTER_IDS), count)
     clusters = []
     if directed is not None:
-        event, names = directed_event(rng, config, tag, directed, ids[:12])
+        event, names = directed_event(rng, config, tag, directed, ids[:directed_count(directed, lanes)], lanes)
         for cluster in event.order:
             clusters.append(EngineCluster(0, cluster, cluster_measurements(config, event.words[cluster]),
                                           names[cluster]))
@@ -1457,14 +1525,22 @@ def case_engine_slots(context):
     config = directed_config(rng, timing)
     stimulus = EngineStimulus()
     start = engine_prelude(stimulus, rng) + 8
-    layer_period = 75 * timing.stretch
+
+    # Each event runs half a layer period behind the one before. Half a
+    # period holds either one middle layer, 32 words an issue apart (two
+    # cycles with one lane, one with two) and 11 cycles to spare, or the
+    # finishing and opening bursts, 64 words that the staging FIFO passes at
+    # one word a cycle with either lane count. The period is even, so each
+    # opening burst comes two cycles after its finishing burst.
+    half_period = max(model.ENGINE_SLOTS * timing.stretch + 11, 2 * model.ENGINE_SLOTS)
+    layer_period = 2 * half_period
     period = (35 * layer_period + 2) // 2
     tags = next_tags(9, 8)
     events = []
     for index, tag in enumerate(tags):
         directed = index if index < 2 else None
         chaos = 32 if index == 7 else (4 if index >= 2 else 0)
-        events.append(engine_event(rng, config, tag, model.ENGINE_SLOTS, directed, chaos))
+        events.append(engine_event(rng, config, tag, model.ENGINE_SLOTS, directed, chaos, timing.lanes))
 
     # Parameters: as the layer table gives them, with D2 apart from D x D in
     # event 6 and drawn at random over the whole range in event 7
@@ -1499,7 +1575,7 @@ def case_engine_slots(context):
             if layer in (0, LAYERS - 1):
                 continue
             for rank, position in enumerate(orders[index, layer]):
-                stimulus.put_free(base + 2 * rank, lane_word(clusters[position], layer, tags[index], rng))
+                stimulus.put_free(base + timing.stretch * rank, lane_word(clusters[position], layer, tags[index], rng))
     outcome = write_engine_case(context, "engine_slots", stimulus,
                                 "every slot of both parities and tag value, opened and finished out of slot order")
     assert len(outcome.results) == len(events) * model.ENGINE_SLOTS, len(outcome.results)
@@ -1920,6 +1996,13 @@ def around_reset(stimulus, rng, words, reset, broadcast):
             stimulus.broadcasts[cycle] = broadcast
 
 
+# Cycles from the first layer 35 burst, and from the start of the second
+# events' layer 35, to the reset that meets a full loop. Two lanes issue the
+# words twice as fast, so their loop empties sooner.
+LOADED_RESET_A = {1: 72, 2: 48}
+LOADED_RESET_B = {1: 41, 2: 37}
+
+
 # Resets of one cycle, each in mid-traffic:
 # - the first from the state that the changing inputs leave after power-up;
 # - one while every slot of both parities holds a started cluster, the loop
@@ -1954,7 +2037,7 @@ def case_engine_reset(context):
     for rank, (tag, cluster) in enumerate(words):
         group = rank // 4
         stimulus.put(burst + group + 6 * (group // 5), rank % 4, lane_word(cluster, LAYERS - 1, tag, rng))
-    reset_a = burst + 72
+    reset_a = burst + LOADED_RESET_A[timing.lanes]
     stimulus.not_ready.update(range(burst + 30, reset_a + 1))
     stimulus.reset(reset_a)
     around_reset(stimulus, rng, words, reset_a, broadcasts[tags[0], 3])
@@ -2019,7 +2102,7 @@ def case_engine_reset(context):
     second = [(tags[2 + k], engine_event(rng, config, tags[2 + k], 16, chaos=2)) for k in range(2)]
     short_period = 40 * timing.stretch
     place_events(stimulus, rng, second, broadcasts, [cycle, cycle + 1], short_period)
-    reset_b = cycle + (LAYERS - 1) * short_period + 41
+    reset_b = cycle + (LAYERS - 1) * short_period + LOADED_RESET_B[timing.lanes]
     stimulus.not_ready.update(range(reset_b - 12, reset_b - 2))
     stimulus.reset(reset_b)
     around_reset(stimulus, rng, [(tag, cluster) for tag, clusters in second for cluster in clusters], reset_b,
@@ -2034,6 +2117,11 @@ def case_engine_reset(context):
     outcome = write_engine_case(context, "engine_reset", stimulus,
                                 "resets of one cycle in mid-traffic, the first from a random state",
                                 expect_errors=True)
+
+    # Both resets in traffic meet a pass in every stage of the loop
+    loads = dict(outcome.engine.reset_loads)
+    print(f"  passes in the loop at the resets {loads}")
+    assert loads[reset_a] == loads[reset_b] == model.LOOP_EDGES + 1, loads
 
     # Every layer 0 word of the flood is lost, and the results after it carry the ids of those words
     lost = [(word >> 56 & 31, word >> 61 & 3) for cycle, _, word in outcome.engine.lost

@@ -682,6 +682,8 @@ class EngineModel:
         self.expired = []
         self.overflowed = []
         self.discarded = []
+        self.reset_loads = []
+        self.read_gaps = Counter()
         self.ring_peak = [0, 0]
         self.staging_peak = 0
         self.buffer_peak = 0
@@ -725,6 +727,7 @@ class EngineModel:
         self.issue_pass = False
         self.last_ring = 0
         self.busy = [False] * 64
+        self.last_read = {}
         self.update_valid = False
         self.pipe = [None] * (LOOP_EDGES - 1)
         self.status = [SlotStatus()] * 64
@@ -811,6 +814,12 @@ class EngineModel:
                 self.clear()
             return None
         lanes = self.lanes
+
+        # Passes in the loop as a reset comes, the issue and update stages
+        # included: 16 when it is full
+        if cycle.reset:
+            self.reset_loads.append((index, int(self.issue_valid) + int(self.update_valid)
+                                     + sum(stage is not None for stage in self.pipe)))
         res_valid = bool(self.buffer)
         output = (res_valid, self.buffer[0] if res_valid else None, self.error())
         pop = res_valid and cycle.res_ready
@@ -841,6 +850,12 @@ class EngineModel:
         read_address = None
         if self.issue_word is not None:
             read_address = self.issue_ring << 5 | ((self.issue_word >> 56) & 31)
+
+        # Cycles between two state reads of one slot, first passes only
+        if self.issue_valid and not self.issue_pass:
+            if read_address in self.last_read:
+                self.read_gaps[index - self.last_read[read_address]] += 1
+            self.last_read[read_address] = index
         hit = [False] * 4
         ready = [False] * 4
         waiting = [False] * 4

@@ -217,6 +217,15 @@ expect("TIMEOUTS", outcome.timeouts, 1)
 expect("EVENTS", outcome.events, 1)
 expect("primer event discarded without counting", outcome.coverage["discarded after reset"], 3)
 
+# Two lanes change no result of the top. Engine 0 takes a word in each of
+# four cycles (layer 0 of clusters 40 and 50, then their layer 1), which one
+# lane takes at half a word a cycle: 2 + 2 + 2 + 2 - 3 = 5 halves wait, three
+# words rounded up. Two lanes take one word a cycle, so one waits at most.
+two_lanes = model.run(config, stimulus, lanes=2)
+expect("two lanes give the same results", two_lanes.results, outcome.results)
+expect("waiting words of engine 0 with one and two lanes", (outcome.backlog_peak[0], two_lanes.backlog_peak[0]),
+       (3, 1))
+
 
 # Engine at its ports
 
@@ -252,6 +261,7 @@ for layer in range(model.LAYERS):
     events.append((6 + 40 * layer, {"words": (None, engine_word(layer, 19, 6, measurement.zx, measurement.zy,
                                                                  measurement.variance, measurement.measured, 44),
                                               None, None)}))
+cluster_events = events
 outcome = engine_run(events, 1600)
 fields = fit.fields()
 fields.cluster = 44
@@ -287,6 +297,7 @@ events = [(1, {"broadcast": engine_broadcast(4, 0)}), (2, {"broadcast": engine_b
           (60, {"words": (engine_word(7, 3, 4), engine_word(7, 3, 4), None, None)}),
           (61, {"words": (engine_word(model.LAYERS - 1, 3, 4), None, None, None)}),
           (62, {"words": (engine_word(model.LAYERS - 1, 8, 4), None, None, None)})]
+busy_events = events
 outcome = engine_run(events, 300)
 expect("a word of another slot passes the words of a busy slot", [(word >> 116) & 63 for _, word, _ in outcome.results],
        [8, 3])
@@ -330,6 +341,93 @@ events.append((150, {"reset": True}))
 outcome = engine_run(events, 300)
 expect("results taken out by the reset", (len(outcome.discarded), outcome.outputs[150][2]), (16, 9))
 expect("nothing valid after a reset", {output[:1] + output[2:] for output in outcome.outputs[151:]}, {(False, 0)})
+
+
+# Two lanes: the x and y projections of a word in one pass
+
+try:
+    model.EngineModel(3)
+    check("three lanes refused", False)
+except ValueError:
+    check("three lanes refused", True)
+
+# The cluster of 36 words above gives the same result word, measured count
+# included, one cycle sooner: no y pass follows the x pass of its last word
+outcome = engine_run(cluster_events, 1600, lanes=2)
+expect("engine result of one cluster with two lanes", [word for _, word, _ in outcome.results],
+       [model.encode_result(fields) & model.ENGINE_RESULT_MASK])
+expect("result 23 cycles after the last word with two lanes", outcome.results[0][0] - (6 + 40 * 35), 23)
+
+# Sixteen slots finish four a cycle: one lane issues a word every other
+# cycle, two lanes one a cycle, and the results leave at that pace
+events = [(1, {"broadcast": engine_broadcast(4, 0)}), (2, {"broadcast": engine_broadcast(4, model.LAYERS - 1)})]
+for cycle in range(4):
+    events.append((10 + cycle, {"words": tuple(engine_word(0, 4 * cycle + lane, 4) for lane in range(4))}))
+    events.append((60 + cycle, {"words": tuple(engine_word(model.LAYERS - 1, 4 * cycle + lane, 4)
+                                               for lane in range(4))}))
+for lanes, first, pace in ((1, 24, 2), (2, 23, 1)):
+    taken = [cycle for cycle, _, _ in engine_run(events, 300, lanes).results]
+    expect(f"sixteen results with {lanes} lane(s), the first {first} cycles after the burst, {pace} apart",
+           (len(taken), taken[0] - 60, {later - earlier for earlier, later in zip(taken, taken[1:])}),
+           (16, first, {pace}))
+
+# Busy slot with two lanes: the three words of slot 3 are read 16 cycles
+# apart, each after the write-back at edge 15 of the one before, so its
+# layer 35 result leaves 2 x 16 + 23 cycles after the first word came. The
+# word of slot 8 passes it once it reaches the head words.
+outcome = engine_run(busy_events, 300, lanes=2)
+expect("two lanes: a word of another slot passes the busy slot's words",
+       [(word >> 116) & 63 for _, word, _ in outcome.results], [8, 3])
+expect("two lanes: the busy slot's last word waits for two write-backs", outcome.results[1][0] - 60, 2 * 16 + 23)
+expect("two lanes: reads of the busy slot 16 cycles apart", outcome.engine.read_gaps[16], 2)
+
+# Loop latency: the state written at edge 15 is read by a read 16 cycles
+# after the one before. With two lanes a cluster whose words come 16 or 18
+# cycles apart never waits for its slot and gives the fit, one whose words
+# come 15 apart waits. One lane reads y one cycle after x, so 17 apart is
+# its closest.
+def spaced_cluster(spacing):
+    rng = random.Random(spacing)
+    events = []
+    fit = model.ClusterFit()
+    for layer in range(model.LAYERS):
+        broadcast = engine_broadcast(10, layer)
+        params = model.LayerParams(broadcast.spacing, broadcast.threshold, broadcast.noise, broadcast.init)
+        measurement = model.Measurement(rng.randint(-900, 900), rng.randint(-900, 900), rng.randint(20, 900), True)
+        fit.step(layer, measurement, params)
+        events.append((2 + spacing * layer, {"broadcast": broadcast}))
+        events.append((6 + spacing * layer, {"words": (engine_word(layer, 5, 10, measurement.zx, measurement.zy,
+                                                                   measurement.variance, cluster=33),
+                                                       None, None, None)}))
+    fields = fit.fields()
+    fields.cluster = 33
+    fields.tag = 10
+    return events, [model.encode_result(fields) & model.ENGINE_RESULT_MASK]
+
+
+for lanes, spacing, waits in ((2, 18, False), (2, 16, False), (2, 15, True), (1, 17, False), (1, 16, True)):
+    events, wanted = spaced_cluster(spacing)
+    outcome = engine_run(events, 120 + spacing * model.LAYERS, lanes)
+    waited = outcome.engine.coverage["head word waits for its slot"] > 0
+    expect(f"{lanes} lane(s), words {spacing} cycles apart: waits for the slot, result",
+           (waited, [word for _, word, _ in outcome.results]), (waits, wanted))
+    if not waits:
+        expect(f"{lanes} lane(s), words {spacing} cycles apart: every read {spacing} after the one before",
+               dict(outcome.engine.read_gaps), {spacing: model.LAYERS - 1})
+
+# A crossing in y alone sets the start flag with two lanes as with one: x
+# lies on its prediction, y 4000 LSBs off it
+params = model.LayerParams(256, 2304, (10, 20), (1000, 2000))
+fit = model.ClusterFit()
+events = [(1, {"broadcast": engine_broadcast(4, 0)}), (2, {"broadcast": engine_broadcast(4, 1)}),
+          (3, {"broadcast": engine_broadcast(4, model.LAYERS - 1)})]
+for layer, zy in ((0, 0), (1, 4000), (model.LAYERS - 1, 0)):
+    events.append((10 + 30 * layer, {"words": (engine_word(layer, 2, 4, 0, zy, 50, cluster=12), None, None, None)}))
+for lanes in (1, 2):
+    word = engine_run(events, 1400, lanes).results[0][1]
+    result = model.decode_result(word)
+    expect(f"{lanes} lane(s): a crossing in y alone sets the start flag at its layer",
+           (result.start, result.start_layer, result.measured), (True, 1, 3))
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)
