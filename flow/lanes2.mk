@@ -124,3 +124,17 @@ ci-lanes2-equiv: ci-lanes2-flow
 
 # Own checks of the derivative
 include scripts/lanes2_checks.mk
+
+# Whole sign-off of both derivative levels, the engine first, then their own checks
+# One level is signed off at a time, on four cores, because the two-lane engine is near the largest level
+# that the sign-off fits in this machine's memory.
+SIGNOFF_JOBS := 4
+.PHONY: signoff-lanes2
+signoff-lanes2:
+	$(MAKE) handoff-lanes2
+	@status=0; \
+	for config in $(ENGINE2) $(TOP2); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) -k lanes2-scan-check-engine lanes2-scan-check-top lanes2-xcheck lanes2-own-checks || status=1; \
+	exit $$status
