@@ -184,3 +184,63 @@ Second review
      - The AXI tree is delayed at its root to the core tree's insertion.
        The domains stay asynchronous in operation.
      - Run R13 (flow setup, flat timing in both modes).
+
+Two-lane derivative
+-------------------
+
+These findings concern the two-lane derivative and the flow changes that it
+needed beside release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The pending list would accept any row, so a flow change for the
+       derivative could leave release 1.0's ``kf_top`` failing setup while
+       CI still exits 0.
+     - high
+     - The locked pending list admits only rows of the derivative
+       (``kf_engine_lanes2:*``, ``kf_top_lanes2:*``, and own keys that begin
+       with ``kf_engine_lanes2_``, ``kf_top_lanes2_`` or ``lanes2_``).
+     - CI with release 1.0's flow, slack and lock checks. Release 1.0
+       rebuilt from a clean folder to the DEF checksums of run R14
+       (3c78d06b engine, 0fc2119a top).
+   * - DR-19
+     - The top's limits did not require two-lane engines, so a top that
+       names release 1.0's engine views would pass.
+     - medium
+     - The top's limits require ``all_levels_cells`` of at least 380,000 and
+       ``macro_area_um2`` of at least 100,000 um2. The top's engine macro
+       names the derivative's own views, GDS and sign-off report.
+     - Goals and levels checks of the ``kf_top_lanes2`` sign-off.
+   * - DR-20
+     - Sign-off on the stock corners would hide the 6 to 13 ps that the kit
+       update takes.
+     - medium
+     - The derivative's configurations take the updated kit's corners,
+       Liberty and extraction rules.
+     - Both derivative sign-offs, and the banned-cell own check on both
+       netlists (``make lanes2-own-cells``).
+   * - DR-21
+     - The grids were sized for an estimated 140 mW, while 140 to 190 mW
+       was expected.
+     - medium
+     - Drop shared as 1.2% in the engine and 1.8% at the top. The grids are
+       checked against the power measured from the two-lane workload on the
+       final netlist.
+     - The ir checks of both derivative sign-offs, and
+       ``make lanes2-own-ir``.
+   * - DR-22
+     - Running the derivative's CI after the release's would add 25 to 30
+       minutes.
+     - medium
+     - The two products' chains run side by side in ``make ci``
+       (``make -j2`` with pinned threads), aiming at 30 minutes and staying
+       under 60.
+     - The measured CI time in the run records.

@@ -176,3 +176,57 @@ block's power and its IR drop are therefore estimates, timed with a 10% derate
 on those macros, and their power is the 4 mW each that the specification
 gives. The timing models of both levels carry those estimates into your own
 analysis.
+
+Two-lane derivative
+-------------------
+
+The two-lane derivative (release 1.1) is integrated like release 1.0. Its top
+has the same ports, pin edges, clocks, resets and scan chains.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+==================  ======================  ==================================
+Level               Outline                 Pins and layers
+==================  ======================  ==================================
+``kf_engine``       235.44 x 117.72 um      every signal pin on the south
+(two lanes)                                 edge, supply pins on M6, routes
+                                            on M1 to M6
+``kf_top``          565.488 x 282.96 um     pins as in release 1.0, signals
+(two lanes)                                 on M1 to M7, power on M8 and M9
+==================  ======================  ==================================
+
+Budgets by mode
+~~~~~~~~~~~~~~~
+
+Both levels are timed with the constraint files of the release
+(``constraints/kf_engine.func.sdc``, ``constraints/kf_engine.shift.sdc``,
+``constraints/kf_top.func.sdc`` and ``constraints/kf_top.shift.sdc``), so the
+top's budgets in Port budgets by mode apply unchanged. The engine's ports have
+35% of the period on each side in functional mode (312 ps) and 3.5 ns in scan
+shift.
+
+Views and kit
+~~~~~~~~~~~~~
+
+``make handoff-lanes2`` writes the views of the engine under
+``build/kf_engine_lanes2`` and those of the top under ``build/kf_top_lanes2``,
+with the file names of the table in Hand-off views. The engine's views keep
+the module name ``kf_engine`` (``views/kf_engine.lef``,
+``views/kf_engine_ss.lib`` and so on), so take care not to mix them with the
+views of release 1.0's engine.
+
+Both levels are built and timed on the updated kit that ``make kit`` writes to
+``build/kit``, with its Liberty, layer RC values and extraction rules, from
+synthesis on. No ECO is involved.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The 3% static drop is shared as 1.2% inside each engine and 1.8% at the top.
+Each two-lane engine draws an estimated 117.8 mW on the engine testbench's
+workload. The measured drops are given in the specification (Arborvitae-KF
+specification, Two-lane derivative) and in the run records.
+
+As in release 1.0, the paths through the SRAMs and regfiles, the power and the
+IR drop are estimates, because those macros have typical-only views.

@@ -232,3 +232,28 @@ Bits     Field             Format
 62:61    event tag 1:0     u2
 63       no measurement    1
 =======  ================  ==============================
+
+Two-lane derivative
+-------------------
+
+The two-lane derivative (release 1.1) has the ports, registers, word layouts
+and resets described above. Each of its engines updates one word a cycle with
+both projections, so the block takes an event at full rate twice as often.
+Your input must keep the two-lane schedule of the specification (Arborvitae-KF
+specification, Input schedule and depths), in which the words of a cluster
+come at least 18 cycles apart and consecutive events of 56 clusters start at
+least 504 cycles apart.
+
+=============================  ===================  ========================
+Item                           Release 1.0          Two-lane derivative
+=============================  ===================  ========================
+``CONFIG``                     0x00000041           0x00000042 (lanes 2)
+``VERSION``                    0x4B460100           0x4B460100
+Event period at full rate      1,008 cycles         504 cycles
+Updates per engine and cycle   one projection of    one word, both
+                               half a word          projections
+=============================  ===================  ========================
+
+No buffer depth follows ``LANES``. The staging FIFO (16 words), the queue
+regfile (a ring of 64 words for each event parity), the parameter cache (16
+entries) and the result buffer (16 entries) have the depths of release 1.0.

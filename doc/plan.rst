@@ -218,7 +218,7 @@ is issued twice, x then y, through one datapath, and the regfile write masks
 select the half, so the engine updates half a word a cycle and the event
 period becomes 1,008 cycles.
 
-``LANES`` is 1. The first synthesis of the engine gave 91,611 cells with two
+In release 1.0 ``LANES`` is 1. The first synthesis of the engine gave 91,611 cells with two
 lanes and 60,476 with one, and one lane comes nearer the estimate of 75,000.
 
 Queue and issue
@@ -499,3 +499,122 @@ all on top ports (``scan_in``, ``scan_out``: bits 3 to 0 are the top's, bits
 4 + 8k to 11 + 8k are engine k's). Clock gates are the kit's integrated clock
 gate, with the test enable on ``scan_en``. No chain ends on a synchronizer's
 first stage.
+
+Two-lane derivative
+-------------------
+
+Release 1.1 is a derivative with two update lanes in every engine.
+``kf_engine_lanes2`` is the module ``kf_engine`` built with ``LANES`` = 2 from
+the derivative's own package and design descriptions, and ``kf_top_lanes2`` is
+the module ``kf_top`` with four placements of it. Each engine updates the x and
+y projections of a word in parallel, one whole word a cycle, and the four
+engines take the 2,016 updates of an event in 504 cycles. The clocks, modes,
+ports and port prefixes, scan chains (eight an engine and four at the top) and
+memories are those of release 1.0.
+
+Updated kit
+~~~~~~~~~~~
+
+The derivative is built on the late kit update from synthesis on, not by ECO.
+The updated Liberty marks the banned SLVT flip-flops and clock gates and the x1
+XOR and XNOR cells dont_use, and the layer RC values and extraction rules raise
+the capacitance of M1 to M7 by 10%. The sign-off configurations of both
+derivative levels take the updated kit's SS, TT and FF corners.
+
+Loop latency
+~~~~~~~~~~~~
+
+With two lanes the loop still takes 15 cycles from the state read to the
+written-back state, against the limit of 17. The schedule in the table of Loop
+schedule is unchanged, and each lane does one projection. The engine
+testbench's ``engine_workload`` run shows the latency. In that run 2,646 reads
+of one slot each come exactly 18 cycles after the slot's previous read and no
+word waits for its slot, which the case generator asserts.
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The first synthesis on the updated kit gave 91,706 cells against the estimate
+of 75,000, with 18,454 flip-flops, 13,772 um2 of cells, an SLVT share of 12.7%
+and no banned cell.
+
+The outline is derived from the first placement of the two-lane engine (run
+L01), which held 15,692.5 um2 of cells and 1,451.3 um2 of regfiles. From that
+placement to the final database of the run the cells grew by 7.3% to
+16,843.6 um2. Cells and regfiles then take 18,295 um2, which needs a core of
+27,720 um2 at 66%. At 2:1 on the 0.432 um site and 1.08 um row grid the outline
+is 235.44 x 117.72 um (27,716 um2, limit 30,800 um2), and it was fixed before
+routing. The routed engine ends at 66.6% utilization in the flow report of run
+L02.
+
+The regfiles are placed by the release's script, which scales with the
+outline. The five state regfiles stand side by side along the north edge with
+3 um keep-outs on their pin faces, and the queue regfile sits at the south pin
+edge at 30% of the width. The router's congestion report of the two-lane engine
+lists three local hot spots and no overflow.
+
+Timing repair
+~~~~~~~~~~~~~
+
+After synthesis on the updated kit the two-lane datapaths missed the period by
+228 ps, about a quarter of it. At the default price of speed the repair of the first placement
+stopped at -272 ps. With a price of 20% of area for 1% of period it reached
+-1.7 ps for 0.2% more area.
+
+The routed engine is repaired once more on extracted wires, because two
+write-data pins of a state regfile read 6.6 ps short of hold there. A larger
+hold margin in the earlier repairs would have cost 11,600 more cells.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps the plan of release 1.0. The die is 2:1, the four engines stand
+around the horizontal spine, the input streams enter on the west edge, the
+results leave on the east edge, AXI is on the south edge and the channel
+between the west and east engines is 10 um wide.
+
+The two-lane engine has the same 645 port bits as the one-lane engine, so the
+spine carries the same 1,370 east-west wires and must again be at least
+1,370 / (0.6 x 48.6) = 47.0 um high. With the two-lane engine the die is
+565.488 x 282.96 um (160,010 um2, limit 177,000 um2), with a 47.52 um west
+strip, a 36.882 um east strip and a 47.52 um spine.
+
+Top timing
+~~~~~~~~~~
+
+On the updated kit the top's synthesis estimate met the clock with 1 ps to
+spare, but the first placement missed it by 185 ps in the reciprocal and
+multiplier rows of the barycenter units, which the source adds up row by row
+as chains of full adders. Synthesis of the
+derivative's top therefore aims at 85% of the period, and the first placement
+then missed by 7.8 ps, for no more area. The top's repair takes the engine's
+price of speed.
+
+The collector's finish flag (``u_collect.out_finished``) captures a path of 24
+cells, and its clock arrived 73 ps before that of its launch registers. On
+routed wires the path missed by 13.6 ps. The flag's clock pin is therefore
+delayed by two buffers after the clock tree is built. The paths that the flag
+launches kept 210 ps of setup slack, and its hold 70 ps. Like the engine, the
+routed top is repaired once more on extracted wires.
+
+The flow reports of the routed top give +15.1 ps of setup slack at SS and
++7.6 ps of hold slack at FF.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The 3% static drop is shared as 1.2% in the engine and 1.8% at the top. Two
+lanes raise the engine's current density, and the engine's grid shares M1 to M6
+with signals, while the top's M8 and M9 carry supply alone.
+
+The sign-off measures the two-lane engine's power from its own
+``engine_workload`` run on the final netlist at 117.8 mW. Release 1.0's engine
+draws about 94 mW, and the design review expected 140 to 190 mW for two lanes.
+The regfiles' share comes from their typical Liberty, so the figure is an
+estimate.
+
+On the release's engine grid (M5 straps 4.32 um apart, M6 straps 0.288 um wide
+at a 4.32 um pitch) the two-lane engine drops 0.97% on VSS and 0.79% on VDD,
+within its 1.2%. The engine grid and the top's straps over the engines are
+therefore kept. The top's drop and the sum of both levels are given in the run
+records.
