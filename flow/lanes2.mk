@@ -103,7 +103,7 @@ equiv-lanes2:
 # Continuous integration of the derivative, the same steps as the release's
 .PHONY: ci-lanes2 ci-lanes2-function ci-lanes2-flow ci-lanes2-slack ci-lanes2-checks ci-lanes2-early ci-lanes2-equiv
 ci-lanes2: ci-lanes2-function ci-lanes2-flow ci-lanes2-slack ci-lanes2-checks ci-lanes2-early ci-lanes2-equiv
-ci-lanes2-function:
+ci-lanes2-function: kit
 	signoff run signoff/$(ENGINE2).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(ENGINE2).function
 	signoff run signoff/$(TOP2).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(TOP2).function
 ci-lanes2-flow:
