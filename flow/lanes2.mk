@@ -106,9 +106,12 @@ ci-lanes2: ci-lanes2-function ci-lanes2-flow ci-lanes2-slack ci-lanes2-checks ci
 ci-lanes2-function: kit
 	signoff run signoff/$(ENGINE2).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(ENGINE2).function
 	signoff run signoff/$(TOP2).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(TOP2).function
+# The floorplan checks read the databases as they are, so each follows the flow that writes its database
 ci-lanes2-flow:
-	$(MAKE) lanes2-engine-repair lanes2-engine-check lanes2-engine-abstract
-	$(MAKE) lanes2-top-repair lanes2-top-check
+	$(MAKE) lanes2-engine-repair lanes2-engine-abstract
+	$(MAKE) lanes2-engine-check
+	$(MAKE) lanes2-top-repair
+	$(MAKE) lanes2-top-check
 ci-lanes2-slack: ci-lanes2-flow
 	$(PYTHON) scripts/check_slack.py --level $(ENGINE2) --stage route_repair \
 	  --summary $(BUILD)/$(ENGINE2)/reports/route_repair_summary.rpt
