@@ -306,3 +306,36 @@ until routing.
      - 0
      - 15,113
      - `r15_eco_top.rst`
+   * - L01
+     - cbeff9d
+     - kf_engine_lanes2
+     - final
+     - -1.8
+     - -0.002
+     - +7.9
+     - 0
+     - 0
+     - 16,844
+     - `l01_two_lane_engine.rst`
+   * - L02
+     - 3d04706
+     - kf_engine_lanes2
+     - sign-off timing
+     - +15.2
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 17,011
+     - `l02_two_lane_outline.rst`
+   * - L03
+     - 3a0e572
+     - kf_top_lanes2
+     - final
+     - +15.1
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 14,791
+     - `l03_two_lane_top.rst`
