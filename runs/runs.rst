@@ -339,3 +339,25 @@ until routing.
      - 0
      - 14,791
      - `l03_two_lane_top.rst`
+   * - L04
+     - b0d79c7
+     - kf_engine_lanes2
+     - sign-off, PASS
+     - +15.2
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 16,927
+     - `l04_two_lane_signoff.rst`
+   * - L04
+     - b0d79c7
+     - kf_top_lanes2
+     - sign-off, DRC running
+     - +24.3
+     - 0.0
+     - +7.8
+     - 0
+     -
+     - 14,791
+     - `l04_two_lane_signoff.rst`

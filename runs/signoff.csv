@@ -30,6 +30,21 @@ kf_engine_eco,setup_slack_ns,0.019346
 kf_engine_eco,synth_cells,60805
 kf_engine_eco,timed_endpoints,58486
 kf_engine_eco,wire_length_um,408643
+kf_engine_lanes2,bench_cycles,7091
+kf_engine_lanes2,bench_event_cycles,504
+kf_engine_lanes2,bench_update_lanes,2
+kf_engine_lanes2,cell_area_um2,16927
+kf_engine_lanes2,core_area_um2,27588.9
+kf_engine_lanes2,die_area_um2,27716
+kf_engine_lanes2,excepted_endpoints,0
+kf_engine_lanes2,exceptions,2
+kf_engine_lanes2,hold_slack_ns,0.008502
+kf_engine_lanes2,period_ns,0.8911
+kf_engine_lanes2,power_mw,117.762
+kf_engine_lanes2,setup_slack_ns,0.015186
+kf_engine_lanes2,synth_cells,91706
+kf_engine_lanes2,timed_endpoints,75152
+kf_engine_lanes2,wire_length_um,628617
 kf_top,bench_cycles,21057
 kf_top,bench_event_cycles,1008
 kf_top,bench_update_lanes,1
