@@ -17,17 +17,21 @@ The engine's run took about 40 minutes::
      die_area_um2=27716 power_mw=117.76 setup_slack_ns=0.015186
      hold_slack_ns=0.008502
 
-The top's run had passed 26 checks when this record was written, among them::
+The top's run took about 105 minutes, most of it in its DRC deck (331 of the
+die's 1,653 windows) and its mutants::
 
    PASS  slack        45 of 45 items passed, 1447 s
    PASS  ir           2 of 2 items passed, 2097 s
-   PASS  gatesim      24 of 24 items passed, 2166 s
    PASS  mutants      2 of 2 items passed, 4888 s
+   SIGNOFF PASS kf_top_lanes2: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+   figures: bench_event_cycles=504 synth_cells=69951 die_area_um2=1.6001e+05
+     power_mw=554.46 setup_slack_ns=0.024325 hold_slack_ns=0.00776
+     lane_event_cycles=1008
 
-Its worst setup slack is +24.3 ps (func, SS) and its worst hold +7.8 ps (FF),
-and its drop is 1.34% on VDD and 1.12% on VSS against 1.8%. Its DRC deck was
-still running, with the goals, levels and record checks after it, so the top
-is not yet signed off in this record.
+Its goals read 434,720 cells in all levels and 113,860 um2 of macros, and its
+levels check found the engine's run PASS. Its drop is 1.34% on VDD and 1.12%
+on VSS against 1.8%.
 
 An earlier pass of the same runs without ``--record`` was stopped: the
 engine's run failed only its record check, which needs a row in
@@ -36,8 +40,9 @@ engine's run failed only its record check, which needs a row in
 Own checks
 ----------
 
-The derivative's own checks ran on the same databases (``make lanes2-...``
-with a scratch check folder, while the top's sign-off was running):
+The derivative's own checks ran on the same databases, first by hand while
+the top's sign-off was running and then as the end of ``make signoff-lanes2``,
+with the same results:
 
 =====================================  ===================================
 Check                                  Result
@@ -54,7 +59,7 @@ Engine channels                        10.0 um
 SLVT share                             33.2% engine, 14.2% top
 Banned cells                           0 engine, 0 top
 Final utilization, engine              66.9%
-Drop of both levels together           after the top's sign-off ends
+Drop of both levels together           2.13% VDD, 2.04% VSS
 =====================================  ===================================
 
 Two misses are listed in ``signoff/pending``. Flat hold in shift mode at SS

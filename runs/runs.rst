@@ -353,11 +353,11 @@ until routing.
    * - L04
      - b0d79c7
      - kf_top_lanes2
-     - sign-off, DRC running
+     - sign-off, PASS
      - +24.3
      - 0.0
      - +7.8
      - 0
-     -
+     - 0
      - 14,791
      - `l04_two_lane_signoff.rst`
