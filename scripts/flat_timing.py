@@ -35,7 +35,7 @@ def run_session(args, mode, corner, sdc):
     """One layout tool session, with its folder, wall time and exit code"""
     out = Path(args.out).resolve() / f"{mode}_{corner}"
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("slack.tsv", "arrivals.tsv"):
+    for stale in ("slack.tsv", "arrivals.tsv", "hold_paths.tsv"):
         (out / stale).unlink(missing_ok=True)
     environment = dict(
         os.environ,
@@ -177,6 +177,18 @@ def main():
                 failures += 1
             elif slack < 0:
                 log(f"{kind} in {mode} at {corner} is listed as {key} down to {floors[kind]:g} ps")
+        listed = out / "hold_paths.tsv"
+        if not listed.is_file():
+            log(f"FAIL: {mode} at {corner} wrote no list of its worst hold paths")
+            failures += 1
+        else:
+            with open(listed) as handle:
+                worst = list(csv.DictReader(handle, delimiter="\t"))
+            if not worst:
+                log(f"FAIL: {mode} at {corner} listed no hold path")
+                failures += 1
+            for row in worst:
+                log(f"  {row['kind']:<9} {float(row['slack_ps']):>8.1f}  {row['startpoint']} -> {row['endpoint']}")
         log(f"{mode} at {corner} took {seconds:.0f} s")
 
     if key in rows and not missed_any and failures == 0:

@@ -37,6 +37,20 @@ foreach {side kinds} {max {setup recovery} min {hold removal}} {
   }
 }
 
+# List the five worst hold and removal endpoints
+set ends [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+set rows {}
+foreach end $ends {
+  lappend rows [list [get_property $end slack] [kind_of $end min] [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]]]
+}
+set listed [open $out_dir/hold_paths.tsv w]
+puts $listed "slack_ps\tkind\tstartpoint\tendpoint"
+foreach row [lrange [lsort -real -index 0 $rows] 0 4] {
+  puts $listed [format "%.1f\t%s\t%s\t%s" {*}$row]
+}
+close $listed
+
 # Write the worst paths
 set summary [open $out_dir/slack.tsv w]
 puts $summary "kind\tslack_ps\tstartpoint\tendpoint"
