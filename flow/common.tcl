@@ -16,6 +16,7 @@ set opt_config {}
 set routed_stage 10_route
 set routed_setup_options {-skip_pin_swap}
 set late_clock_registers {}
+set late_clock_pins {}
 
 set_thread_count $::env(KF_THREADS)
 

@@ -157,20 +157,30 @@ foreach {clock reference} $balanced_clocks {
   puts [format "%s delayed by %d buffers to %.1f ps, %s at %.1f ps" $clock $added $arrival $reference $target]
 }
 
-# Delay the clocks of listed registers by whole buffers
-# Each entry names a register whose capture path runs long while its own launch paths have time to spare,
-# with the count of buffers that its clock pin takes.
+# Delay the clocks of listed registers and macro clock pins by whole buffers
+# A register is listed when its capture path runs long while its own launch paths have time to spare. A
+# hardened block is listed when the tree, which aims its clock pin at the block's latest register, leaves
+# the block's registers well ahead of the rest of the die on average.
+set late_pins {}
 foreach {register count} $late_clock_registers {
-  set inst [$block findInst $register]
+  lappend late_pins $register/CLK $count
+}
+lappend late_pins {*}$late_clock_pins
+foreach {pin count} $late_pins {
+  set inst [$block findInst [file dirname $pin]]
   if {$inst eq "NULL"} {
-    error "FAIL: no register $register"
+    error "FAIL: no instance for $pin"
   }
-  set box [$inst getBBox]
+  set iterm [$inst findITerm [file tail $pin]]
+  if {$iterm eq "NULL"} {
+    error "FAIL: no pin $pin"
+  }
+  lassign [iterm_location $iterm] x y
   for {set added 0} {$added < $count} {incr added} {
-    insert_buffer -load_pins [list $register/CLK] -buffer_cell $delay_buffer -buffer_name late_clock \
-      -net_name late_clock -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    insert_buffer -load_pins [list $pin] -buffer_cell $delay_buffer -buffer_name late_clock \
+      -net_name late_clock -location [list [microns $x] [microns $y]]
   }
-  puts "delayed the clock of $register by $count buffers"
+  puts "delayed the clock of $pin by $count buffers"
 }
 
 # Repair against the port budgets of the built tree
