@@ -522,3 +522,15 @@ include eco/eco.mk
 
 # Two-lane derivative
 include flow/lanes2.mk
+
+# Synthesized cells of each level by unit, for the plan's tables
+UNIT_LEVELS := $(ENGINE) $(TOP) $(ENGINE2) $(TOP2)
+UNIT_GROUPS_kf_top := --group 'u_bary0..3=u_bary*' --group 'spine registers=u_meas_spine,u_par_spine,g_result_spine*' \
+  --group 'reset synchronizers=u_*_reset_sync,u_*_reset_to_*'
+UNIT_GROUPS_kf_top_lanes2 := $(UNIT_GROUPS_kf_top)
+.PHONY: unit-cells
+unit-cells: $(foreach level,$(UNIT_LEVELS),$(BUILD)/$(level)/synth.v)
+	@mkdir -p $(CHECKS)/units
+	$(foreach level,$(UNIT_LEVELS),$(PYTHON) scripts/unit_cells.py $(BUILD)/$(level)/synth.v --top $(MODULE_$(level)) \
+	  --liberty $(or $(STD_LIBS_$(level)),$(STD_LIBS)) $(MACRO_LIBS_$(level)) $(UNIT_GROUPS_$(level)) \
+	  --output $(CHECKS)/units/$(level).txt &&) true

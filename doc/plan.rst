@@ -423,6 +423,62 @@ the routed netlist: 75,000 cells give about 9,570 um2 of cells. The five
 (8.36 x 33.6 um) add 1,451 um2. At 66% that is 16,700 um2, about 190 x 88 um
 at 2:1.
 
+The synthesized one-lane engine of release 1.0 has 60,805 cells (run R14). A
+synthesis of the release's sources and flow for this table gives the same
+count. The requirements give the estimate of 75,000 cells for an engine with
+two lanes and do not split it by unit. In run R01 the second lane added 31,135
+cells, about half of the one-lane engine, so each lane is taken as a third of
+the estimate (25,000 cells) and the other units together as the last third. A
+one-lane engine was therefore planned at 50,000 cells.
+
+==========================  ======  =====  ==========  ============
+Unit                         Cells  Share  Flip-flops  Estimate
+==========================  ======  =====  ==========  ============
+``u_lane0``                 33,397  54.9%       4,316  25,000 (50%)
+``u_issue``                 12,528  20.6%       4,802
+``u_queue``                  5,590   9.2%       1,618
+``u_result``                 4,821   7.9%       2,213
+``u_state``                  4,074   6.7%       1,177
+Shared by units                387   0.6%           0
+Engine level                     8   0.0%           0
+Units other than the lane   27,408  45.1%       9,810  25,000 (50%)
+Total                       60,805   100%      14,126  50,000
+==========================  ======  =====  ==========  ============
+
+``make unit-cells`` writes the tables of both products from the flat
+synthesized netlists with ``scripts/unit_cells.py``. It counts standard cells as the flow's cell report
+(``scripts/cell_report.py``) does and leaves out the regfiles, the SRAMs and
+the engines. A flip-flop or clock gate belongs to the unit in its instance
+name. A gate belongs to the unit whose registers or macros it drives, and a
+gate that drives registers of several units belongs to the unit that drives
+it. Gates that neither rule settles are shared, and most of the engine's
+shared gates form the head handshake between ``u_queue`` and ``u_issue``. You
+give the script the netlist, the top module and the Liberty files that
+synthesis read, and it fails on a netlist that it cannot read or a cell that
+it cannot place. A synthesis that keeps every module apart
+(``tools/unit_report.tcl``), run for the release top and both two-lane
+levels, puts every unit within 2% of the script's counts for those levels,
+except ``u_axi_cdc``, ``u_collect`` and ``u_dist``, which differ by 5 to 8%,
+and ``u_result``, which differs by 10%.
+
+The lane exceeds its third by 34%. It holds 17 products of a 32-bit operand
+by a 16-bit one, the halves of the split 32 x 32 products included, and each
+takes 1,100 to 1,300 cells with its register, about 20,400 in all. It carries
+the state, the innovation, the threshold and the update flag (209 bits) from
+edge 4 to edge 13 in 2,058 flip-flops, and its reciprocal takes another 2,300
+cells.
+
+The other units exceed their third by 10%, mostly through tables that are
+kept in flip-flops. ``u_issue`` holds the 128-entry id table, which is written
+from the four input lanes (1,024 flip-flops and 6,400 cells), and the 16-entry
+parameter cache (3,200 flip-flops). ``u_result`` holds its 16 results of 126
+bits, and ``u_state`` its status array of 64 slots.
+
+The corrected planned size of the one-lane engine is 61,000 cells, 33,500 in
+the lane and 27,500 in the other units, each count rounded up to the next 500.
+The outline below does not change, because it is derived from the routed
+engine.
+
 The outline is derived from the routed engine of run R11 instead. Its cells
 grew from 9,415 um2 synthesized to 11,768 um2 routed, a growth of 1.25, and
 the taps add 68 um2. With the regfiles that is 13,288 um2, which needs
@@ -482,6 +538,53 @@ domains is timed in shift with the 220 ps between the two trees, and hold
 repair placed 15 buffers in front of each crossing register, which then
 stood on its functional paths (802 cells in all, and a setup miss of 17 ps).
 
+The synthesized top of release 1.0 has 70,623 cells (run R14), and a
+synthesis of the release's sources and flow for this table gives the same
+count. The requirements give 30,000 cells for the top as a whole, with no
+split by unit.
+
+=============================  ======  =====  ==========
+Unit                            Cells  Share  Flip-flops
+=============================  ======  =====  ==========
+``u_bary0`` to ``u_bary3``     36,133  51.2%      10,696
+``u_dist``                     20,994  29.7%       4,844
+``u_collect``                   4,473   6.3%         980
+``u_regs``                      4,195   5.9%       1,113
+``u_layer``                     2,148   3.0%         670
+Spine registers                 2,031   2.9%       1,013
+``u_axi``                         293   0.4%          87
+``u_axi_cdc``                     288   0.4%          90
+Reset synchronizers                20   0.0%          10
+Top level                          35   0.0%          10
+Shared by units                    13   0.0%           0
+Total                          70,623   100%      19,513
+=============================  ======  =====  ==========
+
+The spine registers are ``u_meas_spine``, ``u_par_spine`` and the four
+``g_result_spine`` registers. The top level holds the reset registers, the
+engines' reset and ready registers and the gate on ``res_valid``.
+
+The four barycenter units alone hold more than the whole estimate. Each has
+about 9,000 cells and 2,674 flip-flops. Its reciprocal (2,900 cells) sums its
+products in carry-save form over several stages. Each of its two multiplies
+sums 17 rows over four cycles with held sums and carries (1,500 cells each).
+The word and its variance travel beside them for up to 15 stages in about 950
+flip-flops.
+
+``u_dist`` takes 70% of the estimate by itself. Its assignment table keeps the
+next layer, engine and slot of 128 entries in 1,536 flip-flops, each entry
+behind its own clock gate and written from four streams, which takes 7,400
+cells. The four lookups of that table take 4,300 cells, and the eight stages
+that hold four words on their way to the engines take 2,048 flip-flops. Tables
+in flip-flops also fill ``u_regs``, whose 64-entry variance table has 896
+flip-flops (2,900 cells), and ``u_collect``, whose opened and finished masks
+of four events have 512.
+
+The corrected planned size of the top is 71,000 cells, 36,500 of them in the
+barycenter units, 21,000 in ``u_dist`` and 13,500 in the other units, each
+count rounded up to the next 500. The die does not change, because it follows
+from the engines and the spine.
+
 Power and IR drop
 -----------------
 
@@ -538,6 +641,35 @@ The first synthesis on the updated kit gave 91,706 cells against the estimate
 of 75,000, with 18,454 flip-flops, 13,772 um2 of cells, an SLVT share of 12.7%
 and no banned cell.
 
+The table splits the 91,706 cells of run L01 by unit, counted as for release
+1.0 (Floorplan, Engine). The estimate is split as there, with 25,000 cells for
+each lane and 25,000 for the other units.
+
+==========================  ======  =====  ==========  ============
+Unit                         Cells  Share  Flip-flops  Estimate
+==========================  ======  =====  ==========  ============
+``u_lane0``                 31,891  34.8%       4,316  25,000 (33%)
+``g_lane1.u_lane1``         31,922  34.8%       4,316  25,000 (33%)
+``u_issue``                 12,707  13.9%       4,884
+``u_queue``                  5,675   6.2%       1,618
+``u_result``                 4,876   5.3%       2,157
+``u_state``                  4,168   4.5%       1,163
+Shared by units                459   0.5%           0
+Engine level                     8   0.0%           0
+Units other than the lanes  27,893  30.4%       9,822  25,000 (33%)
+Total                       91,706   100%      18,454  75,000
+==========================  ======  =====  ==========  ============
+
+Each lane exceeds its third by 28%, for the reasons given for release 1.0.
+Its 17 products take 19,000 of its 31,900 cells, and the state carried from
+edge 4 to edge 13 takes 2,058 flip-flops. The other units exceed their third
+by 12%. Together they are within 2% of release 1.0's, because the second lane
+adds no table, and the same tables in flip-flops account for their excess.
+
+The corrected planned size of the two-lane engine is 92,000 cells, 32,000 in
+each lane and 28,000 in the other units. The outline is derived from the
+placed engine and does not change.
+
 The outline is derived from the first placement of the two-lane engine (run
 L01), which held 15,692.5 um2 of cells and 1,451.3 um2 of regfiles. From that
 placement to the final database of the run the cells grew by 7.3% to
@@ -578,6 +710,37 @@ spine carries the same 1,370 east-west wires and must again be at least
 1,370 / (0.6 x 48.6) = 47.0 um high. With the two-lane engine the die is
 565.488 x 282.96 um (160,010 um2, limit 177,000 um2), with a 47.52 um west
 strip, a 36.882 um east strip and a 47.52 um spine.
+
+The two-lane top has 69,951 cells in the synthesis of run L03, the figure
+that the L04 sign-off records.
+
+=============================  ======  =====  ==========
+Unit                            Cells  Share  Flip-flops
+=============================  ======  =====  ==========
+``u_bary0`` to ``u_bary3``     35,922  51.4%      10,696
+``u_dist``                     20,870  29.8%       4,844
+``u_regs``                      4,161   5.9%       1,113
+``u_collect``                   4,055   5.8%         980
+``u_layer``                     2,141   3.1%         670
+Spine registers                 2,031   2.9%       1,013
+``u_axi``                         291   0.4%          87
+``u_axi_cdc``                     286   0.4%          90
+Reset synchronizers                20   0.0%          10
+Top level                          38   0.1%          10
+Shared by units                   136   0.2%           0
+Total                          69,951   100%      19,513
+=============================  ======  =====  ==========
+
+The top's units are those of release 1.0 within 1%, except ``u_collect``,
+which has 9% fewer cells. Synthesis on the updated kit and at 85% of the
+period draws the gates differently, and 124 gates that serve both ``u_dist``
+and ``u_collect`` count as shared here. The reasons why the top exceeds its
+estimate are those of release 1.0 (Floorplan, Top).
+
+The corrected planned size of the two-lane top is 70,500 cells, 36,000 of
+them in the barycenter units, 21,000 in ``u_dist`` and 13,500 in the other
+units. With four engines of 92,000 cells the derivative is planned at 438,500
+cells in all levels, above the minimum of 380,000 in the top's limits.
 
 Top timing
 ~~~~~~~~~~
