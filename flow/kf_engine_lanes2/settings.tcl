@@ -15,6 +15,7 @@ if {[info exists ::env(KF_OUTLINE)] && $::env(KF_OUTLINE) ne ""} {
 }
 
 # Repair
-# The two-lane lanes miss the period by about 30% after synthesis, where the repair's default price of
-# speed gives up early (-272 ps on the first placement). A higher price closes placement for 0.2% area.
+# The two-lane lanes miss the period by 228 ps, about a quarter of it, after synthesis, where the repair's
+# default price of speed gives up early (-272 ps on the first placement). A higher price closes placement
+# for 0.2% area.
 set opt_config {-area_per_period 20}
