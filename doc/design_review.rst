@@ -244,3 +244,46 @@ needed beside release 1.0.
        (``make -j2`` with pinned threads), aiming at 30 minutes and staying
        under 60.
      - The measured CI time in the run records.
+   * - DR-23
+     - The plan gave no cell count by unit, so the top's 70,623 synthesized
+       cells against its estimate of 30,000, and the two-lane engine's
+       91,706 against 75,000, were not explained.
+     - low
+     - The plan gives each level's synthesized cells by unit with the units
+       that exceed their share, their reasons and a corrected planned size
+       (Floorplan, and the two-lane Engine floorplan and Top floorplan). The
+       function is unchanged.
+     - ``make unit-cells``, whose totals equal the synthesis reports.
+   * - DR-24
+     - The engine testbench's event figure is the period that its case
+       offers, so read alone it would show a throughput that was not
+       measured.
+     - low
+     - The README says so, and names the case generator's assertion that no
+       word waits for its slot and the cycle-exact comparison with the
+       model, which together show the pace. The top testbench times the
+       results against a 1,200-cycle bound.
+     - The engine testbench's ``engine_workload`` case and the top
+       testbench's ``workload`` run.
+   * - DR-25
+     - Flat hold in shift mode at SS missed by 3.6 ps from ``rst_n`` into
+       ``u_core_reset_to_axi.first_stage`` (run L04), while the top's own
+       sign-off gave the path 27.8 ps. The ports are timed against the
+       register nearest the mean clock arrival, and the top's tree left the
+       engines' registers 14 to 28 ps ahead of the top's, so the flat
+       reference lay 34 ps earlier.
+     - high
+     - Each engine's clock pin is delayed by one buffer after the tree, which
+       brings the engines' registers to the top's mean (run L05). The path
+       has 33.1 ps in flat timing at SS.
+     - ``make lanes2-own-flat-timing``, with the five worst hold paths of
+       each mode and corner, in run L06.
+   * - DR-26
+     - Flat register skew at SS was 91.4 ps against the project's 89.1 ps
+       (run L04). The collector's finish flag, clocked two buffers late to
+       meet setup, was the die's latest register by 29 ps.
+     - medium
+     - The flag's clock takes one buffer, and with the engines' delay the
+       skew is 41.1 ps at SS (run L05). The flag's path keeps 5.7 ps of flat
+       setup.
+     - ``make lanes2-own-skew`` in run L06.

@@ -756,12 +756,24 @@ price of speed.
 The collector's finish flag (``u_collect.out_finished``) captures a path of 24
 cells, and its clock arrived 73 ps before that of its launch registers. On
 routed wires the path missed by 13.6 ps. The flag's clock pin is therefore
-delayed by two buffers after the clock tree is built. The paths that the flag
-launches kept 210 ps of setup slack, and its hold 70 ps. Like the engine, the
-routed top is repaired once more on extracted wires.
+delayed by one buffer after the clock tree is built. Two buffers met the path
+with 39 ps to spare, but made the flag the die's latest register and took the
+flat register skew to 91.4 ps. Like the engine, the routed top is repaired
+once more on extracted wires.
 
-The flow reports of the routed top give +15.1 ps of setup slack at SS and
-+7.6 ps of hold slack at FF.
+The tree balances each engine's clock pin by the late insertion that the
+engine's view gives, that of its latest register, so the engines' registers
+ran 14 to 28 ps ahead of the top's at SS. The ports are timed against the
+register nearest the mean clock arrival, and the die's mean then lay 17 ps
+before that of the top's own registers. The top's sign-off, which sees only
+the top's registers, gave the shift-mode path from ``rst_n`` into
+``u_core_reset_to_axi.first_stage`` 27.8 ps of hold, while flat timing missed
+it by 3.6 ps. Each engine's clock pin is therefore also delayed by one buffer
+after the tree. The engines' means at SS are then 489.1 and 502.9 ps against
+the top's 488.7 ps, and the path has 33.1 ps in flat timing (run L05).
+
+The flow reports of the routed top give +5.7 ps of setup slack at SS, on the
+finish flag's path, and +6.8 ps of hold slack at FF.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -361,3 +361,14 @@ until routing.
      - 0
      - 14,791
      - `l04_two_lane_signoff.rst`
+   * - L05
+     - a59f661
+     - kf_top_lanes2
+     - final
+     - +5.7
+     - 0.0
+     - +6.8
+     - 0
+     - 0
+     - 14,666
+     - `l05_flat_misses.rst`
