@@ -372,3 +372,25 @@ until routing.
      - 0
      - 14,666
      - `l05_flat_misses.rst`
+   * - L06
+     - da0c505
+     - kf_engine_lanes2
+     - sign-off, PASS
+     - +15.2
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 16,927
+     - `l06_release_1_1.rst`
+   * - L06
+     - da0c505
+     - kf_top_lanes2
+     - sign-off, PASS
+     - +17.1
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 14,494
+     - `l06_release_1_1.rst`
