@@ -43,17 +43,17 @@ by the late insertion that the engine's view gives, 221 ps at SS, which is
 that of its latest register. The engine's registers lie about 192 ps behind
 the pin on average.
 
-Release 1.0 has the same offset: its engines ran 23 to 25 ps ahead of the
-top (422 to 425 ps against 447.2 ps at SS), and its flat reference was an
-engine register at 397.0 ps. The same path still has +175.2 ps there at SS,
-because release 1.0's hold repair put five buffers (144 ps) on the
+Release 1.0 has the same offset: its engines ran 23 to 25 ps ahead of the top
+(422 to 425 ps against 447.2 ps at SS), and its flat reference was an engine
+register at 397.0 ps. The same path has +175.2 ps there at SS and +85.1 ps at
+FF, because release 1.0's hold repair put five buffers (144 ps) on the
 ``rst_n`` port net ahead of its port buffer, which every load of the port
 shares. In the derivative the hold repair put its eight buffers behind the
-port buffer, on the branch to ``u_core_reset_sync.second_stage`` alone, so
-the path into ``first_stage`` kept 27.8 ps at the top's sign-off, which the
-lower flat reference took. The release's worst flat removal in shift mode at
-FF is still +13.1 ps (``axi_rst_n`` into ``u_axi_reset_sync.first_stage``),
-as in R14, from the rebuild of release 1.0 in this run.
+port buffer, on the branch to ``u_core_reset_sync.second_stage`` alone, so the
+path into ``first_stage`` kept 27.8 ps at the top's sign-off, which the lower
+flat reference took. The release's worst flat removal in shift mode at FF is
+still +13.1 ps (``axi_rst_n`` into ``u_axi_reset_sync.first_stage``), as in
+R14, from the rebuild of release 1.0 in this run.
 
 The fix is in the layout. After the tree is built, each engine's clock pin is
 delayed by one buffer (``late_clock_pins`` in the top's back-end settings, the
