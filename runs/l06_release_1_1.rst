@@ -83,8 +83,16 @@ Release runs
 ------------
 
 ``signoff run --release`` runs for each configuration in the same clone, one
-at a time, each with its own output folder. Their results follow when they
-end.
+at a time, each with its own output folder. The engine's took 60 minutes::
+
+   SIGNOFF PASS kf_engine_lanes2: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+
+Its record check passed against the figures that this run wrote to
+``runs/signoff.csv``. The top's release run started at the engine's end, and
+its result follows when it ends. A first start of it, a few minutes before the
+engine's release run ended, was stopped at once, so that the two would not
+run side by side.
 
 Pictures
 --------
