@@ -89,10 +89,13 @@ at a time, each with its own output folder. The engine's took 60 minutes::
      rebuilt, levels, faults
 
 Its record check passed against the figures that this run wrote to
-``runs/signoff.csv``. The top's release run started at the engine's end, and
-its result follows when it ends. A first start of it, a few minutes before the
-engine's release run ended, was stopped at once, so that the two would not
-run side by side.
+``runs/signoff.csv``. The top's release run started at the engine's end, at
+05:08 UTC, and had not ended when this record was written at 07:10: every
+check up to ``routing`` had passed, and ``mutants`` and ``drc`` were still
+running (214 of the 331 DRC windows done). Its verdict is therefore not
+recorded, and the top's release run is still to be done. A first start of it,
+a few minutes before the engine's release run ended, was stopped at once, so
+that the two would not run side by side.
 
 Pictures
 --------
