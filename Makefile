@@ -520,14 +520,15 @@ own-eco-banned:
 
 include eco/eco.mk
 
-# Two-lane derivative
-include flow/lanes2.mk
+# Derivatives: the two-lane release 1.1 and the power-recovery build
+include flow/derivative.mk
 
 # Synthesized cells of each level by unit, for the plan's tables
-UNIT_LEVELS := $(ENGINE) $(TOP) $(ENGINE2) $(TOP2)
+UNIT_LEVELS := $(ENGINE) $(TOP) $(ENGINE2) $(TOP2) $(ENGINE_LP) $(TOP_LP)
 UNIT_GROUPS_kf_top := --group 'u_bary0..3=u_bary*' --group 'spine registers=u_meas_spine,u_par_spine,g_result_spine*' \
   --group 'reset synchronizers=u_*_reset_sync,u_*_reset_to_*'
 UNIT_GROUPS_kf_top_lanes2 := $(UNIT_GROUPS_kf_top)
+UNIT_GROUPS_kf_top_lp := $(UNIT_GROUPS_kf_top)
 .PHONY: unit-cells
 unit-cells: $(foreach level,$(UNIT_LEVELS),$(BUILD)/$(level)/synth.v)
 	@mkdir -p $(CHECKS)/units

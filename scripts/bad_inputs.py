@@ -9,8 +9,12 @@ import sys
 import time
 from pathlib import Path
 
+from check_floorplan import LIMITS_LEVELS
+
 ROOT = Path(__file__).resolve().parent.parent
 PYTHON = sys.executable
+# Top level of each derivative's engine level
+DERIVATIVES = {"kf_engine_lanes2": "kf_top_lanes2", "kf_engine_lp": "kf_top_lp"}
 
 
 def log(message):
@@ -233,8 +237,8 @@ def derivative_checks(args, build, scratch, no_pending):
     shares_over = scratch / "ir_engine_over"
     slvt_netlist = scratch / f"{engine_level}.slvt_flop.v"
     xor_netlist = scratch / f"{engine_level}.weak_xor.v"
-    engine_limits = ROOT / f"signoff/{engine_level}.limits.toml"
-    top_limits = ROOT / f"signoff/{top_level}.limits.toml"
+    engine_limits = ROOT / f"signoff/{LIMITS_LEVELS.get(engine_level, engine_level)}.limits.toml"
+    top_limits = ROOT / f"signoff/{LIMITS_LEVELS.get(top_level, top_level)}.limits.toml"
 
     # The dense settings start from the level's own, so that the check must follow their source lines
     def settings_denser():
@@ -316,8 +320,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--layout", required=True, help="layout tool command that runs a Tcl script")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--engine-level", choices=["kf_engine", "kf_engine_lanes2"], default="kf_engine")
-    parser.add_argument("--top-level", choices=["kf_top", "kf_top_lanes2"], default="kf_top")
+    parser.add_argument("--engine-level", choices=["kf_engine", *DERIVATIVES], default="kf_engine")
+    parser.add_argument("--top-level", choices=["kf_top", *DERIVATIVES.values()], default="kf_top")
     parser.add_argument("--kit", help="updated kit folder, which a derivative is built on")
     args = parser.parse_args()
 
@@ -333,7 +337,7 @@ def main():
 
     # Take a derivative's own checks alone, without the release's kit and ECO checks
     if (args.engine_level, args.top_level) != ("kf_engine", "kf_top"):
-        if (args.engine_level, args.top_level) != ("kf_engine_lanes2", "kf_top_lanes2") or not args.kit:
+        if DERIVATIVES.get(args.engine_level) != args.top_level or not args.kit:
             parser.error("a derivative takes both of its levels and --kit")
         return derivative_checks(args, build, scratch, no_pending)
     dense = scratch / "kf_engine_settings.tcl"

@@ -80,7 +80,7 @@ def neighbours(boxes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=LIMITS,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2"], default="kf_top",
+    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2", "kf_top_lp"], default="kf_top",
                         help="top level whose pending row is read")
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
     parser.add_argument("--lef", action="append", required=True, help="LEF file or folder with the engine's size")

@@ -17,7 +17,11 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
 # Level that each level derives from, whose floorplan rules it keeps
 BASE_LEVELS = {"kf_engine": "kf_engine", "kf_top": "kf_top",
-               "kf_engine_lanes2": "kf_engine", "kf_top_lanes2": "kf_top"}
+               "kf_engine_lanes2": "kf_engine", "kf_top_lanes2": "kf_top",
+               "kf_engine_lp": "kf_engine", "kf_top_lp": "kf_top"}
+
+# Level whose locked limits each level keeps, where it has none of its own
+LIMITS_LEVELS = {"kf_engine_lp": "kf_engine_lanes2", "kf_top_lp": "kf_top_lanes2"}
 
 
 def read_settings(path, settings=None, reading=()):
@@ -237,7 +241,8 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(BASE_LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--limits", help="sign-off limits with the routing layers (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--limits", help="sign-off limits with the routing layers (default signoff/LEVEL.limits.toml, "
+                        "those of release 1.1 for the power-recovery levels)")
     parser.add_argument("--lef", action="append", required=True, help="LEF file or folder of LEF files")
     parser.add_argument("--final", action="store_true",
                         help="a routed DEF with fill, whose utilization must lie within 1 point of the target")
@@ -256,7 +261,8 @@ def main():
     if not Path(args.settings).is_file():
         sys.exit(f"FAIL: {args.settings} is missing")
     settings = read_settings(args.settings)
-    limits = tomllib.loads(Path(args.limits or f"signoff/{args.level}.limits.toml").read_text())
+    limits_level = LIMITS_LEVELS.get(args.level, args.level)
+    limits = tomllib.loads(Path(args.limits or f"signoff/{limits_level}.limits.toml").read_text())
     sizes = read_lef_sizes(args.lef)
     units = design["units"]
     die_width = design["die"][2] / units

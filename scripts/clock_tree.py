@@ -53,7 +53,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=LIMITS,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("arrivals", nargs="+", help="arrivals.tsv of a flat timing session")
-    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2"], default="kf_top",
+    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2", "kf_top_lp"], default="kf_top",
                         help="top level whose pending row is read")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/kf_top.func.sdc"),

@@ -15,11 +15,12 @@ from pathlib import Path
 from pending import read_pending
 
 ROOT = Path(__file__).resolve().parent.parent
-LEVELS = ("kf_top", "kf_top_lanes2")
+LEVELS = ("kf_top", "kf_top_lanes2", "kf_top_lp")
 KINDS = ("setup", "hold", "recovery", "removal")
 LIMITS = """
 Each mode and corner is timed in a session of its own, because corners loaded together mix their
-delays. The worst setup, hold, recovery and removal slack of every session must be at least 0 ps.
+delays. The worst setup, hold, recovery and removal slack of every session must be at least 0 ps, or
+at least the floor that --setup-floor gives setup and recovery and --hold-floor gives hold and removal.
 A known miss is listed under the key LEVEL_flat_timing of the pending list (kf_top_flat_timing for
 the release), with the worst slack that each missed check may reach written as the check and a
 figure in ps (for example "hold -248 ps"). A level built on the updated kit (--kit) is timed with
@@ -97,7 +98,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="sessions side by side")
     parser.add_argument("--out", required=True, help="folder for the sessions' logs and reports")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
+    parser.add_argument("--setup-floor", type=float, default=0.0, metavar="PS",
+                        help="least setup and recovery slack that passes (default 0)")
+    parser.add_argument("--hold-floor", type=float, default=0.0, metavar="PS",
+                        help="least hold and removal slack that passes (default 0)")
     args = parser.parse_args()
+    if min(args.setup_floor, args.hold_floor) < 0:
+        parser.error("a floor below 0 ps would pass a miss that the pending list must name")
     key = f"{args.level}_flat_timing"
 
     sdc_files = {"func": ROOT / "constraints/kf_top.func.sdc", "shift": ROOT / "constraints/kf_top.shift.sdc"}
@@ -127,16 +134,23 @@ def main():
         results = {session: future.result() for session, future in futures.items()}
     log(f"{len(sessions)} sessions took {time.time() - started:.0f} s in all")
 
-    # Read the worst slacks against the pending list
+    # Read the worst slacks against the floors and the pending list
+    margins = {"setup": args.setup_floor, "recovery": args.setup_floor,
+               "hold": args.hold_floor, "removal": args.hold_floor}
+    for kind in KINDS:
+        if margins[kind]:
+            log(f"{kind} slacks under {margins[kind]:g} ps fail")
     rows = read_pending(args.pending)
-    floors = {kind: 0.0 for kind in KINDS}
+    floors = dict(margins)
     if key in rows:
+        listed_kinds = 0
         for kind in KINDS:
             found = re.search(rf"\b{kind}\s+(-?\d+(?:\.\d+)?)\s*ps\b", rows[key])
             if found:
-                floors[kind] = min(float(found.group(1)), 0.0)
+                floors[kind] = min(float(found.group(1)), margins[kind])
+                listed_kinds += floors[kind] < margins[kind]
                 log(f"{key} is listed, so {kind} slacks down to {floors[kind]:g} ps pass")
-        if not any(floors.values()):
+        if not listed_kinds:
             log(f"FAIL: {key} is listed without a check and a slack in ps")
             return 1
 
@@ -170,12 +184,12 @@ def main():
             row = slacks[kind]
             slack = float(row["slack_ps"])
             log(f"{mode:<6} {corner:<6} {kind:<9} {slack:>10.1f}  {row['startpoint']} -> {row['endpoint']}")
-            if slack < 0:
+            if slack < margins[kind]:
                 missed_any = True
             if slack < floors[kind]:
                 log(f"FAIL: {kind} in {mode} at {corner} is {slack:.1f} ps, under {floors[kind]:g} ps")
                 failures += 1
-            elif slack < 0:
+            elif slack < margins[kind]:
                 log(f"{kind} in {mode} at {corner} is listed as {key} down to {floors[kind]:g} ps")
         listed = out / "hold_paths.tsv"
         if not listed.is_file():

@@ -111,7 +111,7 @@ def main():
     parser.add_argument("--top-run", required=True, help="the top's sign-off folder")
     parser.add_argument("--engine-def", help="the engine's final DEF, which the report must be of")
     parser.add_argument("--top-def", help="the top's final DEF, which the report must be of")
-    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2"], default="kf_top",
+    parser.add_argument("--level", choices=["kf_top", "kf_top_lanes2", "kf_top_lp"], default="kf_top",
                         help="top level whose pending row is read")
     parser.add_argument("--engines", default="u_engine*", help="engine instances at the top")
     parser.add_argument("--engine-limits", help="the engine's locked limits, whose drop share it must keep")

@@ -17,7 +17,7 @@ ENGINE_CHAINS = 8
 TOP_OWN_CHAINS = 4
 ENGINES = 4
 # Engine level placed in each top level
-TOP_ENGINES = {TOP: ENGINE, "kf_top_lanes2": "kf_engine_lanes2"}
+TOP_ENGINES = {TOP: ENGINE, "kf_top_lanes2": "kf_engine_lanes2", "kf_top_lp": "kf_engine_lp"}
 LEVELS = [*TOP_ENGINES.values(), *TOP_ENGINES]
 MODEL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 THRESHOLDS = ["R", "L", "SL"]

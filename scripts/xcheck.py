@@ -12,7 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCHES = {"kf_top": "xcheck_top_tb", "kf_engine": "xcheck_engine_tb",
-           "kf_top_lanes2": "xcheck_top_tb", "kf_engine_lanes2": "xcheck_engine_tb"}
+           "kf_top_lanes2": "xcheck_top_tb", "kf_engine_lanes2": "xcheck_engine_tb",
+           "kf_top_lp": "xcheck_top_tb", "kf_engine_lp": "xcheck_engine_tb"}
 
 
 def log(message):

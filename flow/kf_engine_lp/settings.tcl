@@ -1,0 +1,3 @@
+# Power-recovery engine settings
+
+source flow/kf_engine_lanes2/settings.tcl

@@ -1,0 +1,12 @@
+# Power-recovery top settings
+
+source flow/kf_top_lanes2/settings.tcl
+
+# Place the power-recovery engine
+# The two-lane settings point the engine's macro views at the two-lane engine, so they are pointed at this
+# build's engine again here.
+set engine_level kf_engine_lp
+set lanes2_engine_dir $engine_dir
+set engine_dir [file dirname $build_dir]/$engine_level
+set macro_lefs [string map [list $lanes2_engine_dir $engine_dir] $macro_lefs]
+set macro_libs [string map [list $lanes2_engine_dir $engine_dir] $macro_libs]
