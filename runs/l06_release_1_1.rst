@@ -89,13 +89,28 @@ at a time, each with its own output folder. The engine's took 60 minutes::
      rebuilt, levels, faults
 
 Its record check passed against the figures that this run wrote to
-``runs/signoff.csv``. The top's release run started at the engine's end, at
-05:08 UTC, and had not ended when this record was written at 07:10: every
-check up to ``routing`` had passed, and ``mutants`` and ``drc`` were still
-running (214 of the 331 DRC windows done). Its verdict is therefore not
-recorded, and the top's release run is still to be done. A first start of it,
-a few minutes before the engine's release run ended, was stopped at once, so
-that the two would not run side by side.
+``runs/signoff.csv``. The top's first release run started at the engine's
+end, at 05:08 UTC, and was stopped by the end of the session at 07:10 with
+every check up to ``routing`` passed and ``mutants`` and ``drc`` still
+running, so it gave no verdict.
+
+The top's release run was then started again alone on the machine, in the
+same clone with the same build (final DEFs 63e9a9d9 and 3bee4440, checked
+before the start), on four cores, from 08:14 to 10:45 UTC (2 hours 31
+minutes). Its record check compared against the figures that the recorded
+sign-off of this clone wrote to ``runs/signoff.csv``::
+
+   PASS  mutants      2 of 2 items passed, 7280 s
+   PASS  drc          3 of 3 items passed, 9043 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=554.38 period_ns=0.8911 setup_slack_ns=0.017082
+     hold_slack_ns=0.008221 ...
+   SIGNOFF PASS kf_top_lanes2: 30 passed; not applicable: frozen, antenna,
+     rebuilt, faults
+
+Both release runs of release 1.1 therefore pass.
 
 Pictures
 --------
