@@ -12,7 +12,7 @@ from pending import read_pending, settle
 
 ROOT = Path(__file__).resolve().parent.parent
 TOLERANCE = 0.01
-BUFFER = re.compile(r"^(BUF|HB|INV)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
 # Level that each level derives from, whose floorplan rules it keeps
@@ -123,7 +123,8 @@ def parse_statement(design, section, text):
             design["blockages"].append(numbers)
     elif section == "NETS":
         name = re.match(r"- (\S+)", text).group(1)
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        # Take the connections ahead of the routing, whose points have the same form
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ", 1)[0])
 
 
 def core_box(design, sizes):
