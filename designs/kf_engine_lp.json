@@ -13,7 +13,7 @@
     "rtl/lp/kf_queue.sv",
     "rtl/engine/kf_queue_ram.sv",
     "rtl/engine/kf_result.sv",
-    "rtl/engine/kf_state.sv",
+    "rtl/lp/kf_state.sv",
     "rtl/engine/kf_state_ram.sv"
   ],
   "inc": [],

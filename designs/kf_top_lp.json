@@ -3,29 +3,30 @@
   "files": [
     "rtl/lp/kf_pkg.sv",
     "rtl/lp/kf_delay.sv",
+    "rtl/lp/kf_bary_gated.sv",
     "rtl/common/kf_clock_gate.sv",
     "rtl/common/kf_recip.sv",
     "rtl/common/kf_reset_sync.sv",
     "rtl/common/kf_sync.sv",
+    "rtl/top/kf_axi.sv",
+    "rtl/top/kf_axi_cdc.sv",
+    "rtl/top/kf_bary.sv",
+    "rtl/top/kf_collect.sv",
+    "rtl/lp/kf_dist.sv",
+    "rtl/top/kf_layer.sv",
+    "rtl/top/kf_regs.sv",
+    "rtl/top/kf_result_ram.sv",
+    "rtl/top/kf_spine_reg.sv",
+    "rtl/top/kf_table_ram.sv",
+    "rtl/lp/kf_top.sv",
     "rtl/lp/kf_engine.sv",
     "rtl/lp/kf_issue.sv",
     "rtl/lp/kf_lane.sv",
     "rtl/lp/kf_queue.sv",
     "rtl/engine/kf_queue_ram.sv",
     "rtl/engine/kf_result.sv",
-    "rtl/engine/kf_state.sv",
-    "rtl/engine/kf_state_ram.sv",
-    "rtl/top/kf_axi.sv",
-    "rtl/top/kf_axi_cdc.sv",
-    "rtl/top/kf_bary.sv",
-    "rtl/top/kf_collect.sv",
-    "rtl/top/kf_dist.sv",
-    "rtl/top/kf_layer.sv",
-    "rtl/top/kf_regs.sv",
-    "rtl/top/kf_result_ram.sv",
-    "rtl/top/kf_spine_reg.sv",
-    "rtl/top/kf_table_ram.sv",
-    "rtl/top/kf_top.sv"
+    "rtl/lp/kf_state.sv",
+    "rtl/engine/kf_state_ram.sv"
   ],
   "inc": [],
   "clocks": [

@@ -5,10 +5,9 @@
 # kf_top_PRODUCT, and their settings lie in flow/LEVEL/.
 
 # Sources of a product: the release's list, with each file that rtl/PRODUCT/ also holds taken from there in place,
-# and the product's other files after its package
+# and the level's added files (ADDED_SOURCES_LEVEL) after its package
 derivative_replaced = $(foreach file,$(2),$(or $(wildcard rtl/$(1)/$(notdir $(file))),$(file)))
-derivative_added = $(filter-out $(addprefix rtl/$(1)/,$(notdir $(2))),$(sort $(wildcard rtl/$(1)/*.sv)))
-derivative_sources = $(strip $(firstword $(call derivative_replaced,$(1),$(2))) $(call derivative_added,$(1),$(2)) \
+derivative_sources = $(strip $(firstword $(call derivative_replaced,$(1),$(2))) $(3) \
   $(wordlist 2,$(words $(2)),$(call derivative_replaced,$(1),$(2))))
 
 # Updated kit from synthesis on
@@ -37,8 +36,8 @@ CONSTRAINTS_$(3) := kf_top
 OUTLINE_$(2) = $$(OUTLINE)
 OUTLINE_$(3) = $$(OUTLINE)
 
-SOURCES_$(2) := $$(call derivative_sources,$(1),$$(SOURCES_kf_engine))
-SOURCES_$(3) := $$(call derivative_sources,$(1),$$(SOURCES_kf_top))
+SOURCES_$(2) := $$(call derivative_sources,$(1),$$(SOURCES_kf_engine),$$(ADDED_SOURCES_$(2)))
+SOURCES_$(3) := $$(call derivative_sources,$(1),$$(SOURCES_kf_top),$$(ADDED_SOURCES_$(3)))
 BLACKBOXES_$(2) :=
 BLACKBOXES_$(3) := kf_engine
 MACRO_LIBS_$(2) := $$(MACRO_LIBS_kf_engine)
@@ -171,6 +170,27 @@ TOP2 := kf_top_lanes2
 # Power-recovery build on the two-lane settings and limits
 # Its flat timing must keep release 1.1's thinnest margins, +5.7 ps of setup and +5.9 ps of hold.
 FLAT_FLOORS_lp := --setup-floor 5.7 --hold-floor 5.9
+ADDED_SOURCES_kf_engine_lp := rtl/lp/kf_delay.sv
+ADDED_SOURCES_kf_top_lp := rtl/lp/kf_delay.sv rtl/lp/kf_bary_gated.sv
 $(eval $(call derivative,lp,kf_engine_lp,kf_top_lp,lanes2))
 ENGINE_LP := kf_engine_lp
 TOP_LP := kf_top_lp
+
+# Baseline of the power-recovery build: release 1.1's final databases measured in this build's power window
+# The top counts each engine with the baseline engine run's figure, which leaves its power outside the macros
+# as it is.
+POWER_BASELINE := $(SIGNOFF_OUT)/baseline
+.PHONY: lp-power-baseline
+lp-power-baseline:
+	signoff run signoff/$(ENGINE_LP).toml --only power -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/$(ENGINE2) \
+	  --out $(POWER_BASELINE)/$(ENGINE_LP)
+	signoff run signoff/$(TOP_LP).toml --only power -j $(SIGNOFF_JOBS) -D layout=$(BUILD)/$(TOP2) \
+	  -D engine=$(BUILD)/$(ENGINE2) -D engine_run=$(POWER_BASELINE)/$(ENGINE_LP) --out $(POWER_BASELINE)/$(TOP_LP)
+
+# Power window of each workload case: the span in which every engine issues an update in every cycle
+.PHONY: lp-power-window
+lp-power-window:
+	$(PYTHON) scripts/power_window.py --design designs/$(ENGINE_LP).json --engines 1 \
+	  --run "+test=engine_workload +cases=tests/cases/lanes2" --out $(CHECKS)/power_window/$(ENGINE_LP)
+	$(PYTHON) scripts/power_window.py --design designs/$(TOP_LP).json --engines 4 \
+	  --run "+test=workload +cases=tests/cases/lanes2" --out $(CHECKS)/power_window/$(TOP_LP)

@@ -158,6 +158,7 @@ module kf_engine #(
   ) u_state (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .read_valid(read_valid),
     .read_address(read_address),
     .update_valid(update_valid),
