@@ -535,3 +535,14 @@ unit-cells: $(foreach level,$(UNIT_LEVELS),$(BUILD)/$(level)/synth.v)
 	$(foreach level,$(UNIT_LEVELS),$(PYTHON) scripts/unit_cells.py $(BUILD)/$(level)/synth.v --top $(MODULE_$(level)) \
 	  --liberty $(or $(STD_LIBS_$(level)),$(STD_LIBS)) $(MACRO_LIBS_$(level)) $(UNIT_GROUPS_$(level)) \
 	  --output $(CHECKS)/units/$(level).txt &&) true
+
+# Power of a routed level by class, unit, clock part and repair, from a sign-off folder that ran the power
+# check (SPLIT_RUN) and the layout folder that it measured (SPLIT_LAYOUT), written as SPLIT_NAME.json
+SPLIT_OUT := $(CHECKS)/power
+.PHONY: power-split-%
+power-split-%:
+	@mkdir -p $(SPLIT_OUT)
+	$(PYTHON) scripts/power_split.py --run $(or $(SPLIT_RUN),$(SIGNOFF_OUT)/$*) \
+	  --netlist $(or $(SPLIT_LAYOUT),$(BUILD)/$*)/11_final.v --synth $(or $(SPLIT_LAYOUT),$(BUILD)/$*)/synth.v \
+	  --top $(MODULE_$*) --liberty $(wildcard $(KIT)/lib/*_TT_*) $(MACRO_LIBS_$*) \
+	  $(foreach clock,$(CLOCKS_$*),--clock $(clock)) $(UNIT_GROUPS_$*) --output $(SPLIT_OUT)/$(or $(SPLIT_NAME),$*).json
