@@ -287,3 +287,56 @@ needed beside release 1.0.
        skew is 41.1 ps at SS (run L05). The flag's path keeps 5.7 ps of flat
        setup.
      - ``make lanes2-own-skew`` in run L06.
+   * - DR-27
+     - The workload runs are not at full rate throughout (about a quarter of
+       each run is idle), so a whole-run figure rewards gating idle logic,
+       which saves nothing at the full rate that sets the cooling. Release
+       1.1's power outside the macros was never recorded.
+     - high
+     - The power window is the steady full-rate span of each case, found by
+       ``make lp-power-window`` and fixed in the configurations (510 to
+       3,160 ns for the engine, 7,290 to 14,430 ns for the top). Release
+       1.1's databases were measured again in that window (run P01: 62.33
+       and 63.34 mW outside the macros) with the whole-run figures beside
+       them.
+     - Run P01, and the new levels' power figures in run P02.
+   * - DR-28
+     - The released builds share every RTL file but the package, so a power
+       change to a shared module would change the released netlists.
+     - medium
+     - The power-recovery build has its own package and its own copies of
+       the modules that it rewrites, in ``rtl/lp/`` (a file of the same name
+       replaces the release's in place), plus its added files
+       (``ADDED_SOURCES_LEVEL``). The barycenter unit is rewritten as
+       ``kf_bary_gated``, so the unchanged multiplier, row and adder modules
+       are read from the release's file and not copied. No released file
+       changed. Release 1.1's netlists rebuilt bit-identical after the make
+       rules became one template.
+     - The release rebuild with its final DEF checksums and ``make equiv``,
+       still to be run for release 1.2.
+   * - DR-29
+     - A third CI chain of the same size would take about 59 minutes by
+       thread count, before memory.
+     - medium
+     - Open. ``ci-lp`` exists with the same steps as ``ci-lanes2``, but
+       ``make ci`` still runs two chains until a measured three-chain run
+       gives the thread plan.
+     - A measured three-chain CI run, still to be made.
+   * - DR-30
+     - The engine's 66% band leaves only +28 um2 or -524 um2 of cells at
+       release 1.1's outline, and the top's floors bound the engine die at
+       24,251 um2 or more.
+     - medium
+     - The gated delay rows took release 1.1's outline to 68.2%, so the
+       engine takes a new outline of 238.896 x 119.88 um (28,639 um2, 66.1%
+       in the flow, 66.4% by the own check), and the top is floorplanned
+       again around it by its own rules.
+     - The own utilization check (passes on the attempt 1 engine) and the
+       top's goals at sign-off, still to be run.
+   * - DR-31
+     - The plan promised unchanged margins while listing hold-repair cells
+       as a saving, and flat hold is +5.9 ps at FF.
+     - medium
+     - The lp flat check fails below +5.7 ps of setup or +5.9 ps of hold
+       (``FLAT_FLOORS_lp``), and the hold repair settings are release 1.1's.
+     - The new levels' sign-off, flat check and SLVT check, still to be run.

@@ -793,3 +793,58 @@ at a 4.32 um pitch) the two-lane engine drops 0.97% on VSS and 0.79% on VDD,
 within its 1.2%. The engine grid and the top's straps over the engines are
 therefore kept. The top's drop and the sum of both levels are given in the run
 records.
+
+Power recovery of the two-lane derivative
+-----------------------------------------
+
+The power-recovery build (``kf_engine_lp`` placed four times in ``kf_top_lp``)
+has release 1.1's function, limits and margins, and draws less in steady
+full-rate operation. Its RTL is release 1.1's with its own package and its own
+versions of the modules that it rewrites, in ``rtl/lp/``.
+
+Window
+~~~~~~
+
+Power is measured at TT by the sign-off's power check in the span in which
+every engine issues an update in every cycle, less 20 ns at each end
+(``make lp-power-window``): 510 to 3,160 ns of the engine's workload case and
+7,290 to 14,430 ns of the top's. Release 1.1 draws 62.33 mW outside the
+engine's regfiles in that window and 63.34 mW outside the top's macros (run
+P01). The build must draw at most 85% of these, 52.98 and 53.84 mW.
+
+Split
+~~~~~
+
+In release 1.1 the registers take 24.67 mW of the engine's 62.33 mW and
+32.84 mW of the top's 63.34 mW, and most of them shift data in every cycle.
+The lanes' state carried from edge 4 to edge 13 (2,058 flip-flops a lane)
+draws 8.45 mW, and the barycenter units' and distributor's delay chains about
+12 mW. A register that shifts draws about 2 uW, a gated register whose inputs
+toggle 0.3 uW and a quiet one almost nothing. The parameter cache and the id
+table are gated already. Their 1.04 mW comes from the broadcast register,
+which loads the port in every cycle.
+
+Changes
+~~~~~~~
+
+Words that only wait are held in clock-gated delay rows (``kf_delay``), which
+write one row a cycle and read the oldest, so they delay exactly as a chain of
+registers. Registers that load data nothing reads load only when it is valid,
+and the state unit's status slots are clocked only when written.
+
+=========================  ================================  =====================
+Level                      Outside the macros in the window  Run
+=========================  ================================  =====================
+kf_engine, release 1.1     62.33 mW                          P01
+kf_engine_lp, attempt 2    53.57 mW (85.9%)                  P02
+kf_top, release 1.1        63.34 mW                          P01
+kf_top_lp, attempt 1       54.05 mW (85.3%)                  P02
+=========================  ================================  =====================
+
+Outline
+~~~~~~~
+
+The delay rows' multiplexers took the engine to 68.2% of release 1.1's core,
+outside the 66% band, so the engine is 238.896 x 119.88 um (28,639 um2 of
+core, 66.1% utilization in the flow), above the top's floor of 24,251 um2. The
+top is floorplanned around it by its own rules.

@@ -394,3 +394,36 @@ until routing.
      - 0
      - 14,494
      - `l06_release_1_1.rst`
+   * - P01
+     - da0c505
+     - kf_engine_lanes2, kf_top_lanes2
+     - power in the full-rate window
+     -
+     -
+     -
+     -
+     -
+     -
+     - `p01_power_baseline.rst`
+   * - P02
+     - 20aa5e1
+     - kf_engine_lp
+     - final, power 53.57 mW outside the macros
+     - +26.7
+     - 0.0
+     - +9.5
+     - 0
+     -
+     - 17,519
+     - `p02_attempt1.rst`
+   * - P02
+     - 20aa5e1
+     - kf_top_lp
+     - final, power 54.05 mW outside the macros
+     - -24.0
+     - -0.2
+     - +9.0
+     - 0
+     -
+     - 15,575
+     - `p02_attempt1.rst`
