@@ -1,6 +1,10 @@
 # Back-end stage set-up
 
 source flow/common.tcl
+
+# Repair options that a level may add to
+set tree_setup_options {}
+set held_reset_ports {}
 source flow/$level/backend.tcl
 
 set corner_suffix {ss SS tt TT ff FF}
@@ -155,4 +159,37 @@ proc count_violations {report_file} {
   }
   close $report
   return $count
+}
+
+# Keep the buffering of the listed reset ports while the repair buffers slew, load and crosstalk
+# The repair would cut their long wires again where other wires run beside them, against crosstalk that no
+# limit asks for, and each cut adds a buffer's delay to the port's recovery path.
+proc repair_design_holding_resets {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach port $::held_reset_ports {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      lappend held [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set below [[$inst findITerm Y] getNet]
+          if {$below ne "NULL"} {
+            lappend pending $below
+          }
+        }
+      }
+    }
+  }
+  if {[llength $held]} {
+    set_dont_touch [get_nets $held]
+    puts "held [llength $held] nets of $::held_reset_ports"
+  }
+  repair_design
+  if {[llength $held]} {
+    unset_dont_touch [get_nets $held]
+  }
 }

@@ -17,6 +17,7 @@ set routed_stage 10_route
 set routed_setup_options {-skip_pin_swap}
 set late_clock_registers {}
 set late_clock_pins {}
+set scan_gate_groups 0
 
 set_thread_count $::env(KF_THREADS)
 

@@ -186,8 +186,8 @@ foreach {pin count} $late_pins {
 # Repair against the port budgets of the built tree
 read_timing_after_tree
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_design_holding_resets
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin {*}$tree_setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

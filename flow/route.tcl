@@ -20,7 +20,7 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -ve
 # Repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_holding_resets
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

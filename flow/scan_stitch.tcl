@@ -104,8 +104,52 @@ foreach inst [$block getInsts] {
   set across [expr {$row % 2 ? -[microns $x] : [microns $x]}]
   lappend flops [list [clock_root [[$inst findITerm CLK] getNet]] $row $across $inst]
 }
-set flops [lsort -index 2 -real $flops]
-set flops [lsort -index 1 -integer $flops]
+
+# Keep the flops of each gated clock together
+# A link from a free register into a gated one is captured late and needs hold buffers, so each gated
+# group takes one place in the order, that of its centre, with its own flops in order there.
+if {$scan_gate_groups} {
+  set free_net [dict create]
+  set net_counts [dict create]
+  foreach entry $flops {
+    dict incr net_counts [list [lindex $entry 0] [[[[lindex $entry 3] findITerm CLK] getNet] getName]]
+  }
+  foreach {key count} [lsort -stride 2 -index 1 -integer $net_counts] {
+    dict set free_net [lindex $key 0] [lindex $key 1]
+  }
+  set groups [dict create]
+  set items {}
+  foreach entry $flops {
+    lassign $entry root row across inst
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if {$net eq [dict get $free_net $root]} {
+      lappend items [list $root $row $across [list $entry]]
+    } else {
+      dict lappend groups $net $entry
+    }
+  }
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach entry $members {
+      lassign [[lindex $entry 3] getLocation] member_x member_y
+      set x [expr {$x + [microns $member_x]}]
+      set y [expr {$y + [microns $member_y]}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set row [expr {int($y / [llength $members] / $band)}]
+    set members [lsort -index 2 -real $members]
+    set members [lsort -index 1 -integer $members]
+    lappend items [list [lindex $members 0 0] $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set items [lsort -index 2 -real $items]
+  set items [lsort -index 1 -integer $items]
+  set flops [concat {*}[lmap item $items {lindex $item 3}]]
+  puts "kept [dict size $groups] gated groups together"
+} else {
+  set flops [lsort -index 2 -real $flops]
+  set flops [lsort -index 1 -integer $flops]
+}
 set total [llength $flops]
 
 # Put the flops of other clocks in the middle of the last chain
