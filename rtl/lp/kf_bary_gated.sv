@@ -263,25 +263,42 @@ module kf_bary_gated_recip (
   end
 
   // Form the Newton error, offset - fraction * seed, as a sum and a carry
+  // The rows are reduced in a tree of carry-save adders, five deep from the fraction, because a chain
+  // nine deep missed the clock in this top. Sum plus carry is the same modulo 2^25.
   logic [24:0] error_rows [11];
   logic [24:0] error_sum;
   logic [24:0] error_carry;
 
+  function automatic logic [49:0] compress(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
   always_comb begin
+    logic [24:0] sums [9];
+    logic [24:0] carries [9];
+
     error_rows[0] = 25'(offset_2);
     for (int i = 0; i < 9; i++) begin
       error_rows[i + 1] = ~(fraction_2[i] ? (25'(seed_2) << i) : 25'd0);
     end
     error_rows[10] = 25'd9;
-    error_sum = error_rows[0];
-    error_carry = error_rows[1];
-    for (int i = 2; i < 11; i++) begin
-      logic [24:0] next_sum;
-      next_sum = error_sum ^ error_carry ^ error_rows[i];
-      error_carry = ((error_sum & error_carry) | (error_sum & error_rows[i])
-          | (error_carry & error_rows[i])) << 1;
-      error_sum = next_sum;
+
+    // Fraction rows three at a time
+    for (int g = 0; g < 3; g++) begin
+      {sums[g], carries[g]} = compress(error_rows[3 * g + 1], error_rows[3 * g + 2], error_rows[3 * g + 3]);
     end
+
+    // Six terms to four, with the offset and the constant joined there
+    {sums[3], carries[3]} = compress(sums[0], carries[0], sums[1]);
+    {sums[4], carries[4]} = compress(carries[1], sums[2], carries[2]);
+    {sums[5], carries[5]} = compress(sums[3], carries[3], sums[4]);
+    {sums[6], carries[6]} = compress(carries[4], error_rows[0], error_rows[10]);
+
+    // Four terms to two
+    {sums[7], carries[7]} = compress(sums[5], carries[5], sums[6]);
+    {sums[8], carries[8]} = compress(sums[7], carries[7], carries[6]);
+    error_sum = sums[8];
+    error_carry = carries[8];
   end
 
   logic [24:0] error_sum_3;
