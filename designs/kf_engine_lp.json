@@ -7,10 +7,10 @@
     "rtl/common/kf_recip.sv",
     "rtl/common/kf_reset_sync.sv",
     "rtl/common/kf_sync.sv",
-    "rtl/lp/kf_engine.sv",
-    "rtl/lp/kf_issue.sv",
+    "rtl/engine/kf_engine.sv",
+    "rtl/engine/kf_issue.sv",
     "rtl/lp/kf_lane.sv",
-    "rtl/lp/kf_queue.sv",
+    "rtl/engine/kf_queue.sv",
     "rtl/engine/kf_queue_ram.sv",
     "rtl/engine/kf_result.sv",
     "rtl/lp/kf_state.sv",

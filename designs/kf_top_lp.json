@@ -19,10 +19,10 @@
     "rtl/top/kf_spine_reg.sv",
     "rtl/top/kf_table_ram.sv",
     "rtl/lp/kf_top.sv",
-    "rtl/lp/kf_engine.sv",
-    "rtl/lp/kf_issue.sv",
+    "rtl/engine/kf_engine.sv",
+    "rtl/engine/kf_issue.sv",
     "rtl/lp/kf_lane.sv",
-    "rtl/lp/kf_queue.sv",
+    "rtl/engine/kf_queue.sv",
     "rtl/engine/kf_queue_ram.sv",
     "rtl/engine/kf_result.sv",
     "rtl/lp/kf_state.sv",

@@ -5,6 +5,9 @@ package kf_pkg;
   // update lanes of every engine, 1 or 2
   localparam int LANES = 1;
 
+  // gated loads of the issue broadcast and the queue input words, 0 or 1
+  localparam bit GATED_INPUTS = 0;
+
   localparam int ENGINES = 4;
   localparam int STREAMS = 4;
   localparam int LAYERS = 36;

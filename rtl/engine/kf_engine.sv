@@ -132,6 +132,7 @@ module kf_engine #(
     .error(cache_error)
   );
 
+  logic                reset;
   logic                lane_update;
   logic                lane_initialize;
   logic [32*LANES-1:0] state_position;
@@ -153,9 +154,15 @@ module kf_engine #(
   logic                result_initialized;
   logic [5:0]          result_count;
 
+  // Connect the lanes' and state unit's reset and scan_en by name
+  // The power build's own lane and state units take these ports and the release's have none, so the
+  // instances list them only through the implicit connection.
+  assign reset = !rst_n;
+
   kf_state #(
     .LANES(LANES)
   ) u_state (
+    .*,
     .clk(clk),
     .rst_n(rst_n),
     .read_valid(read_valid),
@@ -192,6 +199,7 @@ module kf_engine #(
   );
 
   kf_lane u_lane0 (
+    .*,
     .clk(clk),
     .update(lane_update),
     .initialize(lane_initialize),
@@ -217,6 +225,7 @@ module kf_engine #(
 
   if (LANES == 2) begin : g_lane1
     kf_lane u_lane1 (
+      .*,
       .clk(clk),
       .update(lane_update),
       .initialize(lane_initialize),

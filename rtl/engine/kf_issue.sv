@@ -74,7 +74,24 @@ module kf_issue #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the broadcast only when it is valid, in the power build
+  // The port carries other data between broadcasts, which would toggle the inputs of every cache row. The
+  // release clocks the register directly and leaves the gate unloaded for synthesis to remove. A generate
+  // block around the gate would rename its cell in the power build's netlist.
+  logic broadcast_gated_clk;
+  logic broadcast_clk;
+
+  kf_clock_gate u_broadcast_gate (
+    .clk(clk),
+    .enable(par_valid),
+    .reset(!rst_n),
+    .scan_en(scan_en),
+    .gated_clk(broadcast_gated_clk)
+  );
+
+  assign broadcast_clk = kf_pkg::GATED_INPUTS ? broadcast_gated_clk : clk;
+
+  always_ff @(posedge broadcast_clk) begin
     broadcast_index <= {par_parity, par_layer[2:0]};
     broadcast_key <= {par_tag1, par_layer};
     broadcast.spacing <= par_spacing;

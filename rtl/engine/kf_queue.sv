@@ -29,8 +29,24 @@ module kf_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+  // Load each input word only when it is valid, in the power build
+  // Idle lanes carry other data, which would toggle the staging rows' inputs. The release leaves each gate
+  // unloaded, as the issue unit does with its broadcast gate.
+  for (genvar k = 0; k < 4; k++) begin : g_input
+    logic gated_clk;
+    logic input_clk;
+
+    kf_clock_gate u_gate (
+      .clk(clk),
+      .enable(meas_valid[k]),
+      .reset(!rst_n),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    assign input_clk = kf_pkg::GATED_INPUTS ? gated_clk : clk;
+
+    always_ff @(posedge input_clk) begin
       input_word[k] <= meas_data[64*k +: 64];
     end
   end

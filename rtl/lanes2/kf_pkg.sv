@@ -5,6 +5,9 @@ package kf_pkg;
   // two update lanes in every engine
   localparam int LANES = 2;
 
+  // issue broadcast and queue input words loaded in every cycle
+  localparam bit GATED_INPUTS = 0;
+
   localparam int ENGINES = 4;
   localparam int STREAMS = 4;
   localparam int LAYERS = 36;
