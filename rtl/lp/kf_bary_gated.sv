@@ -1,4 +1,7 @@
 // Barycenter unit with gated delay rows
+// Replaces the release's kf_bary in the power build's top, with its delay chains held in clock-gated rows.
+// It has a name of its own so that the release's file stays in the build for the multiplier, row and adder
+// modules that both units use.
 
 module kf_bary_gated (
   input  logic          clk,

@@ -1,4 +1,6 @@
 // Delay line in clock-gated rows
+// Replaces no released module. The power build's lane, state, distributor and barycenter units take it in
+// place of the release's register chains.
 
 module kf_delay #(
   parameter int WIDTH = 8,

@@ -1,4 +1,6 @@
 // Cluster distributor
+// Replaces the release's kf_dist in the power build. The decision and the measurements wait for the engines
+// in clock-gated rows instead of shifting register chains.
 
 module kf_dist (
   input  logic         clk,

@@ -1,4 +1,6 @@
 // Filter update lane
+// Replaces the release's kf_lane in the power build. The gains' operands wait from edge 4 to edge 13 in
+// clock-gated rows instead of a shifting register chain, so the lane takes reset and scan_en as well.
 
 module kf_lane (
   input  logic        clk,

@@ -1,4 +1,6 @@
 // Filter state and status
+// Replaces the release's kf_state in the power build. The control words wait in clock-gated rows and each
+// status slot is clocked only when written, so the unit takes scan_en as well.
 
 module kf_state #(
   parameter int LANES = kf_pkg::LANES

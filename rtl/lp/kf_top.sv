@@ -1,4 +1,7 @@
 // Shower-axis tracker top
+// Replaces the release's kf_top in the power build, only to place kf_bary_gated with scan_en in its four
+// barycenter units. A generate block that chose the module would put the units into a scope whose name
+// enters every cell name of the flat netlist, and so change the released netlists.
 
 module kf_top (
   input  logic         clk,
