@@ -340,3 +340,29 @@ needed beside release 1.0.
      - The lp flat check fails below +5.7 ps of setup or +5.9 ps of hold
        (``FLAT_FLOORS_lp``), and the hold repair settings are release 1.1's.
      - The new levels' sign-off, flat check and SLVT check, still to be run.
+   * - DR-32
+     - The power-recovery build's copies of ``kf_top``, ``kf_engine``,
+       ``kf_issue`` and ``kf_queue`` differed from the release's in 5 to 16
+       lines, so a later functional change to one of them would have to be
+       made twice, and nothing checked that it was.
+     - medium
+     - The package constant ``GATED_INPUTS`` (0 in both releases' packages,
+       1 in the build's) selects the gated clock of the issue unit's
+       broadcast register and of the queue's input words. In the releases
+       both gates are left without loads and synthesis removes them. The
+       engine connects the lanes' and state unit's ``reset`` and
+       ``scan_en`` by name (``.*``), which only the build's own units have.
+       The build's copies of ``kf_engine``, ``kf_issue`` and ``kf_queue``
+       are deleted. ``kf_top`` stays the build's own, because a generate
+       block that chose the barycenter module puts the four units into a
+       scope whose name enters every cell name of the flat netlist (release
+       1.0's top named its registers ``genblk1.u_bary0.*``). The build also
+       keeps ``kf_lane``, ``kf_state``, ``kf_dist``, ``kf_bary_gated`` and
+       ``kf_delay``, which rewrite the released units with clock-gated
+       delay rows. All six synthesized netlists are bit-identical to those
+       of commit 042b7e3 (MD5 8f54c718 ``kf_engine``, 9ae8352e ``kf_top``,
+       21871bac ``kf_engine_lanes2``, e2ac894f ``kf_top_lanes2``, 41afefbf
+       ``kf_engine_lp`` and 7e0e290f ``kf_top_lp``).
+     - Synthesis of the six levels against 042b7e3's netlists, the design
+       check of all six, and the build's bench runs (every run passes, with
+       release 1.1's 7,091 and 11,714 cycles).
