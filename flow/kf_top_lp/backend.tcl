@@ -7,3 +7,9 @@ source flow/kf_top_lanes2/backend.tcl
 # crosstalk from the clock wires beside it. The recovery path then missed by 550 ps there, and by 474 ps
 # on global routes, and the repair resized 12,421 and 10,005 cells for it.
 set held_reset_ports {rst_n}
+
+# Clock the collector's finish flag two buffers late
+# With one, its path of 24 cells kept only 0.7 ps at SS in the flow, on a clock 48 ps earlier than its
+# launch registers'. Two made it the die's latest register while the engines ran early, but with their
+# clock pins delayed the die's flat skew was 41.1 ps against 89.1 (run L06).
+set late_clock_registers {{u_collect.out_finished$_DFF_P_} 2}

@@ -10,3 +10,9 @@ set lanes2_engine_dir $engine_dir
 set engine_dir [file dirname $build_dir]/$engine_level
 set macro_lefs [string map [list $lanes2_engine_dir $engine_dir] $macro_lefs]
 set macro_libs [string map [list $lanes2_engine_dir $engine_dir] $macro_libs]
+
+# Scan
+# The gated rows' flops are stitched group by group, because a link from a free register into a gated
+# row is captured late and takes hold buffers. Stitched by place alone, this top took 8,538 hold buffers
+# on scan inputs, against 1,572 in release 1.1's.
+set scan_gate_groups 1
