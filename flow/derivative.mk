@@ -176,6 +176,13 @@ $(eval $(call derivative,lp,kf_engine_lp,kf_top_lp,lanes2))
 ENGINE_LP := kf_engine_lp
 TOP_LP := kf_top_lp
 
+# The build's top is a copy of the release's that only places its own barycenter units, and must stay so
+.PHONY: lp-copy-check
+lp-copy-check:
+	$(PYTHON) scripts/check_copy.py --release rtl/top/kf_top.sv --copy rtl/lp/kf_top.sv \
+	  --swap kf_bary=kf_bary_gated --added ".scan_en(scan_en),"
+ci-lp lp-own-checks: lp-copy-check
+
 # Baseline of the power-recovery build: release 1.1's final databases measured in this build's power window
 # The top counts each engine with the baseline engine run's figure, which leaves its power outside the macros
 # as it is.
