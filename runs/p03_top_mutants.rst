@@ -14,8 +14,10 @@ prover, which would replace such mutants, could not read this top::
 
 Five of the seven survivors were proved instead with the equivalence tool, a
 unit at a time, the mutated unit's netlist against the original source. The
-jobs and the excerpts of their logs are in ``tools/mutants``, and the Tools
-page, section "Files", tells how to run one.
+result buffer mutants, where that tool found no relation, were proved by a
+model check of the result unit as the top reads it. Mutant 23 alone stays
+open. The jobs and the excerpts of their logs are in ``tools/mutants``, and the
+Tools page, section "Files", tells how to run them.
 
 How the survivors reach the ports
 ---------------------------------
@@ -50,7 +52,8 @@ reads an engine's word only while its ``res_valid`` is set.
        word. Entries carry no reset and are read as valid only after a push has
        written them, so the difference shows on the engine's ``res_data`` while
        ``res_valid`` is low, which the top does not read.
-     - Not proved, the proof gave no answer (below)
+     - Proved by the model check, with ``res_data`` masked while ``res_valid``
+       is low (below)
    * - 10 (all)
      - Slot 57 of ``u_engine2.u_state.status``: the write of zero enabled on
        every gated edge
@@ -92,8 +95,8 @@ of the control pipeline with words whose bit 4 is 0, as a start of zeros does
 at the top.
 
 Mutants 101, 103, 104 and 105 of the control draw also survived. Mutant 105 is
-mutant 5 on another engine and entry. They were not worked on here, because
-the control draw meets its bar.
+mutant 5 on engine 2 and entry 4, and the same model check proves it. The
+other three were not worked on here, because the control draw meets its bar.
 
 Proofs
 ------
@@ -185,7 +188,38 @@ reset with the registers that it leaves unset chosen afterwards (the three
 times in the table, the last two at the budget). The relation that holds is a
 disjunction over the buffer pointers (entry 10 equal in both, or outside the
 span from ``buffer_read`` of ``buffer_count`` entries), which a pairing of
-registers cannot state. The mutant stays open.
+registers cannot state.
+
+A model check with the open tools states it instead. ``result_entry_lemma.sh``
+builds the original and the mutated view, joins them in a miter and proves it
+by induction (SBY, depth 6, from a start of zeros, clock gates as a latch and
+an AND). Beside the outputs, the miter asserts that the pointers, the count,
+the staged word and the other 15 entries are equal, that ``buffer_write`` is
+``buffer_read`` plus the count, and that entry 10 is equal or outside the span.
+All hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Entry
+     - Result
+     - Time (s)
+   * - ``result_entry_reset`` (mutant 5)
+     - 10
+     - proved by induction
+     - 49
+   * - ``result_entry4_reset`` (mutant 105)
+     - 4
+     - proved by induction
+     - 39
+   * - ``control_result_entry_shut``
+     - 0, never written
+     - ``res_data`` differs in step 3, as it must
+     - 6
+
+The step from the view to the top's ports rests on the reading of the spine and
+the collector above, which no tool checked.
 
 Testbench and cases
 -------------------
@@ -216,9 +250,9 @@ Still open
 ----------
 
 The top's mutation bar in the draw over all modules stays at 25 of 30. Of its
-five survivors, 10, 11 and 13 are proved to change no output, 5 has no proof,
-and 23 shows only for a reset pulse shorter than a clock period, which the
-locked bench cannot drive. Sign-off does not read the proofs of this run, and
+five survivors, 10, 11 and 13 are proved to change no output, 5 is proved as
+far as the result unit's masked view, and 23 shows only for a reset pulse
+shorter than a clock period, which the locked bench cannot drive. Sign-off does not read the proofs of this run, and
 its prover stops at a memory cell that it cannot model (``$mem_v2``), so the
 check will keep failing on this draw until the prover reads the top or a case
 can drive a pulse shorter than a clock period.
