@@ -180,7 +180,7 @@ can show mutant 23.
 Result buffer entries
 ---------------------
 
-For mutant 5 the view ``tools/mutants/kf_result_view.sv`` shows the result unit
+For mutant 5 the view ``scripts/mutants/kf_result_view.sv`` shows the result unit
 as the top reads it, with ``res_data`` at 0 while ``res_valid`` is low. The
 equivalence tool found no relation between the two designs' registers in
 three settings: from any power-up, after a reset of two cycles, and after that
