@@ -5,6 +5,7 @@ source flow/common.tcl
 # Repair options that a level may add to
 set tree_setup_options {}
 set held_reset_ports {}
+set routed_design_repair 0
 source flow/$level/backend.tcl
 
 set corner_suffix {ss SS tt TT ff FF}

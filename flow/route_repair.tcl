@@ -30,6 +30,11 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup {*}$routed_setup_options -setup_margin $routed_setup_margin
 
+# Repair slew and load behind the new cells where a level asks for it
+if {$routed_design_repair} {
+  repair_design
+}
+
 # Legalize the new and resized cells alone, with every other cell locked
 set changed {}
 set locked {}
