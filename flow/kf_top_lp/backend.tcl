@@ -13,3 +13,8 @@ set held_reset_ports {rst_n}
 # launch registers'. Two made it the die's latest register while the engines ran early, but with their
 # clock pins delayed the die's flat skew was 41.1 ps against 89.1 (run L06).
 set late_clock_registers {{u_collect.out_finished$_DFF_P_} 2}
+
+# Pad hold to 9 ps on extracted wires
+# Flat timing read the AXI write data's input paths 1.3 ps worse than the flow, which left them at 5.8 ps
+# at FF against the 5.9 ps that the build must keep.
+set routed_hold_margin 9
