@@ -316,11 +316,12 @@ ci-checks: ci-flow
 
 ci-release: ci-function ci-flow ci-slack ci-checks ci-early ci-equiv
 
-# Both products' chains side by side, each stage with its thread count pinned
-CI_THREADS := 6
+# The three builds' chains side by side, each stage with its thread count pinned
+# Three chains of five threads fill the 15 cores, and the flow's results do not depend on the count.
+CI_THREADS := 5
 .PHONY: ci ci-release
 ci:
-	$(MAKE) -j2 --output-sync=target THREADS=$(CI_THREADS) ci-release ci-lanes2
+	$(MAKE) -j3 --output-sync=target THREADS=$(CI_THREADS) ci-release ci-lanes2 ci-lp
 
 # Scan shift through every chain of a placed level, and four-state outputs after reset
 # The scan checks read the placed databases as they are and never run the flow.
