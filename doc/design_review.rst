@@ -318,28 +318,34 @@ needed beside release 1.0.
      - A third CI chain of the same size would take about 59 minutes by
        thread count, before memory.
      - medium
-     - Open. ``ci-lp`` exists with the same steps as ``ci-lanes2``, but
-       ``make ci`` still runs two chains until a measured three-chain run
-       gives the thread plan.
-     - A measured three-chain CI run, still to be made.
+     - ``make ci`` runs ``ci-release``, ``ci-lanes2`` and ``ci-lp`` side by
+       side, each stage on five threads, so the three chains fill the 15
+       cores. The flow's results do not depend on the thread count (release
+       1.1's routed DEFs were the same from CI's six threads and the
+       release's eight).
+     - A measured three-chain run of ``.ci/run`` (run P05).
    * - DR-30
      - The engine's 66% band leaves only +28 um2 or -524 um2 of cells at
        release 1.1's outline, and the top's floors bound the engine die at
        24,251 um2 or more.
      - medium
-     - The gated delay rows took release 1.1's outline to 68.2%, so the
-       engine takes a new outline of 238.896 x 119.88 um (28,639 um2, 66.1%
-       in the flow, 66.4% by the own check), and the top is floorplanned
-       again around it by its own rules.
-     - The own utilization check (passes on the attempt 1 engine) and the
-       top's goals at sign-off, still to be run.
+     - The gated delay rows took release 1.1's outline to 68.2%, and the
+       engine took a larger outline for attempts 1 and 2. Stitching the scan
+       chains by gated group (DR-35) then took 11,581 hold buffers out, so
+       the engine keeps release 1.1's outline of 235.44 x 117.72 um at 65.3%
+       by the own check, and the top keeps release 1.1's die.
+     - ``make lp-own-utilization`` (run P04), and the top's goals at
+       sign-off.
    * - DR-31
      - The plan promised unchanged margins while listing hold-repair cells
        as a saving, and flat hold is +5.9 ps at FF.
      - medium
      - The lp flat check fails below +5.7 ps of setup or +5.9 ps of hold
-       (``FLAT_FLOORS_lp``), and the hold repair settings are release 1.1's.
-     - The new levels' sign-off, flat check and SLVT check, still to be run.
+       (``FLAT_FLOORS_lp``). The top's routed repair pads hold to 9 ps,
+       because flat timing read its AXI input paths 1.3 ps worse than the
+       flow (5.8 ps at FF before the padding).
+     - ``make lp-own-flat-timing`` (run P04: +17.7 ps of setup, +10.2 ps of
+       hold at FF), and the new levels' sign-off and SLVT check.
    * - DR-32
      - The power-recovery build's copies of ``kf_top``, ``kf_engine``,
        ``kf_issue`` and ``kf_queue`` differed from the release's in 5 to 16
@@ -366,3 +372,37 @@ needed beside release 1.0.
      - Synthesis of the six levels against 042b7e3's netlists, the design
        check of all six, and the build's bench runs (every run passes, with
        release 1.1's 7,091 and 11,714 cycles).
+   * - DR-33
+     - The core reset's 700 um wire to the result synchronizer was cut
+       again on the tree and on global routes by the repair of slew and
+       load, against crosstalk that no limit asks for. Its recovery path
+       then missed by 550 and 474 ps, and the setup repair sized every cell
+       of the die for it, which cost the top the reciprocal's path and
+       power (run P04).
+     - high
+     - The flow can hold the buffering of listed reset ports through both
+       repairs (``held_reset_ports``, off for the released levels). The
+       build's top holds ``rst_n``.
+     - Flat recovery at SS +322 ps (run P04), and the top's sign-off.
+   * - DR-34
+     - The barycenter reciprocal forms its Newton error in a chain of nine
+       carry-save adders, which met by 18.1 ps in release 1.1's top and
+       missed by 24 to 34 ps in the build's.
+     - medium
+     - The build's own ``kf_bary_gated_recip`` reduces the rows in a tree
+       of carry-save adders, five deep from the fraction. Sum plus carry is
+       the same modulo 2^25, which the adder after it keeps. The released
+       ``kf_bary`` is unchanged.
+     - The top's bench (cycle-exact), the equivalence of the routed top
+       with its source, and the top's sign-off.
+   * - DR-35
+     - A scan link from a free register into a gated row is captured late
+       and takes hold buffers. Stitched by place alone, the build's engine
+       held 14,959 hold buffers (11,949 on scan inputs) and its top 10,946
+       (8,538), against 4,243 in release 1.1's top.
+     - medium
+     - The stitch can keep each gated clock's flops together, each group in
+       the chain's order at its centre (``scan_gate_groups``, off for the
+       released levels). The build's engine holds 3,200 hold buffers and its
+       top 3,283.
+     - The scan shift check through all 36 chains, and run P04.

@@ -830,21 +830,42 @@ Changes
 Words that only wait are held in clock-gated delay rows (``kf_delay``), which
 write one row a cycle and read the oldest, so they delay exactly as a chain of
 registers. Registers that load data nothing reads load only when it is valid,
-and the state unit's status slots are clocked only when written.
+and the state unit's status slots are clocked only when written. In layout,
+the scan chains are stitched gated group by gated group, so that few scan links
+run from a free register into a gated one, which would need hold buffers. The
+engine's tree-stage setup repair sizes only the cells of failing paths.
 
 =========================  ================================  =====================
 Level                      Outside the macros in the window  Run
 =========================  ================================  =====================
 kf_engine, release 1.1     62.33 mW                          P01
 kf_engine_lp, attempt 2    53.57 mW (85.9%)                  P02
+kf_engine_lp, attempt 3    52.57 mW (84.3%)                  P04
 kf_top, release 1.1        63.34 mW                          P01
 kf_top_lp, attempt 1       54.05 mW (85.3%)                  P02
+kf_top_lp, attempt 2       52.60 mW (83.0%)                  P04
 =========================  ================================  =====================
+
+The figures of the final layouts are those of their sign-off runs.
 
 Outline
 ~~~~~~~
 
 The delay rows' multiplexers took the engine to 68.2% of release 1.1's core,
-outside the 66% band, so the engine is 238.896 x 119.88 um (28,639 um2 of
-core, 66.1% utilization in the flow), above the top's floor of 24,251 um2. The
-top is floorplanned around it by its own rules.
+and attempts 1 and 2 used a larger outline. The grouped stitch took 11,581
+hold buffers out of the engine, which then fits release 1.1's outline of
+235.44 x 117.72 um at 65.3% utilization, so the top keeps release 1.1's die of
+565.488 x 282.96 um.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The build's top missed setup by 24 ps in the flow on the barycenter
+reciprocal and the collector's finish flag. The core reset's long wire was cut
+against crosstalk on the tree and on global routes, its recovery path missed by
+550 ps, and the repair then sized every cell of the die. The flow now holds the
+reset's buffering through those repairs. The reciprocal's Newton error is
+reduced in a tree of carry-save adders five deep instead of a chain of nine,
+and the finish flag is clocked two buffers late. The top ends at +17.7 ps of
+setup at SS in the flow and in flat timing, and its routed repair pads hold to
+9 ps, which gives +10.2 ps of flat hold at FF (run P04).

@@ -95,7 +95,7 @@ Engine, attempt 3
 
 =======================================  ===========  ======  ===============  ===========
 Engine                                   Outside the  Of P01  Setup / hold in  Utilization
-                                         regfiles            the flow (ps)    in the flow
+                                         regfiles             the flow (ps)    in the flow
 =======================================  ===========  ======  ===============  ===========
 Release 1.1 (P01)                        62.33 mW     100%    +7.8 / +7.8      66.6%
 Attempt 2 (P02)                          53.57 mW     85.9%   +26.7 / +9.5     66.2%

@@ -427,3 +427,36 @@ until routing.
      -
      - 15,575
      - `p02_attempt1.rst`
+   * - P03
+     - 042b7e3
+     - kf_top_lp
+     - mutants 25 of 30 and 14 of 20; survivors proved with the equivalence tool or a model check, one open
+     -
+     -
+     -
+     -
+     -
+     -
+     - `p03_top_mutants.rst`
+   * - P04
+     - 2b266eb
+     - kf_engine_lp
+     - final, power 52.57 mW outside the macros
+     - +28.0
+     - 0.0
+     - +10.2
+     - 0
+     -
+     - 16,565
+     - `p04_closure_attempt3.rst`
+   * - P04
+     - 0391be5
+     - kf_top_lp
+     - final, power 52.60 mW outside the macros (77b045c, before the hold padding)
+     - +17.7
+     - 0.0
+     - +12.9
+     - 0
+     -
+     - 15,003
+     - `p04_closure_attempt3.rst`
