@@ -6,6 +6,8 @@ source flow/common.tcl
 set tree_setup_options {}
 set held_reset_ports {}
 set routed_design_repair 0
+set slvt_share_limit {}
+set slvt_swap_slack 200
 source flow/$level/backend.tcl
 
 set corner_suffix {ss SS tt TT ff FF}

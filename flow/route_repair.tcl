@@ -98,6 +98,61 @@ file delete $check_file
 drt::check_drc -output_file $check_file
 set checked [count_violations $check_file]
 set wiring_faults [check_wiring]
+
+# Take SLVT cells with ample setup slack back to LVT, those with the most first, until the level's share is met
+# The flavors share footprint and pins, so the routes stay as they are.
+if {$slvt_share_limit ne ""} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+  set standard 0
+  set slvt 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(SL|L|R)$} $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    incr standard
+    if {![string match *_SL $master]} {
+      continue
+    }
+    incr slvt
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set worst 1e9
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    lappend candidates [list $worst $inst [string range $master 0 end-2]L]
+  }
+  set excess [expr {$slvt - int(floor($slvt_share_limit * $standard))}]
+  set ample 0
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] >= $slvt_swap_slack} {
+      incr ample
+    }
+  }
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $excess} {
+      break
+    }
+    lassign $candidate worst inst lvt_name
+    set lvt [[ord::get_db] findMaster $lvt_name]
+    if {$lvt eq "NULL" || $worst < $slvt_swap_slack} {
+      continue
+    }
+    $inst swapMaster $lvt
+    incr swapped
+  }
+  puts [format "took %d of %d SLVT cells to LVT (%d with %g ps of setup slack or more), %.1f%% of %d cells SLVT" \
+    $swapped $slvt $ample $slvt_swap_slack [expr {100.0 * ($slvt - $swapped) / $standard}] $standard]
+}
 save_stage 10_repair
 
 # Reports on extracted wires
