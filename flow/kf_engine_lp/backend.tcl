@@ -10,3 +10,9 @@ set tree_setup_options {-few_cells}
 # Repair slew and load after the routed repair
 # Four of its hold buffers drove wires at up to 0.349 ns of slew at SS, against the limit of 0.32 ns.
 set routed_design_repair 1
+
+# Keep the SLVT share at 34%
+# The routed engine held 35.1% SLVT cells against the limit of 35%. Cells with 100 ps of setup slack or more
+# at SS are taken back to LVT.
+set slvt_share_limit 0.34
+set slvt_swap_slack 100
