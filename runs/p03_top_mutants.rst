@@ -256,3 +256,26 @@ shorter than a clock period, which the locked bench cannot drive. Sign-off does 
 its prover stops at a memory cell that it cannot model (``$mem_v2``), so the
 check will keep failing on this draw until the prover reads the top or a case
 can drive a pulse shorter than a clock period.
+
+Draw after the shared modules and the adder tree
+------------------------------------------------
+
+The same check on the RTL of commit 110747b (the engine modules shared with
+the releases, review row DR-32, and the reciprocal's adder tree, DR-34) drew
+the same mutations under other numbers and caught 25 of 30 and 14 of 20 again.
+
+=====================================================  ==============  ==========
+Mutation                                               Number at       Number at
+                                                       042b7e3         110747b
+=====================================================  ==============  ==========
+Result entry 10's gate reset held off                  5               5
+Status slot reset value stuck at 1                     10              11
+Id group 14's gate enable stuck at 0                   11              12
+Id group 12's gate reset stuck at 1                    13              14
+Result reset synchronizer's first stage stuck at 1     23              23
+=====================================================  ==============  ==========
+
+The answers above hold for each of them. The proof jobs in ``tools/mutants``
+name the files and lines of commit 042b7e3, where the issue and queue units
+were still the build's own copies, and were run there. The check is listed in
+``signoff/pending``.

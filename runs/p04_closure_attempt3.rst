@@ -88,7 +88,7 @@ engine. Its worst setup path is the distributor's ``word_layer`` to
 (``make lp-own-flat-timing``) read it at +17.7 ps of setup and +5.8 ps of
 hold at FF, on ``s_axi_wdata[7]`` to ``u_axi.request_data[7]``, under the
 build's floor of 5.9 ps. The routed repair now pads hold to 9 ps at the top
-(commit below), which gives +12.9 ps at FF in the flow.
+(commit 0391be5), which gives +12.9 ps at FF in the flow.
 
 Engine, attempt 3
 -----------------
@@ -137,10 +137,40 @@ in 11,047 (P02: 2.28 mW in 11,101) and the hold buffers 0.92 mW in 3,283
 which changes a few dozen cells; the sign-off's power check of the final
 layout gives the figure that counts.
 
+Final layouts and own checks
+----------------------------
+
+After the routed hold padding at the top and a repair of slew after the
+engine's routed repair (four of its hold buffers drove up to 0.349 ns against
+0.32 ns, and four cells were resized), both levels were built again at commit
+0391be5: final DEFs e11a4104 (engine) and 48344210 (top). The engine's views
+are unchanged, and so is its timing (+28.0 / +10.2 ps). The own checks that do
+not read a sign-off run pass on them:
+
+==============================  =============================================
+Check                           Result
+==============================  =============================================
+Scan shift, engine              8 chains of up to 2,312 flops pass
+Scan shift, top                 36 chains pass
+Four-state outputs after reset  10 passed
+Flat timing, func SS setup      +17.7 ps
+Flat timing, func FF hold       +10.2 ps
+Flat timing, shift FF hold      +10.2 ps
+Flat register skew              61.6 ps at SS, 33.5 ps at FF (limit 89.1)
+Engine utilization              65.3% (66% within 1 point)
+Copy of the top                 differs only by its barycenter units
+==============================  =============================================
+
+.. image:: img/p04_engine_route.png
+   :width: 45%
+
+.. image:: img/p04_top_route.png
+   :width: 90%
+
 What was not run here
 ---------------------
 
 The whole-run figures of the new layouts, the sign-off of either level and
-the own checks other than flat timing and utilization are in later records.
-The power split counts each cell's whole power in its class, so "threshold
-changed" is the power of those cells, not the change.
+the own checks that read it (drop, channels, SLVT share, banned cells) are in
+later records. The power split counts each cell's whole power in its class, so
+"threshold changed" is the power of those cells, not the change.
