@@ -26,8 +26,10 @@ Every checksum is the release's. ``make equiv`` and ``make equiv-lanes2``
 then proved each routed netlist equal to its source (``PASS: kf_engine
 equals its source``, ``PASS: kf_top equals its source`` for both). The
 rebuild and both proofs took 1,228 s. The later commits change only the
-power-recovery build's settings, a flow option that is off for the releases,
-records and CI.
+power-recovery build's settings, records, CI, and two flow options of the
+routed repair that are off for the releases (a repair of slew after it, and an
+SLVT share limit). CI's run below, at e50a350, rebuilt the released levels with
+the first of them.
 
 CI
 --
