@@ -406,3 +406,17 @@ needed beside release 1.0.
        released levels). The build's engine holds 3,200 hold buffers and its
        top 3,283.
      - The scan shift check through all 36 chains, and run P04.
+   * - DR-36
+     - The build writes its delay rows, the state unit's status slots and the
+       queue's gated input words one array element per gated clock. The
+       sign-off's RTL check and its mutant prover read each array as a
+       memory with several write clocks, which they cannot map, so ``rtl``
+       fails at both levels and no top survivor is tried.
+     - high
+     - Open. Packed vectors for the rows and slots, and a register of its own
+       for each gated input word, pass ``rtl`` at both levels with the
+       releases' netlists unchanged (commit c206a87, run P06). The change
+       renames the engine's registers, and the engine laid out again missed
+       its margin, so it was taken back until the engine is closed with it.
+     - ``signoff run --only rtl`` on both levels, and the engine's closure
+       with the change.

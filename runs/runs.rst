@@ -460,3 +460,25 @@ until routing.
      -
      - 15,003
      - `p04_closure_attempt3.rst`
+   * - P06
+     - eed160f
+     - kf_engine_lp
+     - sign-off, 27 passed, rtl and record failed; power 52.53 mW outside the macros
+     - +36.9
+     - 0.0
+     - +9.9
+     - 0
+     - 0
+     - 16,482
+     - `p06_engine_signoff.rst`
+   * - P06
+     - c206a87
+     - kf_engine_lp
+     - final, arrays out of the gated registers
+     - +0.4
+     - 0.0
+     - +9.8
+     - 0
+     -
+     - 16,444
+     - `p06_engine_signoff.rst`
