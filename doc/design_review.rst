@@ -417,6 +417,9 @@ needed beside release 1.0.
        for each gated input word, pass ``rtl`` at both levels with the
        releases' netlists unchanged (commit c206a87, run P06). The change
        renames the engine's registers, and the engine laid out again missed
-       its margin, so it was taken back until the engine is closed with it.
+       its margin with release 1.1's repair margins, so it was taken back
+       until the engine is closed with it. With its repairs aimed 30 ps past
+       the period the engine kept +10.3 ps in the flow, 65.1% utilization
+       and 51.92 mW, and the top's mutation check passes with the change.
      - ``signoff run --only rtl`` on both levels, and the engine's closure
        with the change.

@@ -68,8 +68,14 @@ benches pass (engine 9 of 9, top 16 of 16). With it, ``signoff run --only
 rtl`` passes on the engine (7 of 7) and on the top (7 of 7, with the packed
 rows alone).
 
-The change renames the engine's registers, and the engine laid out again
-closed worse than before:
+With the change the top's mutation check passes (``signoff run --only
+mutants``, 1,560 s): the sign-off's prover now models the top and settles all
+but four survivors of the draw over all modules.
+
+The change renames the engine's registers, and the engine laid out again came
+out differently. The worst paths run through the lanes' gain stages
+(``gain_carry[11]`` to ``gain1_innovation_low_12``). Power is that outside
+the regfiles in the full-rate window.
 
 .. list-table::
    :header-rows: 1
@@ -78,31 +84,51 @@ closed worse than before:
      - Setup at SS in the flow
      - Hold at FF in the flow
      - Utilization
+     - SLVT share
+     - Power
    * - As attempt 3 (tree repair on failing paths only)
      - +0.4 ps
      - +9.8 ps
-     - 64.6%
+     - 64.6% (flow)
+     - 23.4%
+     - 51.56 mW
    * - Every cell sized on the tree
      - +1.3 ps
      - +10.2 ps
-     - 64.6%
-   * - Tree repair on failing paths, aimed 30 ps past the period
-     - +5.2 ps
+     - 64.6% (flow)
+     - 34.0%
+     -
+   * - Tree repair on failing paths, repairs aimed 30 ps past the period and
+       the routed repair 10 ps
+     - +10.3 ps
      - +10.0 ps
-     - 64.8%
+     - 65.1% (own check)
+     - 25.2%
+     - 51.92 mW
+   * - Every cell sized on the tree, repairs aimed 30 ps past
+     - +16.5 ps
+     - +9.9 ps
+     - 64.9% (own check, under the band)
+     - 28.4%
+     - 52.06 mW
    * - Attempt 3 at 068f434, for comparison
      - +28.0 ps
      - +10.2 ps
-     - 65.0%
+     - 65.3% (own check)
+     - 34.0%
+     - 52.53 mW (sign-off)
 
-The worst paths run through the lanes' gain stages (``gain_carry[11]`` to
-``gain1_innovation_low_12``). None of the three keeps the margin or the
-utilization band, so commit 6955880 takes the change back, and the measured
-layouts stay those of commit 068f434. Both ``rtl`` items are listed in
-``signoff/pending`` until the change is closed again.
+The first two miss the margin and the band. The third keeps both in the flow,
+and draws 51.92 mW (83.3% of P01), but its top, its sign-off and its own
+checks were not run before the session's end, so commit 6955880 takes the
+change back, and the measured layouts stay those of commit 068f434. The
+engine settings of the third row (``setup_margin`` 30 and
+``routed_setup_margin`` 10 in ``flow/kf_engine_lp/backend.tcl``) are the
+candidate for the change's closure. Both ``rtl`` items and the top's mutants
+are listed in ``signoff/pending`` until then.
 
 Not run
 -------
 
-The top's whole sign-off did not start, because the engine's report it reads
-had failed and the session's time did not allow both runs after the fix.
+The top's whole sign-off did not start, because the engine's report that it
+reads had failed and both runs would not fit after the RTL check's fix.
