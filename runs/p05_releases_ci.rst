@@ -58,3 +58,7 @@ ci-lp                pass, the top's mutants open        equal to their source,
 The build's chain also ran ``make lp-copy-check``, the scan shift of all 36
 chains and the four-state check. This run's engine is that of commit e50a350,
 without the SLVT limit that came after it.
+
+A second run on a clean clone of commit e86d425 (the SLVT limit, the slew
+repair and the pending rows of run P06 in), with nothing beside it, passed in
+2,577 s. The top's mutation check is open there, as listed.
