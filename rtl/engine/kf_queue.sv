@@ -31,10 +31,10 @@ module kf_queue (
 
   // Load each input word only when it is valid, in the power build
   // Idle lanes carry other data, which would toggle the staging rows' inputs. The release leaves each gate
-  // unloaded, as the issue unit does with its broadcast gate.
+  // unloaded, as the issue unit does with its broadcast gate. The power build keeps each word in a register
+  // of its own, because the array written on four clocks would read as a memory that no check can map.
   for (genvar k = 0; k < 4; k++) begin : g_input
     logic gated_clk;
-    logic input_clk;
 
     kf_clock_gate u_gate (
       .clk(clk),
@@ -44,10 +44,18 @@ module kf_queue (
       .gated_clk(gated_clk)
     );
 
-    assign input_clk = kf_pkg::GATED_INPUTS ? gated_clk : clk;
+    if (kf_pkg::GATED_INPUTS) begin : g_gated
+      logic [63:0] word;
 
-    always_ff @(posedge input_clk) begin
-      input_word[k] <= meas_data[64*k +: 64];
+      always_ff @(posedge gated_clk) begin
+        word <= meas_data[64*k +: 64];
+      end
+
+      assign input_word[k] = word;
+    end else begin : g_free
+      always_ff @(posedge clk) begin
+        input_word[k] <= meas_data[64*k +: 64];
+      end
     end
   end
 

@@ -27,8 +27,9 @@ module kf_delay #(
   end
 
   // Write one row a cycle
-  // Every gate is open during reset, so all rows leave it with known values.
-  logic [WIDTH-1:0] rows [DEPTH];
+  // Every gate is open during reset, so all rows leave it with known values. The rows are one packed
+  // vector, because an array written on several clocks reads as a memory that no check can map.
+  logic [DEPTH-1:0][WIDTH-1:0] rows;
 
   for (genvar r = 0; r < DEPTH; r++) begin : g_row
     logic row_clk;

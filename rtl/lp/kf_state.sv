@@ -62,7 +62,8 @@ module kf_state #(
   } status_t;
 
   // Status of every slot
-  status_t status [64];
+  // The slots are one packed vector, because an array written on several clocks reads as a memory.
+  status_t [63:0] status;
   logic    status_initialized;
 
   always_ff @(posedge clk) begin
