@@ -16,3 +16,9 @@ set routed_design_repair 1
 # at SS are taken back to LVT.
 set slvt_share_limit 0.34
 set slvt_swap_slack 100
+
+# Aim the repairs 30 ps past the period, and the routed repair 10 ps
+# With the packed delay rows and status slots, the lanes' gain stages (gain_carry to gain1_innovation_low)
+# came out of the tree repair at +0.4 ps after routing with the margin of 15 ps.
+set setup_margin 30
+set routed_setup_margin 10
