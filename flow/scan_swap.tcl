@@ -29,7 +29,12 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  # Keep the flop in its placement group
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   $scan_flop rename $name
   incr swapped
 }
