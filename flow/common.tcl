@@ -18,6 +18,7 @@ set routed_setup_options {-skip_pin_swap}
 set late_clock_registers {}
 set late_clock_pins {}
 set scan_gate_groups 0
+set load_centred_registers {}
 
 set_thread_count $::env(KF_THREADS)
 
