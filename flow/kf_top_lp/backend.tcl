@@ -18,3 +18,12 @@ set late_clock_registers {{u_collect.out_finished$_DFF_P_} 2}
 # Flat timing read the AXI write data's input paths 1.3 ps worse than the flow, which left them at 5.8 ps
 # at FF against the 5.9 ps that the build must keep.
 set routed_hold_margin 9
+
+# Clock the layer unit's squared spacing one buffer late
+# Its 24-bit carry chain from the partial squares is the layer unit's longest path. With the squarer beside
+# the west engines' spacing pins, the tree clocked a launching partial square 103 ps after the register it
+# feeds 14 um away, and the path missed setup by 6.1 ps at SS in the flow (run P07). The squared spacing
+# feeds only the spine's registers, with no logic between.
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend late_clock_registers "u_layer.par_spacing_sq\\\[$bit\\\]\$_DFF_P_" 1
+}

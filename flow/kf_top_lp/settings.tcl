@@ -16,3 +16,12 @@ set macro_libs [string map [list $lanes2_engine_dir $engine_dir] $macro_libs]
 # row is captured late and takes hold buffers. Stitched by place alone, this top took 8,538 hold buffers
 # on scan inputs, against 1,572 in release 1.1's.
 set scan_gate_groups 1
+
+# Place two registers that carry data across the die beside the logic that they feed
+# The collector keeps a copy of the register block's timeout beside its timers, so that the wire from the
+# register block ends on a register, but the placer put the copy beside the register block, 370 um from
+# the timers, and the compare into the remaining masks missed setup by 8.9 ps at SS in the flow. The layer
+# unit's row register, beside the table in the corner whose clock comes 76 ps late, then missed by 5.5 ps
+# into the squarer, over 150 um (run P07). Each is moved to the middle of its loads after placement, ahead
+# of the repairs.
+set load_centred_registers [list {^u_collect\.timeout_held\\?\[} {^u_layer\.row_word0\\?\[}]
