@@ -482,3 +482,25 @@ until routing.
      -
      - 16,444
      - `p06_engine_signoff.rst`
+   * - P07
+     - 2b12051
+     - kf_engine_lp
+     - sign-off, 28 passed, record open; power 51.92 mW outside the macros
+     - +14.5
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 16,434
+     - `p07_closure_signoff.rst`
+   * - P07
+     - fe52179
+     - kf_top_lp
+     - final, squarer region, registers at their loads, late squared spacing
+     - +27.4
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 15,093
+     - `p07_closure_signoff.rst`
