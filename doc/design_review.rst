@@ -413,13 +413,27 @@ needed beside release 1.0.
        memory with several write clocks, which they cannot map, so ``rtl``
        fails at both levels and no top survivor is tried.
      - high
-     - Open. Packed vectors for the rows and slots, and a register of its own
-       for each gated input word, pass ``rtl`` at both levels with the
-       releases' netlists unchanged (commit c206a87, run P06). The change
-       renames the engine's registers, and the engine laid out again missed
-       its margin with release 1.1's repair margins, so it was taken back
-       until the engine is closed with it. With its repairs aimed 30 ps past
-       the period the engine kept +10.3 ps in the flow, 65.1% utilization
-       and 51.92 mW, and the top's mutation check passes with the change.
-     - ``signoff run --only rtl`` on both levels, and the engine's closure
-       with the change.
+     - Packed vectors for the rows and slots, and a register of its own
+       for each gated input word (the releases keep their arrays and their
+       netlists stay bit-identical). The engine's repairs aim 30 ps past the
+       period and its routed repair 10 ps, since the engine with the renamed
+       registers ended at +0.4 ps in the flow with the earlier margins.
+     - ``signoff run --only rtl`` on both levels, the top's mutation check,
+       and run P07.
+   * - DR-37
+     - Registers that carry data across the build's top were placed at the
+       wrong end of their wires: the layer unit's squarer and the
+       spine's spacing bits under the east engines' spacing pins, 400 um from
+       the table (-118 ps on the tree at SS), and the collector's copy of the
+       timeout and the table's row register beside their sources (-8.9 and
+       -5.5 ps in the flow). The squared spacing's carry chain then met
+       103 ps of local clock skew (-6.1 ps).
+     - high
+     - A placement region holds the squarer and the spine's spacing bits
+       under the west engines' spacing pins. The flow can move listed
+       registers to the middle of their loads after placement
+       (``load_centred_registers``, none for the released levels), and the
+       build's top moves the timeout copy and the row register. The squared
+       spacing is clocked one buffer late; it feeds only the spine.
+     - The top in the flow (+27.4 ps at SS), flat timing and the top's
+       sign-off (run P07).

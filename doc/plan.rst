@@ -869,3 +869,39 @@ reduced in a tree of carry-save adders five deep instead of a chain of nine,
 and the finish flag is clocked two buffers late. The top ends at +17.7 ps of
 setup at SS in the flow and in flat timing, and its routed repair pads hold to
 9 ps, which gives +10.2 ps of flat hold at FF (run P04).
+
+Registers out of arrays
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's RTL check maps memories with the open synthesis tool, and an
+unpacked array written one element per gated clock reads as a memory with
+several write clocks, which it cannot map. The build therefore keeps its delay
+rows and the state unit's status slots in packed vectors, and gives each gated
+input word of the queue a register of its own; the release keeps its array.
+The function is unchanged (the build's benches pass cycle-exact), and both
+releases' synthesized netlists stay bit-identical. The same change lets the
+sign-off's mutant prover model the top (review row DR-36).
+
+Closure with the packed registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packed registers rename the engine's cells, and placement came out
+differently at both levels. The engine's repairs now aim 30 ps past the
+period and its routed repair 10 ps, which brings the lanes' gain stages from
++0.4 ps to +10.3 ps of setup at SS at 65.1% utilization. At the top, registers
+that carry data across the die had been placed at the wrong end of their
+wires:
+
+- the layer unit's squarer and the spine's spacing bits, which can sit under
+  the spacing pins of either engine column at the same wire length, went to
+  the east column, 400 um from the table. A placement region holds them under
+  the west column, nearest the table.
+- the collector's copy of the timeout and the table's row register stayed
+  beside their sources. Both are moved to the middle of their loads after
+  placement, so that the long wire ends on the register.
+- the squared spacing's carry chain then met 103 ps of local clock skew, and
+  its registers are clocked one buffer late; they feed only the spine's
+  registers.
+
+The top ends at +27.4 ps of setup at SS and +11.5 ps of hold at FF in the
+flow (run P07).
