@@ -204,6 +204,17 @@ threads each. The four final DEFs are the releases' (MD5 3c78d06b
 (``PASS: kf_engine equals its source``, ``PASS: kf_top equals its source``
 for both), in 1,058 s in all.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit 8acf46a with an empty HOME, at the
+lowest scheduling priority beside the top's sign-off (four jobs), and passed
+in 3,228 s (54 minutes; limit 180). Its build chain now runs the top's
+mutation check in full, since the prover models the top (``PASS  mutants 2 of
+2 items passed, 899 s``), and read the routed levels at +10.3 / +10.0 ps
+(engine) and +27.4 / +11.5 ps (top) with no router violations, the figures of the
+layouts above.
+
 Engine sign-off
 ---------------
 
@@ -232,6 +243,85 @@ and started again once the row was out.
 Top sign-off
 ------------
 
-``signoff run signoff/kf_top_lp.toml -j 4`` on the top of commit fe52179 with
-the engine's run above was started after it; its result is recorded when it
-ends.
+``signoff run signoff/kf_top_lp.toml -j 4`` on the top of commit fe52179
+(final DEF 44b7d072) with the engine's run above, in 10,291 s, the mutation
+check and the drawn DRC windows taking most of it::
+
+    PASS  bench        16 of 16 items passed, 969 s
+    PASS  lvs          7 of 7 items passed, 1647 s
+    PASS  power        4 of 4 items passed, 2094 s
+    PASS  rtl          7 of 7 items passed, 2458 s
+    PASS  electrical   13 of 13 items passed, 2544 s
+    PASS  slack        45 of 45 items passed, 2550 s
+    PASS  ir           2 of 2 items passed, 2724 s
+    PASS  gatesim      24 of 24 items passed, 3402 s
+    PASS  clocks       16 of 16 items passed, 4467 s
+    PASS  routing      6 of 6 items passed, 5012 s
+    PASS  mutants      2 of 2 items passed, 8180 s
+    PASS  drc          3 of 3 items passed, 10291 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail kf_engine: build/signoff/kf_engine_lp/report.json says OPEN [open: listed at the block's level]
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... power_mw=542.02 period_ns=0.8911 setup_slack_ns=0.037642 hold_slack_ns=0.011499
+    SIGNOFF OPEN kf_top_lp (not signed off): 28 passed; open: levels, record
+
+Sign-off reads +37.6 ps of setup and +11.5 ps of hold at the top, with the
+engines timed by their views. ``levels`` is open only because the engine's
+run is open on ``record``; both close with the release's recorded run. The
+mutation check, which P03 could not run, passes (with the fix of DR-36). The
+drawn DRC windows cover 331 of the die's 1,653.
+
+The core reset (review row DR-33)
+   The top holds the reset's buffering through the tree and global-route
+   repairs. In the final layout ``rst_n`` runs through eight hold buffers
+   and its port buffer, then 15 buffers to the result synchronizer.
+   Sign-off's recovery check reads +200.1 ps at SS to the result
+   synchronizer and +682.7 ps to the core synchronizer. ``electrical``
+   passes at every corner; it reports only each limit's worst pin, and the
+   worst slew on the reset's 28 buffer inputs and reset pins, read from the
+   sign-off's SS parasitics with the flow's timer, is 52.6 ps against the
+   limit of 320 ps. The sign-off's timing checks, as ``signoff help timing``
+   lists them, have no crosstalk item, so crosstalk on the reset's wire is
+   not judged.
+
+Power against P01
+-----------------
+
+Power outside the macros, split with ``make power-split-LEVEL`` from each
+sign-off run (window) or from a power check of the same layout with the
+window left out (whole run). The whole-run checks ran from uncommitted copies
+of the two configurations without their ``[power]`` window, so those two
+figures do not yet rebuild from the repository:
+
+=======================  =====================  ===========  ===========  ======
+Level and span           Release 1.1 (P01)      Target       Build        Of P01
+=======================  =====================  ===========  ===========  ======
+Engine, window           62.33 mW               52.98 mW     51.92 mW     83.3%
+Top, window              63.34 mW               53.84 mW     53.04 mW     83.7%
+Engine, whole run        56.52 mW               -            46.47 mW     82.2%
+Top, whole run           47.58 mW               -            38.16 mW     80.2%
+=======================  =====================  ===========  ===========  ======
+
+In all, the engine draws 113.30 mW in the window and 107.80 mW over the whole
+run (release 1.1: 123.60 and 117.76). The top's run counts each engine with
+its own run's 113.3 mW and reads 542.02 mW in the window (release 1.1:
+570.16). The top's whole-run power check counted no engine power (its engines
+read 0 mW), so its whole-run total is given as 73.92 mW for its own cells and
+SRAMs plus four times the engine's 107.80 mW, 505.12 mW (release 1.1:
+554.38). At the top, registers draw 20.84 mW, the tree 9.56 mW in 1,413
+buffers, repair buffers 9.93 mW in 19,253 and hold buffers 1.15 mW in 4,140.
+
+Drop of both levels
+-------------------
+
+``make lp-own-ir`` on both sign-off runs: VDD drops 2.082% in all (limit 3%),
+0.792% in the engine (share 1.2%) and 1.289% at the top (share 1.8%); VSS
+drops 1.986% in all, 0.959% in the engine and 1.117% at the top. ``PASS: IR
+drop of both levels``.
+
+Still open
+----------
+
+``record`` at both levels and with it the top's ``levels``, which the
+release's recorded run in a clean clone closes, and the two ``--release``
+runs.

@@ -504,3 +504,14 @@ until routing.
      - 0
      - 15,093
      - `p07_closure_signoff.rst`
+   * - P07
+     - fe52179
+     - kf_top_lp
+     - sign-off, 28 passed, levels and record open; power 53.04 mW outside the macros
+     - +37.6
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 14,920
+     - `p07_closure_signoff.rst`
