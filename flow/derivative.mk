@@ -195,6 +195,18 @@ lp-power-baseline:
 	  -D engine=$(BUILD)/$(ENGINE2) -D engine_run=$(POWER_BASELINE)/$(ENGINE_LP) --out $(POWER_BASELINE)/$(TOP_LP)
 
 # Power window of each workload case: the span in which every engine issues an update in every cycle
+# Power of both levels over the whole workload run: each level's configuration without its full-rate window,
+# written into the build folder, and the top counting each engine with the engine's whole-run check
+POWER_WHOLE := $(SIGNOFF_OUT)/whole
+.PHONY: lp-power-whole
+lp-power-whole:
+	@mkdir -p $(POWER_WHOLE)
+	sed '/^# Steady full-rate span/,/^to_ns/d' signoff/$(ENGINE_LP).toml > $(POWER_WHOLE)/$(ENGINE_LP).toml
+	sed '/^# Steady full-rate span/,/^to_ns/d' signoff/$(TOP_LP).toml > $(POWER_WHOLE)/$(TOP_LP).toml
+	signoff run $(POWER_WHOLE)/$(ENGINE_LP).toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_WHOLE)/$(ENGINE_LP)
+	signoff run $(POWER_WHOLE)/$(TOP_LP).toml --only power -j $(SIGNOFF_JOBS) \
+	  -D engine_run=$(POWER_WHOLE)/$(ENGINE_LP) --out $(POWER_WHOLE)/$(TOP_LP)
+
 .PHONY: lp-power-window
 lp-power-window:
 	$(PYTHON) scripts/power_window.py --design designs/$(ENGINE_LP).json --engines 1 \
