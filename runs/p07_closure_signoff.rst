@@ -289,9 +289,12 @@ Power against P01
 
 Power outside the macros, split with ``make power-split-LEVEL`` from each
 sign-off run (window) or from a power check of the same layout with the
-window left out (whole run). The whole-run checks ran from uncommitted copies
-of the two configurations without their ``[power]`` window, so those two
-figures do not yet rebuild from the repository:
+window left out (whole run). The whole-run checks ran from copies of the two
+configurations without their ``[power]`` window, outside the repository.
+``make lp-power-whole`` (commit after this run's) now writes the same
+configurations into the build folder (they differ from the copies only in
+their paths, which were absolute, and pass ``signoff validate``) and runs
+both checks; it has not run yet:
 
 =======================  =====================  ===========  ===========  ======
 Level and span           Release 1.1 (P01)      Target       Build        Of P01
