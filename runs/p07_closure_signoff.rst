@@ -291,7 +291,7 @@ Power outside the macros, split with ``make power-split-LEVEL`` from each
 sign-off run (window) or from a power check of the same layout with the
 window left out (whole run). The whole-run checks ran from copies of the two
 configurations without their ``[power]`` window, outside the repository.
-``make lp-power-whole`` (commit after this run's) now writes the same
+``make lp-power-whole`` (commit 84e3c9d) now writes the same
 configurations into the build folder (they differ from the copies only in
 their paths, which were absolute, and pass ``signoff validate``) and runs
 both checks; it has not run yet:
