@@ -289,12 +289,12 @@ Power against P01
 
 Power outside the macros, split with ``make power-split-LEVEL`` from each
 sign-off run (window) or from a power check of the same layout with the
-window left out (whole run). The whole-run checks ran from copies of the two
-configurations without their ``[power]`` window, outside the repository.
-``make lp-power-whole`` (commit 84e3c9d) now writes the same
-configurations into the build folder (they differ from the copies only in
-their paths, which were absolute, and pass ``signoff validate``) and runs
-both checks; it has not run yet:
+window left out (whole run). The whole-run checks first ran from copies of
+the two configurations without their ``[power]`` window, outside the
+repository. ``make lp-power-whole`` (commit 84e3c9d) writes the same
+configurations into the build folder and runs both checks; run again with it,
+they gave the same figures (engine 107.80 mW, 46.47 mW outside the regfiles;
+top 73.92 mW, 38.16 mW outside the macros):
 
 =======================  =====================  ===========  ===========  ======
 Level and span           Release 1.1 (P01)      Target       Build        Of P01
