@@ -67,6 +67,18 @@ def engines_apart(source, target, shift):
         sys.exit(f"moved {moved} engines in {target}, not 2")
 
 
+def wiring_summary(source, target, faults):
+    """A route summary with its wiring faults set, or without that line when faults is None"""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith("wiring faults")]
+    if len(kept) != len(lines) - 1:
+        sys.exit(f"no single wiring faults line in {source}")
+    if faults is not None:
+        kept.insert(lines.index(next(line for line in lines if line.startswith("wiring faults"))),
+                    f"wiring faults            {faults}\n")
+    Path(target).write_text("".join(kept))
+
+
 def slvt_flop(source, target):
     """The netlist with one flip-flop swapped to SLVT"""
     text = Path(source).read_text()
@@ -252,7 +264,18 @@ def derivative_checks(args, build, scratch, no_pending):
         tighter_sdc(ROOT / "constraints/kf_top.func.sdc", skew_sdc, 100.0)
 
     flat_inputs = [top / "11_final.v", engine / "11_final.v", top / "11_final.spef", engine / "11_final.spef"]
+    repair_summary = engine / "reports/route_repair_summary.rpt"
+    faulty_summary = scratch / f"{engine_level}.wiring_faults.rpt"
+    unwired_summary = scratch / f"{engine_level}.no_wiring.rpt"
     checks = [
+        (f"routed slack of {engine_level} with three wiring faults",
+         [repair_summary], lambda: wiring_summary(repair_summary, faulty_summary, 3), [
+             PYTHON, "scripts/check_slack.py", "--level", engine_level, "--stage", "route_repair",
+             "--summary", faulty_summary, "--pending", no_pending]),
+        (f"routed slack of {engine_level} without its wiring faults line",
+         [repair_summary], lambda: wiring_summary(repair_summary, unwired_summary, None), [
+             PYTHON, "scripts/check_slack.py", "--level", engine_level, "--stage", "route_repair",
+             "--summary", unwired_summary, "--pending", no_pending]),
         (f"placed floorplan of {engine_level} with its queue regfile mirrored",
          [engine / "8_place.def"], lambda: turned_macro(engine / "8_place.def", turned, "fakeregfile_128x64", "FN"), [
              PYTHON, "scripts/check_floorplan.py", "--level", engine_level, "--def", turned,
@@ -370,8 +393,18 @@ def main():
     banned_list = build / "kit/banned_cells.txt"
     if not banned_list.is_file():
         sys.exit(f"no {banned_list}: make the updated kit first")
+    faulty_summary = scratch / "kf_engine.wiring_faults.rpt"
+    wiring_summary(engine / "reports/route_summary.rpt", faulty_summary, 3)
+    unwired_summary = scratch / "kf_engine.no_wiring.rpt"
+    wiring_summary(engine / "reports/route_summary.rpt", unwired_summary, None)
 
     checks = [
+        ("routed slack of an engine with three wiring faults", [
+            PYTHON, "scripts/check_slack.py", "--level", "kf_engine", "--stage", "route", "--summary", faulty_summary,
+            "--pending", no_pending]),
+        ("routed slack of an engine without its wiring faults line", [
+            PYTHON, "scripts/check_slack.py", "--level", "kf_engine", "--stage", "route", "--summary", unwired_summary,
+            "--pending", no_pending]),
         ("flat timing with a 450 ps core clock", [
             PYTHON, "scripts/flat_timing.py", "--top-netlist", top / "11_final.v",
             "--engine-netlist", engine / "11_final.v", "--top-spef", top / "11_final.spef",

@@ -14,8 +14,17 @@ FIGURES = {
     "global overflow": ("overflow", 0.0),
     "router violations": ("drc", 0.0),
     "checked violations": ("drc", 0.0),
+    "wiring faults": ("wiring", 0.0),
 }
-AT_MOST = {"overflow", "drc"}
+AT_MOST = {"overflow", "drc", "wiring"}
+
+# Figures that a routed stage's summary must hold
+ROUTED = {
+    "route": ["setup WNS ss (ps)", "hold WNS ff (ps)", "global overflow", "router violations", "checked violations",
+              "wiring faults"],
+    "route_repair": ["setup WNS ss (ps)", "hold WNS ff (ps)", "router violations", "checked violations",
+                     "wiring faults"],
+}
 
 
 def read_summary(path):
@@ -56,6 +65,13 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL: {error}")
         return 1
+
+    # Refuse a routed summary that lacks a figure, since a missing line would pass unjudged
+    if args.stage in ROUTED:
+        missing = [label for label in ROUTED[args.stage] if label not in figures]
+        if missing:
+            print(f"FAIL: {args.summary} has no figure for {', '.join(missing)}")
+            return 1
 
     # Judge each kind of figure once, by its worst value
     failed = 0
