@@ -59,9 +59,7 @@ bypasses the reset synchronizers of the logic. The synchronizer that forces
 ``res_valid`` low is not bypassed, so that ``rst_n`` never reaches the result
 port through a path across the die. ``scan_en`` is 0 in functional operation.
 The block has 36 chains: bits 3 to 0 of ``scan_in`` and ``scan_out`` are the
-top's own chains and bits 4 + 8k to 11 + 8k are those of engine k. A chain
-output inverts its input, because the kit's scan flop has only an inverting
-output.
+top's own chains and bits 4 + 8k to 11 + 8k are those of engine k.
 
 Engine abstract
 ---------------
@@ -81,15 +79,18 @@ Port budgets by mode
 Budgets count from the mean clock arrival at the block's own registers.
 Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output sees 3 fF.
 
-=================  ==================  ==================  ===========================
-Ports              Functional          Scan shift          Reference clock
-=================  ==================  ==================  ===========================
-``in*``            400 ps input        3.0 ns              ``clk``
-``res_*``          450 ps output       3.0 ns              ``clk``
-``s_axi_*``        890 ps each way     3.0 ns              ``axi_clk``
-``scan_*``,        100 ps each way     3.0 ns              ``clk``
-``test_mode``
-=================  ==================  ==================  ===========================
+==========================  ==================  ==================  ===============
+Ports                       Functional          Scan shift          Reference clock
+==========================  ==================  ==================  ===============
+``in*``                     400 ps input        3.0 ns              ``clk``
+``res_*``                   450 ps output       3.0 ns              ``clk``
+``s_axi_*``                 890 ps each way     3.0 ns              ``axi_clk``
+``scan_in``, ``scan_out``   100 ps each way     3.0 ns              ``clk``
+``scan_en``, ``test_mode``  held at 0, untimed  held at 1, untimed  none
+==========================  ==================  ==================  ===============
+
+``scan_en`` and ``test_mode`` are static controls. The constraints of each
+mode hold them by case analysis, so no path from them is timed.
 
 The engine's ports have 312 ps on each side in functional mode (35% of the
 period, since the top's spine registers face every port) and 3.5 ns in scan
@@ -100,8 +101,10 @@ Scan chains
 
 The scan flops are stitched by location after placement, so the order of each
 chain follows the layout and is given by the netlist (``kf_top.v``), from
-``scan_in[k]`` through the chain's flops to ``scan_out[k]``. Each chain
-inverts once a flop.
+``scan_in[k]`` through the chain's flops to ``scan_out[k]``. The kit's scan
+flop has only an inverting output, so each flop inverts the data once. A chain
+with an odd number of flops delivers its data inverted at ``scan_out``, and a
+chain with an even number delivers it unchanged.
 
 =========  ============  ======  ==========================================
 Chains     Ports         Flops   Clocks

@@ -130,6 +130,12 @@ Offset   Name         Kind  Reset        Fields
 ``CONFIG`` reads 0x00000042 with two lanes and 0x00000041 with one. A write to
 an RO register is accepted with OKAY and changes nothing.
 
+A write to ``TIMEOUT`` applies at once, also to events that are already
+waiting for their timeout, and is in effect before the write's response. The
+collector compares each waiting event's cycle count with the current value, so
+an event that has already waited as long as the new value is read out in its
+turn.
+
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -148,8 +154,11 @@ Order where requests meet
 - Collector bank, write against readout: the write goes first and the readout
   pauses that cycle, so ``res_valid`` can have a gap inside an event.
 - One AXI access at a time: AW and W are taken together, and no AR is taken
-  until the B response has been accepted, nor AW while a read is open. With
-  both AW and AR valid in one idle cycle, the read goes first.
+  until the B response has been accepted, nor AW while a read is open. The
+  next access is chosen in an idle cycle, a cycle before its ready rises. A
+  read that is valid in that cycle goes first, even when AW and W are valid
+  too. A read that becomes valid after a write was chosen waits for that
+  write.
 - Register write and hardware update in one cycle: for ``STATUS`` a new error
   is kept over a clearing write. For ``DROPPED`` and ``TIMEOUTS`` the clear
   wins and the count of that cycle is lost.
@@ -163,12 +172,22 @@ Event          What is seen
 ``rst_n`` low  ``res_valid`` is 0 from the assertion on. Input words
                are ignored. The AXI ready outputs are 0 once the
                reset has been seen in the AXI domain, within two
-               ``axi_clk`` cycles. An AXI access that was accepted
-               and not answered gets SLVERR (BVALID or RVALID with
-               resp 2); a read returns 0.
-``rst_n`` end  Registers hold their reset values. The distributor
+               ``axi_clk`` cycles. An AXI access that has not been
+               answered by then gets SLVERR (BVALID or RVALID with
+               resp 2), and a read returns 0. An access answered
+               before then gets OKAY, even one accepted just before
+               ``rst_n`` fell, and if it is a write it has reached
+               the core. A layer table write answered with SLVERR
+               may have changed the row, because the table is kept
+               through the reset.
+``rst_n`` end  Registers hold their reset values. Input words at the
+               first three rising edges of ``clk`` after ``rst_n``
+               rises are ignored, and those at the fourth may be,
+               because a synchronizer can add a cycle. Every word
+               from the fifth edge on is taken. The distributor
                discards input until the second event it sees (see the
-               specification). AXI accesses are taken again.
+               specification), so the first word taken decides which
+               event is discarded. AXI accesses are taken again.
 ``axi_rst_n``  BVALID, RVALID and the AXI readies are 0 from the
 low            assertion on. An access under way is abandoned, and
                its core side finishes without a response. The core

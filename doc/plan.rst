@@ -267,20 +267,22 @@ The design accepts any input that keeps these rules:
 2. Consecutive events start at least 36 x ceil(N / 4) cycles apart with two
    lanes and 72 x ceil(N / 4) with one, where N is the larger cluster count of
    the two events (504 and 1,008 cycles for 56 clusters). Every layer 0 word
-   of an event comes before any word of the next event.
-3. Within an event, the words of each layer come in the order of the event's
-   layer 0 words.
+   of an event comes before any word of the next event. Event n + 2 starts
+   only after the last word of event n.
+3. Every word of layer L of an event comes before any word of its layer L + 1,
+   and the words of each layer come in the order of the event's layer 0 words.
 
 With one lane the schedule is the same stretched in time by two: words of a
 cluster are at least 36 cycles apart, events start at least 1,008 cycles
 apart, and the streams together carry at most 72 words in any 36 cycles. Every
 figure below then holds with each cycle count doubled.
 
-Rule 3 is what a clusterer that scans its clusters in a fixed order gives. At
-layer 0, the distributor assigns clusters in turn to engines 0, 1, 2 and 3,
-because each new cluster goes to the engine with the fewest. Rule 3 then keeps
-that rotation in every layer, so any run of n consecutive words of one event
-reaches one engine at most ``ceil(n / 4) + 1`` times.
+A clusterer that sends an event layer by layer and scans its clusters in a
+fixed order keeps rule 3. At layer 0, the distributor assigns clusters in
+turn to engines 0, 1, 2 and 3, because each new cluster goes to the engine
+with the fewest. Rule 3 then keeps that rotation in every layer, so any run of
+n consecutive words of one event reaches one engine at most
+``ceil(n / 4) + 1`` times.
 
 Full rate is 72 stream slots in every 18 cycles, and one event uses at most 56
 of them (rule 1 with 56 clusters). So in any 18 cycles an engine receives at
@@ -297,10 +299,10 @@ when the other event sends nothing, and then the 14 words that arrive in 18
 cycles drain faster than they come.
 
 The cache holds eight layers of each event. A word's layer L entry is
-overwritten only by the broadcast of layer L + 8 of the same event, which
-comes at least 7 x 18 = 126 cycles after the last layer L word entered. The
-queue drains one word a cycle and holds at most 64 words of an event, so the
-word has issued by then.
+overwritten only by the broadcast of layer L + 8 of the same event, which by
+rules 1 and 3 comes at least 7 x 18 = 126 cycles after the last layer L word
+entered. The queue drains one word a cycle and holds at most 64 words of an
+event, so the word has issued by then.
 
 With a cluster count that is not a multiple of four, engine 0 takes
 ``ceil(N / 4)`` of every N words of an event, a little more than a quarter.
@@ -373,9 +375,10 @@ has finished. A complete event, or one whose ``TIMEOUT`` cycles have passed
 since its first accepted word, is read out: each opened cluster id in ascending order
 gives one word on ``res_data``, one a cycle. A cluster that has not finished
 gives a word with the missing flag, its id and the tag, and zeros elsewhere.
-Events leave in the order in which they started. A result that arrives for an
-event after it was read out is dropped. A write to a bank has priority over
-its readout, which then pauses for that cycle.
+Events leave in the order in which they started. A result that arrives after
+its event's readout has begun is dropped, and its cluster reads as missing. A
+write to a bank has priority over its readout, which then pauses for that
+cycle.
 
 AXI access
 ~~~~~~~~~~
