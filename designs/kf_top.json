@@ -66,17 +66,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=align",
-      "+test=overload",
-      "+test=directed",
-      "+test=drops",
-      "+test=reset_mid",
-      "+test=reset_partial",
+      "+test=align,overload",
+      "+test=directed,drops",
+      "+test=reset_mid,reset_partial",
       "+test=axi",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=lost_words",
-      "+test=reset_state"
+      "+test=reset_state,lost_words",
+      "+test=timeout_order",
+      "+test=result_burst",
+      "+test=status_clear"
     ]
   },
   "spec": "doc/plan.rst",

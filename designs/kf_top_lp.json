@@ -68,17 +68,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +cases=tests/cases/lanes2",
-      "+test=align +cases=tests/cases/lanes2",
-      "+test=overload +cases=tests/cases/lanes2",
-      "+test=directed +cases=tests/cases/lanes2",
-      "+test=drops +cases=tests/cases/lanes2",
-      "+test=reset_mid +cases=tests/cases/lanes2",
-      "+test=reset_partial +cases=tests/cases/lanes2",
+      "+test=align,overload +cases=tests/cases/lanes2",
+      "+test=directed,drops +cases=tests/cases/lanes2",
+      "+test=reset_mid,reset_partial +cases=tests/cases/lanes2",
       "+test=axi +cases=tests/cases/lanes2",
       "+test=resets +seed=1 +cases=tests/cases/lanes2",
       "+test=resets +seed=2 +cases=tests/cases/lanes2",
-      "+test=lost_words +cases=tests/cases/lanes2",
-      "+test=reset_state +cases=tests/cases/lanes2"
+      "+test=reset_state,lost_words +cases=tests/cases/lanes2",
+      "+test=timeout_order +cases=tests/cases/lanes2",
+      "+test=result_burst +cases=tests/cases/lanes2",
+      "+test=sustained +cases=tests/cases/lanes2",
+      "+test=status_clear +cases=tests/cases/lanes2"
     ]
   },
   "spec": "doc/plan.rst",

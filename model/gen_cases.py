@@ -188,6 +188,11 @@ TWO_LANE_WINDOW = 18
 TWO_LANE_PERIOD = 504
 
 
+# Shortest start distance of two events in two-lane cycles, for the larger cluster count
+def event_period(count):
+    return 2 * TWO_LANE_WINDOW * -(-count // model.STREAMS)
+
+
 @dataclass(frozen=True)
 class Timing:
     lanes: int
@@ -327,6 +332,42 @@ def place_paired(schedule, events, starts, timing, layer_period=None, block=None
             schedule.place(starts[index] + timing.at(offset, burst), stream_base + rank % 2, word, index)
 
 
+# Send every word of the given layers as soon as its cluster's previous word
+# is a window old, each event in layer order, the older event first in every
+# cycle and four words a cycle at most. An event starts its given period (in
+# two-lane cycles) after the first word of the one before and after the last
+# word of the one before that, or later when the older event fills that
+# cycle. Returns the first two-lane cycle of each event from base.
+def place_eager(schedule, events, periods, base, timing, layers=range(LAYERS)):
+    sequences = [[event.words[cluster][layer] for layer in layers for cluster in event.order] for event in events]
+    sent = [0] * len(events)
+    last = [{} for _ in events]
+    begun = []
+    ended = {}
+    offset = 0
+    while any(sent[index] < len(sequences[index]) for index in range(len(events))):
+        stream = 0
+        for index, sequence in enumerate(sequences):
+            if index == len(begun) and index > 0 and offset < begun[-1] + periods[index - 1]:
+                break
+            if index == len(begun) and index > 1 and not offset > ended.get(index - 2, offset):
+                break
+            while stream < model.STREAMS and sent[index] < len(sequence):
+                word = sequence[sent[index]]
+                if offset - last[index].get(word.cluster, offset - TWO_LANE_WINDOW) < TWO_LANE_WINDOW:
+                    break
+                schedule.place(base + timing.at(offset), stream, word, index)
+                if index == len(begun):
+                    begun.append(offset)
+                last[index][word.cluster] = offset
+                sent[index] += 1
+                stream += 1
+            if sent[index] == len(sequence):
+                ended.setdefault(index, offset)
+        offset += 1
+    return begun
+
+
 # Input schedule rules
 
 def check_rules(schedule, timing):
@@ -348,20 +389,29 @@ def check_rules(schedule, timing):
             if gaps and min(gaps) < timing.window:
                 violations.append(f"rule 1: event {event_index} cluster {cluster} words {min(gaps)} cycles apart")
 
-    # Rule 2: event spacing and layer 0 before the next event
+    # Rule 2: event spacing for the larger cluster count, and layer 0 before the next event
     indices = sorted(words)
+    counts = {index: sum(1 for _, _, word in words[index] if word.layer == 0) for index in indices}
     for earlier, later in zip(indices, indices[1:]):
         first_later = min((cycle, stream) for cycle, stream, _ in words[later])
         first_earlier = min((cycle, stream) for cycle, stream, _ in words[earlier])
-        if first_later[0] - first_earlier[0] < timing.period:
+        period = timing.stretch * event_period(max(counts[earlier], counts[later]))
+        if first_later[0] - first_earlier[0] < period:
             violations.append(f"rule 2: events {earlier} and {later} start {first_later[0] - first_earlier[0]} "
                               "cycles apart")
         last_zero = max((cycle, stream) for cycle, stream, word in words[earlier] if word.layer == 0)
         if last_zero > first_later:
             violations.append(f"rule 2: event {later} starts before the last layer 0 word of event {earlier}")
+    for earlier, later in zip(indices, indices[2:]):
+        last_earlier = max((cycle, stream) for cycle, stream, _ in words[earlier])
+        if min((cycle, stream) for cycle, stream, _ in words[later]) <= last_earlier:
+            violations.append(f"rule 2: event {later} starts before the last word of event {earlier}")
 
-    # Rule 3: every layer in layer 0 order
+    # Rule 3: layer by layer, every layer in layer 0 order
     for event_index, items in words.items():
+        layers = [word.layer for _, _, word in sorted(items, key=lambda item: item[:2])]
+        if any(later < earlier for earlier, later in zip(layers, layers[1:])):
+            violations.append(f"rule 3: event {event_index} not sent layer by layer")
         rank = {}
         for cycle, stream, word in items:
             if word.layer == 0:
@@ -426,14 +476,14 @@ def write_case(context, name, config, schedule, text, expect_violations=False, s
     timing = context.timing
     text = f"{text}, {timing.name}"
     cycles = schedule.cycles()
-    if len(cycles) > MAX_LINES:
+    if len(cycles) > (BUFFER_MAX_LINES if name in BUFFER_CASES else MAX_LINES):
         raise RuntimeError(f"{name}: {len(cycles)} stimulus lines")
     violations = check_rules(schedule, timing)
     if violations and not expect_violations:
         raise RuntimeError(f"{name}: schedule breaks the input rules: {violations[:5]}")
     if expect_violations and not violations:
         raise RuntimeError(f"{name}: schedule was meant to break the input rules")
-    outcome = model.run(config, cycles, timing.lanes)
+    outcome = model.run(config, cycles, timing.lanes, schedule_kept=not violations)
 
     # Wait for the timeout of the last event and its readout
     last_first = max((record["first_cycle"] for record in outcome.event_records), default=0)
@@ -482,7 +532,7 @@ def write_case(context, name, config, schedule, text, expect_violations=False, s
           f"DROPPED {outcome.dropped}, TIMEOUTS {outcome.timeouts}, STATUS 0x{status:x}"
           + (" (mask)" if not compare else ""))
     print(f"  busiest {timing.window}-cycle window {busiest_window(schedule, timing)} words")
-    print(f"  staging FIFO peak estimate by engine {outcome.staging_peak}")
+    print(f"  staging FIFO peak estimate by engine {outcome.staging_peak}, words lost {outcome.staging_lost}")
     print(f"  waiting words peak estimate by engine {outcome.backlog_peak}")
     if violations:
         kinds = sorted({violation.split(":")[0] for violation in violations})
@@ -512,6 +562,7 @@ def case_workload(context):
     outcome = write_case(context, "workload", config, schedule,
                          f"{len(events)} events of 56 clusters at full rate, the first tag sent twice")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
     assert outcome.events == len(events)
 
 
@@ -533,6 +584,7 @@ def case_align(context):
     place_paired(schedule, events, starts, timing, block=(106, 3), burst=True)
     outcome = write_case(context, "align", config, schedule, "two words a cycle onto one engine from both events")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
 
 
 def case_overload(context):
@@ -708,6 +760,7 @@ def case_directed(context):
                       f"start {int(fields.start)}@{fields.start_layer:2d} nomeas {int(fields.no_measurement)} "
                       f"sat {int(fields.saturated)} count {fields.measured:2d} x {fields.x_position} y {fields.y_position}")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
 
 
 def case_drops(context):
@@ -751,6 +804,7 @@ def case_reset_mid(context):
     assert outcome.last_reset_end == begin + 32
     assert [record["tag"] for record in outcome.event_records] == tags[6:]
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
 
 
 def case_reset_partial(context):
@@ -770,6 +824,7 @@ def case_reset_partial(context):
                          "core reset ending inside the layer 0 words of an event")
     assert [record["tag"] for record in outcome.event_records] == tags[4:]
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
 
 
 # Send whole layers back to back in layer 0 order, as fast as the engines issue
@@ -1041,6 +1096,116 @@ def case_thresholds(context):
     print(f"  nis off the threshold by {max(distances)} at most, exact in {distances.count(0)} "
           f"of {len(distances)} layers")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
+
+
+# Readout order and buffer depths
+
+# One cluster of the third event (tag 3) stops after a layer between 10 and
+# 34, so the event waits for its timeout while events of 56 clusters start
+# at full rate. TIMEOUT lasts longer than four event periods: the reset value
+# of 3,072 cycles with two lanes, 5,000 cycles with one. The fourth event
+# after tag 3 therefore starts first, and tag 3 must leave by then, in start
+# order, with the stopped cluster missing.
+def case_timeout_order(context):
+    timing = context.timing
+    rng = random.Random(1414)
+    timeout = model.RESET_TIMEOUT if timing.lanes == 2 else 5000
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timeout)
+    tags = next_tags(1, 10 if timing.lanes == 2 else 8)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 56) for tag in tags]
+    starts = place_full_rate(schedule, events, PRIMER_GAP, timing)
+
+    # stop one cluster of tag 3
+    waiting = events[2]
+    stopped = rng.choice(waiting.order)
+    last_layer = rng.randint(10, 34)
+    for layer in range(last_layer + 1, LAYERS):
+        schedule.remove(waiting.words[stopped][layer])
+    outcome = write_case(context, "timeout_order", config, schedule,
+                         f"tag 3 waits for its timeout beyond the start of tag 7, cluster {stopped} "
+                         f"stops after layer {last_layer}", expect_violations=True)
+    assert check_rules(schedule, timing) == [f"rule 1: event 2 cluster {stopped} layers out of order or missing"]
+    assert config.timeout > 4 * timing.period
+    records = outcome.event_records
+    print(f"  tag 3 starts at cycle {starts[2]}, tag 7 at {starts[6]}, latest readout of tag 3 at "
+          f"{records[2]['deadline']}")
+    assert records[2]["deadline"] == starts[6] and records[2]["missing"] == 1
+    assert [record["tag"] for record in records] == tags
+    assert sum(record["missing"] for record in records) == 1
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 1
+
+
+# Two events of 64 clusters, tags 0 and 1, start 576 two-lane cycles apart
+# and hold back every layer 35 word. All 128 then come four a cycle, the
+# older event's first, so each engine finishes 32 clusters in about 32
+# cycles. The burst starts on a window boundary, so with one lane it fills
+# one window with 72 words and the first 14 cycles of the next.
+BURST_START = 75 * TWO_LANE_WINDOW
+
+
+def case_result_burst(context):
+    timing = context.timing
+    rng = random.Random(1515)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    tags = next_tags(0, 2)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, model.CLUSTER_IDS) for tag in tags]
+    place_eager(schedule, events, [event_period(model.CLUSTER_IDS)], PRIMER_GAP, timing, layers=range(LAYERS - 1))
+
+    # layer 35 of both events in one burst
+    burst = [event.words[cluster][LAYERS - 1] for event in events for cluster in event.order]
+    for rank, word in enumerate(burst):
+        cycle = PRIMER_GAP + timing.at(BURST_START + rank // model.STREAMS, burst=True)
+        schedule.place(cycle, rank % model.STREAMS, word, rank // model.CLUSTER_IDS)
+
+    # The older event spans the burst too, so TIMEOUT is raised to keep the
+    # margin of check_case, in whole hundreds of cycles
+    needed = longest_span(schedule) + SPAN_MARGIN
+    config.timeout = max(config.timeout, -(-needed // 100) * 100)
+    outcome = write_case(context, "result_burst", config, schedule,
+                         "layer 35 of two events of 64 clusters in one burst of four words a cycle")
+    print(f"  burst of {len(burst)} words from cycle {PRIMER_GAP + timing.at(BURST_START, burst=True)}")
+    assert len(outcome.results) == len(burst) and not any(outcome.staging_lost)
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+
+
+# Events of 53 clusters start every 504 cycles and send each word as soon as
+# its cluster's previous one is a window old, the older event first. Engine
+# 0 takes 14 of every 53 words, one word a cycle over an event period, so a
+# staging FIFO that passes one word a cycle keeps every excess. Events of 37
+# and 38 clusters follow at their own period of 360 cycles, each size after
+# a pause of one event period that lets the previous size drain. Two lanes
+# only, because one lane halves the engine's share of the streams.
+SUSTAINED_SIZES = [53] * 40 + [37] * 4 + [38] * 4
+SIZE_PAUSE = TWO_LANE_PERIOD
+
+
+def case_sustained(context):
+    timing = context.timing
+    rng = random.Random(1616)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    tags = next_tags(1, len(SUSTAINED_SIZES))
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, count) for tag, count in zip(tags, SUSTAINED_SIZES)]
+    periods = [event_period(max(earlier, later)) + (SIZE_PAUSE if earlier != later else 0)
+               for earlier, later in zip(SUSTAINED_SIZES, SUSTAINED_SIZES[1:])]
+    starts = place_eager(schedule, events, periods, PRIMER_GAP, timing)
+    outcome = write_case(context, "sustained", config, schedule,
+                         "40 events of 53 clusters, 4 of 37 and 4 of 38, each word as early as rule 1 allows")
+    gaps = [later - earlier for earlier, later in zip(starts, starts[1:])]
+    full = SUSTAINED_SIZES.count(53) - 1
+    print(f"  events {min(gaps)} to {max(gaps)} cycles apart, {sum(gaps[:full]) / full:.1f} on average between "
+          "the events of 53 clusters")
+    print(f"  a staging FIFO of {model.STAGING_DEPTH} words passing one word a cycle would lose "
+          f"{outcome.staging_lost} words by engine")
+    assert outcome.staging_lost[0] > 0
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert outcome.events == len(events)
 
 
 CASE_BUILDERS = {
@@ -1055,7 +1220,16 @@ CASE_BUILDERS = {
     "reset_slots_odd": case_reset_slots_odd,
     "thresholds": case_thresholds,
 }
-RULE_BREAKERS = {"overload", "drops", "reset_slots_even", "reset_slots_odd"}
+# Cases of the readout order and the buffer depths, with limits of their own
+BUFFER_CASES = {
+    "timeout_order": case_timeout_order,
+    "result_burst": case_result_burst,
+    "sustained": case_sustained,
+}
+TWO_LANE_CASES = {"sustained"}
+BUFFER_MAX_LINES = 32000
+BUFFER_MAX_BYTES = 4_000_000
+RULE_BREAKERS = {"overload", "drops", "reset_slots_even", "reset_slots_odd", "timeout_order"}
 
 
 # Re-read written cases
@@ -1120,12 +1294,14 @@ def check_case(folder, name, timing, check):
                           words=tuple(value >> (80 * stream) & ((1 << 80) - 1) if value >> (320 + stream) & 1
                                       else None for stream in range(model.STREAMS)))
               for value in stimulus]
-    outcome = model.run(config, cycles, timing.lanes)
+    violations = check_rules(schedule, timing)
+    outcome = model.run(config, cycles, timing.lanes, schedule_kept=not violations)
 
     # File shape
     check(f"{name}: eight meta words", len(meta) == 8)
     check(f"{name}: stimulus length {len(stimulus)} matches meta", meta[0] == len(stimulus))
-    check(f"{name}: at most {MAX_LINES} stimulus lines", len(stimulus) <= MAX_LINES)
+    lines = BUFFER_MAX_LINES if name in BUFFER_CASES else MAX_LINES
+    check(f"{name}: at most {lines} stimulus lines", len(stimulus) <= lines)
     check(f"{name}: AXI write count matches meta", meta[7] == len(writes))
 
     # Results against a fresh model run
@@ -1140,7 +1316,6 @@ def check_case(folder, name, timing, check):
               meta[2:6] == [outcome.dropped, outcome.timeouts, outcome.events, outcome.status])
 
     # Input rules
-    violations = check_rules(schedule, timing)
     if name in RULE_BREAKERS:
         check(f"{name}: schedule breaks the input rules ({len(violations)} findings)", bool(violations))
     else:
@@ -1159,6 +1334,12 @@ def check_case(folder, name, timing, check):
     last_first = max((record["first_cycle"] for record in outcome.event_records), default=0)
     check(f"{name}: drain {meta[6]} covers the last event's timeout",
           len(stimulus) + meta[6] >= last_first + max(config.timeout, model.RESET_TIMEOUT) + model.CLUSTER_IDS)
+
+    # Finished clusters end well before their event's latest readout
+    closest = min((record["deadline"] - record["last_finish"] for record in outcome.event_records
+                   if record["last_finish"] is not None), default=SPAN_MARGIN)
+    check(f"{name}: finished clusters end {closest} cycles or more before their event's latest readout",
+          closest >= SPAN_MARGIN)
     size = sum(path.stat().st_size for path in folder.iterdir())
     print(f"  {name}: {len(stimulus)} cycles, {len(expected)} results, {size} bytes, "
           f"busiest window {busiest_window(schedule, timing)} words, waiting peak {outcome.backlog_peak}")
@@ -1174,14 +1355,22 @@ def check_cases(output, names, engine_names, timing):
 
     print(f"re-reading the cases in {output}")
     total = 0
+    buffer_total = 0
     for name in names:
         folder = output / name
         present = all((folder / file).is_file() for file in ("meta.hex", "axi.hex", "input.hex", "expect.hex"))
         check(f"{name}: four files present", present)
-        if present:
-            total += check_case(folder, name, timing, check)
-    if set(names) == set(CASE_BUILDERS):
+        if not present:
+            continue
+        size = check_case(folder, name, timing, check)
+        if name in BUFFER_CASES:
+            buffer_total += size
+        else:
+            total += size
+    if set(names) >= set(CASE_BUILDERS):
         check(f"all cases together {total} bytes, below {MAX_BYTES}", total < MAX_BYTES)
+    if set(names) >= set(buffer_names(timing)):
+        check(f"buffer cases together {buffer_total} bytes, below {BUFFER_MAX_BYTES}", buffer_total < BUFFER_MAX_BYTES)
     check_engine_cases(output, engine_names, timing, check)
     print(f"{counts['passed']} passed, {counts['failed']} failed")
     return counts["failed"] == 0
@@ -2230,8 +2419,12 @@ def check_engine_cases(output, names, timing, check):
         check(f"all engine cases together {total} bytes, below {ENGINE_MAX_BYTES}", total < ENGINE_MAX_BYTES)
 
 
+def buffer_names(timing):
+    return [name for name in BUFFER_CASES if timing.lanes == 2 or name not in TWO_LANE_CASES]
+
+
 def main():
-    builders = CASE_BUILDERS | ENGINE_CASE_BUILDERS
+    builders = CASE_BUILDERS | BUFFER_CASES | ENGINE_CASE_BUILDERS
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
     parser.add_argument("cases", nargs="*", help="cases to write, all by default: " + " ".join(builders))
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=model.LANES,
@@ -2242,12 +2435,15 @@ def main():
     unknown = [name for name in arguments.cases if name not in builders]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}")
-    names = arguments.cases or list(builders)
-    context = Context(Timing(arguments.lanes), arguments.output.resolve())
+    timing = Timing(arguments.lanes)
+    if timing.lanes == 1 and set(arguments.cases) & TWO_LANE_CASES:
+        parser.error(f"{' '.join(sorted(set(arguments.cases) & TWO_LANE_CASES))} needs two lanes")
+    names = arguments.cases or [name for name in builders if timing.lanes == 2 or name not in TWO_LANE_CASES]
+    context = Context(timing, arguments.output.resolve())
     if not arguments.check_only:
         for name in names:
             builders[name](context)
-    top_names = [name for name in names if name in CASE_BUILDERS]
+    top_names = [name for name in names if name in CASE_BUILDERS or name in BUFFER_CASES]
     engine_names = [name for name in names if name in ENGINE_CASE_BUILDERS]
     return 0 if check_cases(context.output, top_names, engine_names, context.timing) else 1
 

@@ -361,6 +361,7 @@ class Entry:
     slot: int
     next_layer: int
     fit: ClusterFit
+    last_cycle: int = -1
 
 
 @dataclass
@@ -388,14 +389,19 @@ class Outcome:
     event_records: list
     coverage: Counter
     staging_peak: list
+    staging_lost: list
     backlog_peak: list
     last_reset_end: int
 
 
+# The staging estimate is a FIFO of 16 words that passes one word a cycle to
+# the queue. An input that keeps the input schedule loses no word, so the
+# estimate sets STATUS only when schedule_kept is false.
 class TopModel:
-    def __init__(self, config, lanes=LANES):
+    def __init__(self, config, lanes=LANES, schedule_kept=False):
         self.config = config
         self.lanes = lanes
+        self.schedule_kept = schedule_kept
         self.params = [config.params(layer) for layer in range(LAYERS)]
         self.coverage = Counter()
         self.last_reset_end = 0
@@ -411,6 +417,7 @@ class TopModel:
         self.events = []
         self.staging = [0] * ENGINES
         self.staging_peak = [0] * ENGINES
+        self.staging_lost = [0] * ENGINES
         self.backlog = [0] * ENGINES
         self.backlog_peak = [0] * ENGINES
 
@@ -481,6 +488,7 @@ class TopModel:
 
         # Run the fit for the accepted word
         entry.next_layer = word.layer + 1
+        entry.last_cycle = cycle
         measurement = bary(word.energy, word.sum_x, word.sum_y, self.config.min_energy,
                            self.config.variance, self.coverage)
         if word.energy == 0:
@@ -518,7 +526,9 @@ class TopModel:
             held = self.staging[engine]
             level = held + arrivals[engine]
             if level > STAGING_DEPTH:
-                self.status |= 1 << (4 * engine)
+                if not self.schedule_kept:
+                    self.status |= 1 << (4 * engine)
+                self.staging_lost[engine] += level - STAGING_DEPTH
                 self.coverage[f"staging FIFO full at engine {engine}"] += level - STAGING_DEPTH
                 level = STAGING_DEPTH
             self.staging_peak[engine] = max(self.staging_peak[engine], level)
@@ -531,15 +541,27 @@ class TopModel:
             self.backlog_peak[engine] = max(self.backlog_peak[engine], (level + 1) // 2)
             self.backlog[engine] = max(level - self.lanes, 0)
 
+    # An event leaves once complete, at its timeout, or at the latest when
+    # the fourth event after it starts, whichever comes first
+    def deadline(self, index):
+        event = self.events[index]
+        latest = event.first_cycle + self.config.timeout
+        if index + 4 < len(self.events):
+            latest = min(latest, self.events[index + 4].first_cycle)
+        return latest
+
     def finish(self):
         results = []
         timeouts = 0
         records = []
-        for event in self.events:
+        for index, event in enumerate(self.events):
             missing = 0
+            deadline = self.deadline(index)
+            last_finish = None
             for cluster in sorted(event.entries):
                 entry = event.entries[cluster]
-                if entry.fit.finished:
+                if entry.fit.finished and entry.last_cycle < deadline:
+                    last_finish = entry.last_cycle if last_finish is None else max(last_finish, entry.last_cycle)
                     fields = entry.fit.fields()
                     fields.engine = entry.engine
                     if fields.saturated:
@@ -555,7 +577,8 @@ class TopModel:
             if missing:
                 timeouts = min(timeouts + 1, 0xFFFF)
             records.append({"tag": event.tag, "first_cycle": event.first_cycle,
-                            "clusters": len(event.entries), "missing": missing})
+                            "clusters": len(event.entries), "missing": missing, "deadline": deadline,
+                            "last_finish": last_finish})
         return Outcome(
             results=results,
             dropped=self.dropped,
@@ -565,13 +588,14 @@ class TopModel:
             event_records=records,
             coverage=self.coverage,
             staging_peak=list(self.staging_peak),
+            staging_lost=list(self.staging_lost),
             backlog_peak=list(self.backlog_peak),
             last_reset_end=self.last_reset_end,
         )
 
 
-def run(config, cycles, lanes=LANES):
-    top = TopModel(config, lanes)
+def run(config, cycles, lanes=LANES, schedule_kept=False):
+    top = TopModel(config, lanes, schedule_kept)
     for index, cycle in enumerate(cycles):
         top.cycle(index, cycle)
     return top.finish()

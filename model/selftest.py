@@ -3,6 +3,7 @@
 
 import random
 import sys
+from dataclasses import replace
 
 import kf_model as model
 from kf_model import InputWord, State
@@ -225,6 +226,44 @@ two_lanes = model.run(config, stimulus, lanes=2)
 expect("two lanes give the same results", two_lanes.results, outcome.results)
 expect("waiting words of engine 0 with one and two lanes", (outcome.backlog_peak[0], two_lanes.backlog_peak[0]),
        (3, 1))
+
+
+# Readout bound: cluster 9 ends after its event's timeout and leaves as
+# missing. With a long TIMEOUT the fourth event after tag 4 sets the latest
+# readout instead.
+def readout_run(timeout, later_events):
+    stimulus = [cycle(primer), cycle(InputWord(4, 7, 0, 1, 0, 0), InputWord(4, 9, 0, 1, 0, 0))]
+    stimulus += [cycle(InputWord(4, 7, layer, 100, 0, 0)) for layer in range(1, model.LAYERS)]
+    stimulus += [model.Cycle() for _ in range(100)]
+    stimulus += [cycle(InputWord(4, 9, layer, 100, 0, 0)) for layer in range(1, model.LAYERS)]
+    for tag in range(5, 5 + later_events):
+        stimulus += [cycle(InputWord(tag, 1, 0, 100, 0, 0))] + [model.Cycle() for _ in range(9)]
+    return model.run(replace(config, timeout=timeout), stimulus)
+
+
+late = readout_run(120, 0)
+expect("cluster that ends after TIMEOUT leaves as missing",
+       [(model.decode_result(word).cluster, model.decode_result(word).missing) for word in late.results],
+       [(7, False), (9, True)])
+expect("latest readout TIMEOUT after the first word", late.event_records[0]["deadline"], 1 + 120)
+expect("TIMEOUTS counts the event of the late cluster", late.timeouts, 1)
+bounded = readout_run(5000, 4)
+expect("latest readout at the start of the fourth event after it", bounded.event_records[0]["deadline"],
+       2 + 2 * (model.LAYERS - 1) + 100 + 3 * 10)
+expect("both clusters end before that", [model.decode_result(word).missing for word in bounded.results[:2]],
+       [False, False])
+
+# Clusters 0 and 4 both go to engine 0, whose staging estimate then gains a
+# word a cycle and overflows. STATUS shows it unless the schedule is kept.
+burst = [cycle(primer), cycle(*[InputWord(4, cluster, 0, 1, 0, 0) for cluster in range(4)]),
+         cycle(*[InputWord(4, cluster, 0, 1, 0, 0) for cluster in range(4, 8)])]
+burst += [cycle(InputWord(4, 0, layer, 1, 0, 0), InputWord(4, 4, layer, 1, 0, 0)) for layer in range(1, model.LAYERS)]
+kept = model.run(config, burst, schedule_kept=True)
+broken = model.run(config, burst)
+expect("staging estimate loses words of engine 0 alone", [lost > 0 for lost in broken.staging_lost],
+       [True, False, False, False])
+expect("STATUS of a broken schedule and of a kept one", (broken.status, kept.status), (0x1, 0x0))
+expect("a kept schedule changes no result", kept.results, broken.results)
 
 
 # Engine at its ports

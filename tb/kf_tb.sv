@@ -13,6 +13,9 @@ module kf_tb;
   localparam int MIN_RESET_CYCLES = 32;
   localparam int TRAFFIC_PERIOD = 513;
 
+  // An event's first result may leave this long after its latest readout
+  localparam int READOUT_SLACK = 100;
+
   // Inputs change this long after the clock edge and outputs are sampled on
   // the edge. Verilator lets a process that resumes on the edge update an
   // input before the design's flip-flops sample it.
@@ -557,7 +560,7 @@ module kf_tb;
       end
       $readmemh({folder, "/axi.hex"}, axi_list, 0, int'(meta[7]) - 1);
     end
-    watchdog_cycles = longint'(lines) + longint'(meta[6]) + 100000;
+    watchdog_cycles = cycle + longint'(lines) + longint'(meta[6]) + 100000;
     $display("case %s: %0d cycles, %0d results, %0d AXI writes, drain %0d", name, lines, compare ? words : -1, meta[7], meta[6]);
 
     // reset and configure
@@ -640,13 +643,150 @@ module kf_tb;
     read_register(STATUS_ADDR, status, OKAY);
     $display("STATUS 0x%08h, expected 0x%08h%s", status, meta[5], compare ? "" : " at least");
     if (compare && status != meta[5])
-      fail($sformatf("STATUS is 0x%08h, expected 0x%08h", status, meta[5]));
+      fail($sformatf("STATUS is 0x%08h, expected 0x%08h%s", status, meta[5], status_change(meta[5], status)));
     if (!compare && (status & meta[5]) != meta[5])
       fail($sformatf("STATUS is 0x%08h, bits 0x%08h must be set", status, meta[5]));
 
     if (name == "workload")
       judge_workload(status, start);
+    if (compare && name inside {"timeout_order", "result_burst", "sustained"})
+      judge_events(words, name == "sustained");
   endtask
+
+  // Compare the events that left with the expected ones: start order, each
+  // event once and whole, and each event out by its latest readout, which is
+  // its timeout or the start of the fourth event after it. An incomplete
+  // event must not leave before that. At full rate every event but the last
+  // must also leave within the latency bound of its last word.
+  task automatic judge_events(int words, bit full_rate);
+    int timeout;
+    int expected_tag [$];
+    int expected_count [$];
+    int expected_missing [$];
+    int expected_start [$];
+    bit expected_left [$];
+    int start;
+    int tag;
+    int first;
+    int count;
+    int missing;
+    int found;
+    int in_order;
+    string earlier;
+    longint latest;
+    longint left_at;
+    longint done_at;
+
+    // TIMEOUT of the case
+    timeout = 32'h0C00;
+    for (int i = 0; i < int'(meta[7]); i++)
+      if (axi_list[i][43:32] == TIMEOUT_ADDR)
+        timeout = int'(axi_list[i][15:0]);
+
+    // expected events, with the stimulus event that started each
+    start = 0;
+    for (int i = 0; i < words; i++) begin
+      tag = int'(expected[i][125:122]);
+      if (i == 0 || tag != expected_tag[expected_tag.size() - 1]) begin
+        while (start < event_count && event_tag[start] != tag)
+          start++;
+        if (start == event_count) begin
+          fail($sformatf("expected results of tag %0d, which the stimulus does not start", tag));
+          return;
+        end
+        expected_tag.push_back(tag);
+        expected_count.push_back(0);
+        expected_missing.push_back(0);
+        expected_start.push_back(start);
+        expected_left.push_back(1'b0);
+        start++;
+      end
+      expected_count[expected_count.size() - 1]++;
+      expected_missing[expected_missing.size() - 1] += int'(expected[i][108]);
+    end
+
+    // events that left, one run of a tag each
+    in_order = 0;
+    first = 0;
+    while (first < received_word.size()) begin
+      tag = int'(received_word[first][125:122]);
+      count = 0;
+      missing = 0;
+      while (first + count < received_word.size() && int'(received_word[first + count][125:122]) == tag) begin
+        missing += int'(received_word[first + count][108]);
+        count++;
+      end
+      left_at = received_cycle[first];
+      done_at = received_cycle[first + count - 1];
+      first += count;
+
+      // the oldest event of the tag still to leave
+      found = -1;
+      foreach (expected_tag[k])
+        if (found < 0 && !expected_left[k] && expected_tag[k] == tag)
+          found = k;
+      if (found < 0) begin
+        fail($sformatf("event with tag %0d left at cycle %0d, but no event of that tag was left to read out", tag, left_at));
+        continue;
+      end
+      expected_left[found] = 1'b1;
+      earlier = "";
+      for (int k = 0; k < found; k++)
+        if (!expected_left[k]) begin
+          if (earlier != "")
+            earlier = {earlier, ", "};
+          earlier = {earlier, $sformatf("%0d", expected_tag[k])};
+        end
+      if (earlier != "")
+        fail($sformatf("event with tag %0d left at cycle %0d ahead of tags %s, which started earlier and had not left", tag,
+                       left_at, earlier));
+      else
+        in_order++;
+      if (count != expected_count[found] || missing != expected_missing[found])
+        fail($sformatf("event with tag %0d left %0d results, %0d of them missing, expected %0d with %0d missing", tag, count,
+                       missing, expected_count[found], expected_missing[found]));
+
+      // latest readout
+      start = expected_start[found];
+      latest = event_first[start] + timeout;
+      if (start + 4 < event_count && event_first[start + 4] < latest)
+        latest = event_first[start + 4];
+      if (left_at > latest + READOUT_SLACK)
+        fail($sformatf("event with tag %0d (first word at cycle %0d) left at cycle %0d, %0d cycles after its latest readout at %0d",
+                       tag, event_first[start], left_at, left_at - latest, latest));
+      if (expected_missing[found] > 0 && left_at < latest - 4)
+        fail($sformatf("event with tag %0d left incomplete at cycle %0d, before its latest readout at %0d", tag, left_at, latest));
+      if (full_rate && found < expected_tag.size() - 1 && done_at - event_last[start] > LATENCY_BOUND)
+        fail($sformatf("event with tag %0d left its last result %0d cycles after its last word", tag, done_at - event_last[start]));
+    end
+
+    foreach (expected_tag[k])
+      if (!expected_left[k])
+        fail($sformatf("event with tag %0d (first word at cycle %0d) never left", expected_tag[k], event_first[expected_start[k]]));
+    $display("%0d of %0d events left in start order, TIMEOUT %0d", in_order, expected_tag.size(), timeout);
+  endtask
+
+  // name the STATUS bits that differ
+  function automatic string status_change(logic [31:0] expected, logic [31:0] actual);
+    string text;
+    text = "";
+    for (int b = 0; b <= 16; b++)
+      if (expected[b] != actual[b]) begin
+        text = {text, text == "" ? ": " : ", ", status_bit_name(b)};
+        if (actual[b])
+          text = {text, " set"};
+        else
+          text = {text, " clear"};
+      end
+    return text;
+  endfunction
+
+  function automatic string status_bit_name(int b);
+    string kinds [4] = '{"staging FIFO overflow", "queue overflow", "cache wait", "result buffer overflow"};
+    if (b == 16)
+      return "bit 16 (broadcast request overflow)";
+    return $sformatf("bit %0d (engine %0d %s)", b, b / 4, kinds[b % 4]);
+  endfunction
 
   // Throughput figures and the latency bound of the workload
   task automatic judge_workload(logic [31:0] status, longint start);
@@ -709,7 +849,7 @@ module kf_tb;
     longint first;
     logic [127:0] missing_word;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = cycle + 200000;
     reset_both(40);
 
     // reset values
@@ -1049,9 +1189,11 @@ module kf_tb;
     int expected_engine;
     int expected_count;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     reset_both(40);
     write_plain_rows();
+    received_word.delete();
+    received_cycle.delete();
     monitor_mode = COLLECT;
     idle_cycles(8);
 
@@ -1142,6 +1284,135 @@ module kf_tb;
     check_register(STATUS_ADDR, 32'h0000_1111, "STATUS after the bursts");
     check_register(DROPPED_ADDR, 32'h0, "DROPPED after the bursts");
     monitor_mode = IGNORE;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // STATUS clears during an overflow
+
+  localparam int FLOOD_CYCLES = 140;
+
+  longint flood_start = 0;
+  longint flood_end = 0;
+
+  function automatic logic [79:0] flood_word(int tag, int cluster, int layer);
+    return input_word(tag, cluster, layer, 300, 1600, -1600);
+  endfunction
+
+  // open 64 clusters, cluster c on engine c % 4
+  task automatic open_clusters(int tag);
+    logic [3:0][79:0] data;
+    for (int c = 0; c < 64; c += 4) begin
+      for (int s = 0; s < 4; s++)
+        data[s] = flood_word(tag, c + s, 0);
+      drive_cycle(4'hF, data);
+    end
+    idle_cycles(30);
+  endtask
+
+  // Send layers 1 to 35 of the 16 clusters of one engine four words a
+  // cycle, 560 words in 140 cycles. The staging FIFO is full after its first
+  // 16 words and loses words in every later cycle.
+  task automatic flood(int tag, int engine);
+    logic [3:0][79:0] data;
+    flood_start = cycle + 1;
+    flood_end = flood_start + FLOOD_CYCLES;
+    for (int layer = 1; layer < 36; layer++)
+      for (int k = 0; k < 16; k += 4) begin
+        for (int s = 0; s < 4; s++)
+          data[s] = flood_word(tag, 4 * (k + s) + engine, layer);
+        drive_cycle(4'hF, data);
+      end
+    idle_cycles(1);
+  endtask
+
+  // Clear the engine's four STATUS bits 50 cycles into its flood, then read
+  // STATUS 200 cycles after the flood. The words lost after the clear must
+  // set the staging bit again, and the bits that were written 0 must stay.
+  task automatic clear_in_flood(int engine);
+    logic [31:0] held;
+    logic [31:0] status;
+    logic [31:0] mask;
+    longint cleared;
+    mask = 32'hF << (4 * engine);
+    read_register(STATUS_ADDR, held, OKAY);
+    if (held & mask)
+      fail($sformatf("STATUS 0x%08h before the flood of engine %0d", held, engine));
+    cleared = 0;
+    fork
+      flood(1, engine);
+      begin
+        repeat (50) @(posedge clk);
+        write_register(STATUS_ADDR, mask, 4'b0001 << (engine / 2), OKAY);
+        cleared = cycle;
+      end
+    join
+    idle_cycles(200);
+    read_register(STATUS_ADDR, status, OKAY);
+    $display("engine %0d: clear answered %0d cycles into the flood, %0d before its end, STATUS 0x%08h after it", engine,
+             cleared - flood_start, flood_end - cleared, status);
+    if (flood_end - cleared < 40)
+      fail($sformatf("the clear of engine %0d was answered only %0d cycles before the flood ended", engine, flood_end - cleared));
+    else if (!status[4 * engine])
+      fail($sformatf("STATUS is 0x%08h after the flood, %s clear although engine %0d lost words for %0d cycles after the clear",
+                     status, status_bit_name(4 * engine), engine, flood_end - cleared));
+    if (held & ~status)
+      fail($sformatf("STATUS 0x%08h before the flood and 0x%08h after it: a write of 0 cleared bits 0x%08h", held, status,
+                     held & ~status));
+  endtask
+
+  // Clear STATUS and read it back again and again during a flood of engine
+  // 0. A read that follows its clear within the cycles of lost words must
+  // find bit 0 set.
+  task automatic clears_in_flood();
+    logic [31:0] status;
+    longint cleared;
+    longint answered;
+    int judged;
+    judged = 0;
+    fork
+      flood(2, 0);
+      begin
+        repeat (40) @(posedge clk);
+        while (cycle < flood_end) begin
+          write_register(STATUS_ADDR, 32'hFFFF_FFFF, 4'hF, OKAY);
+          cleared = cycle;
+          read_register(STATUS_ADDR, status, OKAY);
+          answered = cycle;
+          if (answered > flood_end)
+            break;
+          judged++;
+          $display("clear answered at flood cycle %0d, STATUS 0x%08h read by flood cycle %0d", cleared - flood_start,
+                   status, answered - flood_start);
+          if (!status[0])
+            fail($sformatf("STATUS read 0x%08h between flood cycles %0d and %0d, %s clear while engine 0 loses words in every cycle",
+                           status, cleared - flood_start, answered - flood_start, status_bit_name(0)));
+        end
+      end
+    join
+    if (judged < 2)
+      fail($sformatf("only %0d STATUS reads fell inside the flood", judged));
+  endtask
+
+  task automatic run_status_clear();
+    watchdog_cycles = cycle + 40000;
+    reset_both(40);
+    write_plain_rows();
+    monitor_mode = IGNORE;
+    idle_cycles(8);
+
+    // primer event, discarded after the reset
+    send_word(0, flood_word(0, 0, 0));
+    idle_cycles(20);
+
+    // one clear in the flood of each engine
+    open_clusters(1);
+    for (int engine = 0; engine < 4; engine++)
+      clear_in_flood(engine);
+
+    // clears and reads throughout a flood
+    write_register(STATUS_ADDR, 32'hFFFF_FFFF, 4'hF, OKAY);
+    open_clusters(2);
+    clears_in_flood();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1449,7 +1720,7 @@ module kf_tb;
   task automatic run_resets();
     logic [31:0] value;
 
-    watchdog_cycles = 150000;
+    watchdog_cycles = cycle + 150000;
     monitor_mode = GROUPS;
     reset_both(40);
 
@@ -1583,26 +1854,45 @@ module kf_tb;
       test_name = "";
     $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
 
-    if (test_name inside {"workload", "align", "overload", "drops", "reset_mid", "reset_partial"})
-      run_case(test_name);
-    else if (test_name == "directed") begin
+    // run each test of a comma-separated list in turn
+    begin
+      string name;
+      int begun;
+      begun = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          name = test_name.substr(begun, i - 1);
+          begun = i + 1;
+          run_test(name);
+        end
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    $display("running %s at cycle %0d", name, cycle);
+    if (name inside {"workload", "align", "overload", "drops", "reset_mid", "reset_partial", "timeout_order", "result_burst",
+                     "sustained"})
+      run_case(name);
+    else if (name == "directed") begin
       run_case("directed");
       run_case("thresholds");
     end
-    else if (test_name == "axi")
+    else if (name == "axi")
       run_axi();
-    else if (test_name == "resets")
+    else if (name == "resets")
       run_resets();
-    else if (test_name == "lost_words")
+    else if (name == "lost_words")
       run_lost_words();
-    else if (test_name == "reset_state") begin
+    else if (name == "reset_state") begin
       run_case("reset_slots_even");
       run_case("reset_slots_odd");
       run_stale_cache();
     end
+    else if (name == "status_clear")
+      run_status_clear();
     else
-      fail($sformatf("unknown test '%s'", test_name));
-    finish_run();
-  end
+      fail($sformatf("unknown test '%s'", name));
+  endtask
 
 endmodule

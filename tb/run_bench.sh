@@ -4,19 +4,22 @@
 set -u
 
 usage() {
-  echo "usage: tb/run_bench.sh [--build DIR] [--seed N] [RUN ...]"
-  echo "RUN is a test name (axi) or plusargs as listed in designs/kf_top.json"
+  echo "usage: tb/run_bench.sh [--build DIR] [--seed N] [--design FILE] [RUN ...]"
+  echo "RUN is a test name (axi) or plusargs as listed in the design description"
   echo "(\"+test=resets +seed=2\"). Without RUN every run of the design is taken."
+  echo "FILE is the design description, designs/kf_top.json by default."
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=build/bench
 seed=1
+design=designs/kf_top.json
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --build) build=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) runs+=("$1"); shift ;;
   esac
@@ -26,7 +29,6 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 # read sources, period and runs from the design description
-design=designs/kf_top.json
 mapfile -t sources < <(python3 -c '
 import json, sys
 d = json.load(open(sys.argv[1]))
@@ -64,7 +66,7 @@ for run in "${runs[@]}"; do
     *) args="+test=$run" ;;
   esac
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-  log="$build/$name.log"
+  log="$build/$(echo "$name" | tr '/' '_').log"
   begun=$(date +%s%N)
   # shellcheck disable=SC2086
   "$build/obj/bench" $args +verilator+rand+reset+2 +verilator+seed+"$seed" +period_ns="$period" >"$log" 2>&1
