@@ -437,3 +437,71 @@ needed beside release 1.0.
        spacing is clocked one buffer late; it feeds only the spine.
      - The top in the flow (+27.4 ps at SS), flat timing and the top's
        sign-off (run P07).
+
+Defects at the ports
+--------------------
+
+These findings were made at the block's ports after the releases, and their
+fixes apply to every build. The released databases keep the defects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-38
+     - An event waits for its ``TIMEOUT`` (3,072 cycles after reset, more
+       than four event periods with two lanes). The collector kept four
+       contexts by the low tag bits, so the fourth event after it took its
+       context and start-order place: the event never left, and the events
+       behind it left out of start order.
+     - high
+     - A context for each of the 16 tags. The start of an event whose tag
+       has the same two low bits times the older event out, because the two
+       share a bank half. The specification derives that the readouts end
+       before the newer event's first result and before the tag comes round.
+     - ``+test=timeout_order`` with one and two lanes.
+   * - DR-39
+     - Two events' 128 layer 35 words sent in 32 cycles. Each engine
+       finished 32 clusters in 32 cycles, the collector took one result from
+       each engine every four cycles, and the 16-entry result buffers
+       overflowed (``STATUS`` 0x00008888, 34 clusters missing).
+     - high
+     - A layer 35 word issues only while a result entry is free that no
+       issued layer 35 word has taken, so the buffer cannot overflow and
+       ``STATUS`` bit 3 of each engine reads 0. Two lanes take 24 entries, so
+       that the wait stays inside the life of the word's cache entry.
+     - ``+test=result_burst`` with one and two lanes.
+   * - DR-40
+     - Events of 53 clusters at the 504-cycle period. Engine 0 takes one
+       word a cycle, as many as the staging FIFO passes, so the fill did not
+       fall back between events and overflowed in the third (``STATUS``
+       0x00000001, a layer 5 update lost).
+     - high
+     - A 32-word staging FIFO with two lanes. Worked through for every
+       cluster count from 33 to 64 at the full-rate schedule, the fill peaks
+       at 25 words and repeats from event to event.
+     - ``+test=sustained`` (53, 37 and 38 clusters, two lanes).
+   * - DR-41
+     - A ``STATUS`` write during an overflow cleared the engines' sticky bits
+       a cycle later, and ``STATUS`` took only a rising edge of them, so
+       words lost while a bit stayed 1 set nothing.
+     - medium
+     - The top clears the engines' sticky bits in every cycle, so each bit
+       reports one cycle's losses, and every sampled bit sets its ``STATUS``
+       bit, also over a clearing write.
+     - ``+test=status_clear``.
+   * - DR-42
+     - Rules 1 to 3 let a clusterer hold back one event's words until the
+       next event runs and keep the four streams full for many event
+       periods. With 53 clusters engine 0 then gains 0.057 words a cycle
+       throughout, which no staging FIFO or queue depth covers, and a word
+       can outwait its cache entry.
+     - medium
+     - None yet. The specification states the staging FIFO's bound at the
+       full-rate schedule only.
+     - Open.

@@ -86,8 +86,11 @@ and the event tag.
 
 Results of one event leave in ascending cluster-id order, one a cycle, and
 events leave in the order in which they started. An event is read out once its
-cluster set is closed and every opened cluster has finished, or ``TIMEOUT``
-cycles after its first accepted word, whichever comes first. The set closes
+cluster set is closed and every opened cluster has finished, ``TIMEOUT``
+cycles after its first accepted word, or when the next event whose tag has the
+same two low bits starts, whichever comes first. With consecutive tags that is
+the fourth event after it, so with every ``TIMEOUT`` value an event leaves at
+the latest four events after its start. The set closes
 when the first layer 0 word of the next event is accepted, so the last event of
 a run leaves at its timeout, complete if all its clusters have finished. At
 full rate and with no timeout involved, the last result of an event leaves at
@@ -113,7 +116,7 @@ Offset   Name         Kind  Reset        Fields
                                          engine 1, 11:8 engine 2, 15:12
                                          engine 3; in each engine bit 0 staging
                                          FIFO overflow, 1 queue overflow, 2
-                                         cache wait, 3 result buffer overflow.
+                                         cache wait, 3 reads 0.
                                          16 broadcast request overflow
 0x014    DROPPED      RC    0            15:0 dropped input words, saturating;
                                          any write clears it
@@ -273,6 +276,7 @@ Updates per engine and cycle   one projection of    one word, both
                                half a word          projections
 =============================  ===================  ========================
 
-No buffer depth follows ``LANES``. The staging FIFO (16 words), the queue
-regfile (a ring of 64 words for each event parity), the parameter cache (16
-entries) and the result buffer (16 entries) have the depths of release 1.0.
+The staging FIFO holds 16 words with one lane and 32 with two, and the result
+buffer 16 entries with one lane and 24 with two. The queue regfile (a ring of
+64 words for each event parity) and the parameter cache (16 entries) are the
+same in both.

@@ -225,16 +225,18 @@ Queue and issue
 ~~~~~~~~~~~~~~~
 
 A word reaches the engine on one of four input lanes, one for each stream, and
-enters the staging FIFO, which accepts four words a cycle. The staging FIFO
-moves one word a cycle into the queue regfile (128 x 64), which holds one ring
-of 64 words for each event parity. A word takes at least three cycles from the
+enters the staging FIFO, which accepts four words a cycle and holds 16 words
+with one lane and 32 with two. The staging FIFO moves one word a cycle into
+the queue regfile (128 x 64), which holds one ring of 64 words for each event
+parity. A word takes at least three cycles from the
 engine input to its first possible issue.
 
 Each ring keeps its two oldest words in a head buffer. The issue stage looks
 at the four head words and issues the oldest word of either ring that is
 ready. A word is ready when its slot is not busy and the parameter cache holds
-its layer for its event. When both rings have a ready word, the ring that did
-not issue last goes first. Words of one cluster never pass each other: they
+its layer for its event, and a layer 35 word also needs a result buffer entry
+that no issued layer 35 word has taken. When both rings have a ready word, the
+ring that did not issue last goes first. Words of one cluster never pass each other: they
 are in one ring, and a younger word of a busy slot is not ready either.
 
 A slot is busy from its issue to its write-back. Because the clusterer spaces
@@ -255,7 +257,10 @@ stops.
 Result buffer
 ~~~~~~~~~~~~~
 
-Finished results wait in a 16-entry buffer until the collector takes them.
+Finished results wait in a buffer of 16 entries with one lane and 24 with two
+until the collector takes them. The issue stage counts the entries taken by
+issued layer 35 words, so the buffer never overflows, and ``STATUS`` bit 3 of
+each engine stays 0.
 
 Input schedule and depths
 -------------------------
@@ -280,16 +285,35 @@ figure below then holds with each cycle count doubled.
 A clusterer that sends an event layer by layer and scans its clusters in a
 fixed order keeps rule 3. At layer 0, the distributor assigns clusters in
 turn to engines 0, 1, 2 and 3, because each new cluster goes to the engine
-with the fewest. Rule 3 then keeps that rotation in every layer, so any run of
-n consecutive words of one event reaches one engine at most
-``ceil(n / 4) + 1`` times.
+with the fewest. Rule 3 then keeps that order in every layer, so engine 0
+receives ``ceil(N / 4)`` of the N words of each layer and no engine more, and
+four consecutive words of one layer reach four different engines.
 
-Full rate is 72 stream slots in every 18 cycles, and one event uses at most 56
-of them (rule 1 with 56 clusters). So in any 18 cycles an engine receives at
-most 15 words of the older event and 5 of the younger one, 20 in all, and
-takes 18 out: the staging FIFO gains at most two words in any 18 cycles and
-loses them in the next window with fewer. Its depth of 16 covers a burst of
-four words in each of four cycles at an empty queue.
+With one lane the staging FIFO moves one word a cycle, about twice what an
+engine takes on average, and the streams carry at most 72 words in any 36
+cycles, so no word stays in it from one window to the next. Its 16 words
+cover a burst of four words in each of four cycles.
+
+With two lanes engine 0 takes ``36 x ceil(N / 4)`` words of each event, one
+word a cycle over the shortest event period of rule 2, and the staging FIFO
+passes one word a cycle. At that period its fill does not fall back between
+events, and it rises in every cycle in which engine 0 receives more than one
+word. That happens while both events fill all four streams, because engine 0
+then receives ``ceil(N / 4)`` of every N words of each, ``4 x ceil(N / 4) / N``
+words a cycle (1.057 with 53 clusters, exactly one with a multiple of four).
+At the full-rate schedule, in which every word is sent as soon as rule 1 and
+the four streams allow it, the streams stay full for a few hundred cycles of
+each period, while the younger event makes up the slots that the older one
+took. Worked through cycle by cycle for every cluster count from 33 to 64,
+with either event's words first, the fill reaches at most 25 words (37, 41
+and 45 clusters, 23 with 53) and then repeats from event to event. The
+two-lane staging FIFO has 32 words.
+
+Rules 1 to 3 alone bound neither this fill nor the queue. An input that holds
+back one event's words until the next event runs can keep the streams full
+for many event periods, and engine 0 gains 0.057 words in each cycle of it
+with 53 clusters. Such an input can lose words at engine 0 of a two-lane
+build.
 
 The two rings keep the 14 clusters of each event apart. At full rate both
 rings hold words, and issuing from them in turn puts at least 28 cycles
@@ -299,21 +323,32 @@ when the other event sends nothing, and then the 14 words that arrive in 18
 cycles drain faster than they come.
 
 The cache holds eight layers of each event. A word's layer L entry is
-overwritten only by the broadcast of layer L + 8 of the same event, which by
-rules 1 and 3 comes at least 7 x 18 = 126 cycles after the last layer L word
-entered. The queue drains one word a cycle and holds at most 64 words of an
-event, so the word has issued by then.
+overwritten by the broadcast of layer L + 8 of the same event, which by rules
+1 and 3 comes at least 7 x 18 = 126 cycles after the last layer L word
+entered, or by event n + 2's broadcast of the layer with the same three low
+bits. Event n + 2 starts after event n's last word, which comes at least
+(35 - L) x 18 cycles after the last layer L word, and its layer ``L mod 8``
+at least ``(L mod 8) x 18`` cycles after its start, so the entry stays for at
+least 54 cycles (108 with one lane).
 
-With a cluster count that is not a multiple of four, engine 0 takes
-``ceil(N / 4)`` of every N words of an event, a little more than a quarter.
-Rule 2 sizes the event period for engine 0, so it takes at most one word a
-cycle (half a word with one lane) over an event period. Within an event that
-sends faster than its average the staging FIFO can still fill. The bench run
-``align`` measures that case with 53 clusters.
+A cluster's result is formed at its layer 35 write-back, and with rule 2 at
+most two events have results at an engine, at most 32. The collector takes
+one of an engine's results at least every four cycles, and the first result
+of a burst can be taken about 19 cycles after its word issued. With two lanes
+an engine issues one layer 35 word a cycle, so its 24 entries are all
+reserved after about 26 words of a burst of 32, and the last word waits about
+18 cycles for an entry. Behind the 25 words that the staging FIFO can hold at
+the full-rate schedule, it issues within 44 cycles of its arrival, inside the
+54 of its cache entry. With one lane an engine issues a layer 35 word at most
+every two cycles, the last of 32 waits about 20 cycles for one of the 16
+entries, and behind at most 25 queued words (50 cycles) it issues within 70
+cycles, inside the 108 of its cache entry.
 
 Any word beyond these depths is lost and sets a sticky error bit: staging FIFO
-overflow, queue ring overflow, cache wait, and result buffer overflow, all
-readable at ``STATUS``.
+overflow, queue ring overflow and cache wait, all readable at ``STATUS``. The
+top clears the engines' own sticky bits in every cycle, so an engine bit is
+high for one cycle after each loss, and every loss sets its ``STATUS`` bit,
+also while an earlier one is being cleared.
 
 Top
 ---
@@ -370,15 +405,32 @@ each event parity. A result of an event with tag ``t`` is written to bank
 different halves of one bank. The collector takes one result a cycle from the
 engines in turn, and marks the cluster finished.
 
+The collector keeps a context for each of the 16 tags: the opened and
+finished masks, a cycle count and the event's flags. Events whose tags have
+the same two low bits share a bank half, so the start of such an event marks
+the older one as timed out.
+
 An event is complete when its cluster set is closed and every opened cluster
-has finished. A complete event, or one whose ``TIMEOUT`` cycles have passed
-since its first accepted word, is read out: each opened cluster id in ascending order
+has finished. A complete event, or one that is timed out because ``TIMEOUT``
+cycles have passed since its first accepted word or because a newer event
+takes its bank half, is read out: each opened cluster id in ascending order
 gives one word on ``res_data``, one a cycle. A cluster that has not finished
 gives a word with the missing flag, its id and the tag, and zeros elsewhere.
 Events leave in the order in which they started. A result that arrives after
 its event's readout has begun is dropped, and its cluster reads as missing. A
 write to a bank has priority over its readout, which then pauses for that
 cycle.
+
+The readout of an event of N clusters takes N cycles, three more to begin and
+end, and one for each result of the event two after it that is written to its
+bank meanwhile, at most N + 67 cycles. Rule 2 puts at least 576 cycles after an event of 64
+clusters, which is more than its readout, so readouts can only pile up where
+large events are followed by small ones. When event n + 4 starts, events n - 3
+to n can still be waiting, and their readouts end within 4 x (64 + 3) + 2 x 64
+= 396 cycles of event n + 1's start. Event n + 4's first result comes at least
+35 x 18 = 630 cycles after its start (1,260 with one lane), and tag n is taken
+again by event n + 16, at least 15 x 36 = 540 cycles after event n + 1's start.
+So no result overwrites an unread one and no event loses its context.
 
 AXI access
 ~~~~~~~~~~

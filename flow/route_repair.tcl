@@ -101,6 +101,19 @@ set wiring_faults [check_wiring]
 
 # Take SLVT cells with ample setup slack back to LVT, those with the most first, until the level's share is met
 # The flavors share footprint and pins, so the routes stay as they are.
+proc worst_output_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 if {$slvt_share_limit ne ""} {
   extract_parasitics -for_timing -ext_model_file $rc_rules
   set standard 0
@@ -119,16 +132,7 @@ if {$slvt_share_limit ne ""} {
     if {[$inst isDoNotTouch]} {
       continue
     }
-    set worst 1e9
-    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
-      if {[get_property $pin direction] eq "output"} {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && $slack < $worst} {
-          set worst $slack
-        }
-      }
-    }
-    lappend candidates [list $worst $inst [string range $master 0 end-2]L]
+    lappend candidates [list [worst_output_slack $inst] $inst [string range $master 0 end-2]L]
   }
   set excess [expr {$slvt - int(floor($slvt_share_limit * $standard))}]
   set ample 0
@@ -145,6 +149,10 @@ if {$slvt_share_limit ne ""} {
     lassign $candidate worst inst lvt_name
     set lvt [[ord::get_db] findMaster $lvt_name]
     if {$lvt eq "NULL" || $worst < $slvt_swap_slack} {
+      continue
+    }
+    # Read the slack again, because the swaps before this one slow the paths that they share with it
+    if {[worst_output_slack $inst] < $slvt_swap_slack} {
       continue
     }
     $inst swapMaster $lvt

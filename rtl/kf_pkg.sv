@@ -8,6 +8,10 @@ package kf_pkg;
   // gated loads of the issue broadcast and the queue input words, 0 or 1
   localparam bit GATED_INPUTS = 0;
 
+  // staging FIFO words and result buffer entries of every engine
+  localparam int STAGE_DEPTH = 16;
+  localparam int RESULT_DEPTH = 16;
+
   localparam int ENGINES = 4;
   localparam int STREAMS = 4;
   localparam int LAYERS = 36;

@@ -5,11 +5,11 @@ source flow/kit_update.tcl
 set shift_sdc_file constraints/kf_engine.shift.sdc
 
 # Outline
-# The first placed two-lane engine held 15,692.5 um2 of cells and 1,451.3 um2 of regfiles, and its cells
-# grew by 7.3% from placement to the final database (run L01), which gives 18,295 um2 and a core of
-# 27,720 um2 at 66%. At 2:1 on the site and row grid that is 235.44 x 117.72 um.
+# With its 32-word staging FIFO and 24-entry result buffer the engine routed with 18,362.4 um2 of cells and
+# 1,451.3 um2 of regfiles in the earlier outline, which gives a core of 30,021 um2 at 66%. At 2:1 on the
+# site and row grid that is 244.944 x 122.58 um.
 set utilization 0.66
-set fixed_outline {235.44 117.72}
+set fixed_outline {244.944 122.58}
 if {[info exists ::env(KF_OUTLINE)] && $::env(KF_OUTLINE) ne ""} {
   set fixed_outline $::env(KF_OUTLINE)
 }

@@ -2,6 +2,14 @@
 
 source flow/kf_engine_lanes2/settings.tcl
 
+# Outline
+# The power build's cells are 1,855 um2 fewer than the two-lane engine's at the same outline, so its core
+# is 29,380 um2 for 66%, 242.352 x 121.23 um on the site and row grid.
+set fixed_outline {242.352 121.23}
+if {[info exists ::env(KF_OUTLINE)] && $::env(KF_OUTLINE) ne ""} {
+  set fixed_outline $::env(KF_OUTLINE)
+}
+
 # Scan
 # The gated rows' flops are stitched group by group, because a link from a free register into a gated
 # row is captured late and takes hold buffers. Stitched by place alone, the engine took 14,959 hold

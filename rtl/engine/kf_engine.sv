@@ -37,14 +37,16 @@ module kf_engine #(
 
   logic [1:0]   queue_error;
   logic         cache_error;
-  logic         result_error;
   logic [3:0]   head_valid;
   logic [255:0] head_word;
   logic [3:0]   head_expired;
   logic [3:0]   head_waiting;
   logic [3:0]   issue_take;
+  logic         result_room;
+  logic         result_reserve;
 
-  assign error = {result_error, cache_error, queue_error};
+  // The result buffer cannot overflow, because a last-layer word issues only with an entry free for its result.
+  assign error = {1'b0, cache_error, queue_error};
 
   kf_queue u_queue (
     .clk(clk),
@@ -109,6 +111,8 @@ module kf_engine #(
     .head_expired(head_expired),
     .head_waiting(head_waiting),
     .issue_take(issue_take),
+    .result_room(result_room),
+    .result_reserve(result_reserve),
     .release_valid(release_valid),
     .release_address(release_address),
     .read_valid(read_valid),
@@ -265,7 +269,6 @@ module kf_engine #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .err_clear(err_clear),
     .finish(result_finish),
     .capture(result_capture),
     .position(new_position),
@@ -279,7 +282,8 @@ module kf_engine #(
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),
-    .error(result_error)
+    .reserve(result_reserve),
+    .room(result_room)
   );
 
 endmodule

@@ -27,6 +27,8 @@ module kf_issue #(
   input  logic [3:0]            head_expired,
   output logic [3:0]            head_waiting,
   output logic [3:0]            issue_take,
+  input  logic                  result_room,
+  output logic                  result_reserve,
   input  logic                  release_valid,
   input  logic [5:0]            release_address,
   output logic                  read_valid,
@@ -153,8 +155,10 @@ module kf_issue #(
 
   // Check the four head words
   // The slot just issued is not yet in the busy bits, so it is compared here.
+  // A last-layer word waits for a free result entry.
   logic [3:0] hit;
   logic [3:0] ready;
+  logic [3:0] last_layer;
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
@@ -173,7 +177,9 @@ module kf_issue #(
       slot_busy = busy[address] || (issue_valid && (read_address == address));
       behind_same = (h % 2 == 1) && head_valid[h ^ 1] && (head_word[64*(h ^ 1)+56 +: 5] == slot);
       head_waiting[h] = head_valid[h] && !hit[h];
-      ready[h] = head_valid[h] && !slot_busy && (hit[h] || head_expired[h]) && !behind_same;
+      last_layer[h] = (layer == 6'(kf_pkg::LAYERS - 1));
+      ready[h] = head_valid[h] && !slot_busy && (hit[h] || head_expired[h]) && !behind_same
+          && (!last_layer[h] || result_room);
     end
   end
 
@@ -199,6 +205,8 @@ module kf_issue #(
     issue_take = '0;
     issue_take[pick] = issue_any;
   end
+
+  assign result_reserve = issue_any && last_layer[pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,6 +1,8 @@
 // Measurement queue
 
-module kf_queue (
+module kf_queue #(
+  parameter int STAGE_DEPTH = kf_pkg::STAGE_DEPTH
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -16,6 +18,7 @@ module kf_queue (
 );
 
   localparam int ParityBit = 61;
+  localparam int StageBits = $clog2(STAGE_DEPTH);
 
   // Register the input lanes
   logic [3:0]  input_valid;
@@ -60,16 +63,16 @@ module kf_queue (
   end
 
   // Staging FIFO: place the valid lanes in lane order
-  logic [3:0] stage_write;
-  logic [3:0] stage_read;
-  logic [4:0] stage_count;
-  logic [4:0] stage_free;
-  logic [2:0] rank [4];
-  logic [3:0] accept;
-  logic [2:0] accept_count;
-  logic       stage_pop;
+  logic [StageBits-1:0] stage_write;
+  logic [StageBits-1:0] stage_read;
+  logic [StageBits:0]   stage_count;
+  logic [StageBits:0]   stage_free;
+  logic [2:0]           rank [4];
+  logic [3:0]           accept;
+  logic [2:0]           accept_count;
+  logic                 stage_pop;
 
-  assign stage_free = 5'd16 - stage_count;
+  assign stage_free = (StageBits + 1)'(STAGE_DEPTH) - stage_count;
   assign stage_pop = (stage_count != '0);
 
   always_comb begin
@@ -79,14 +82,14 @@ module kf_queue (
     end
     accept_count = '0;
     for (int k = 0; k < 4; k++) begin
-      accept[k] = input_valid[k] && (5'(rank[k]) < stage_free);
+      accept[k] = input_valid[k] && ((StageBits + 1)'(rank[k]) < stage_free);
       accept_count = accept_count + 3'(accept[k]);
     end
   end
 
-  logic [63:0] stage_data [16];
+  logic [63:0] stage_data [STAGE_DEPTH];
 
-  for (genvar e = 0; e < 16; e++) begin : g_stage
+  for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_stage
     logic        entry_write;
     logic [63:0] entry_input;
     logic [63:0] entry;
@@ -96,7 +99,7 @@ module kf_queue (
       entry_write = 1'b0;
       entry_input = input_word[0];
       for (int k = 0; k < 4; k++) begin
-        if (accept[k] && (stage_write + 4'(rank[k]) == 4'(e))) begin
+        if (accept[k] && (stage_write + StageBits'(rank[k]) == StageBits'(e))) begin
           entry_write = 1'b1;
           entry_input = input_word[k];
         end
@@ -124,9 +127,9 @@ module kf_queue (
       stage_read <= '0;
       stage_count <= '0;
     end else begin
-      stage_write <= stage_write + 4'(accept_count);
-      stage_read <= stage_read + 4'(stage_pop);
-      stage_count <= stage_count + 5'(accept_count) - 5'(stage_pop);
+      stage_write <= stage_write + StageBits'(accept_count);
+      stage_read <= stage_read + StageBits'(stage_pop);
+      stage_count <= stage_count + (StageBits + 1)'(accept_count) - (StageBits + 1)'(stage_pop);
     end
   end
 

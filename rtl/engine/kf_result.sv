@@ -1,12 +1,12 @@
 // Result formatting and buffer
 
 module kf_result #(
-  parameter int LANES = kf_pkg::LANES
+  parameter int LANES = kf_pkg::LANES,
+  parameter int RESULT_DEPTH = kf_pkg::RESULT_DEPTH
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic                err_clear,
   input  logic                finish,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                capture,
@@ -22,8 +22,11 @@ module kf_result #(
   output logic                res_valid,
   input  logic                res_ready,
   output logic [125:0]        res_data,
-  output logic                error
+  input  logic                reserve,
+  output logic                room
 );
+
+  localparam int EntryBits = $clog2(RESULT_DEPTH);
 
   // Clamp a position to 25 bits
   function automatic logic [25:0] clamp_position(input logic signed [31:0] value);
@@ -103,25 +106,23 @@ module kf_result #(
   end
 
   // Result buffer
-  logic [3:0] buffer_write;
-  logic [3:0] buffer_read;
-  logic [4:0] buffer_count;
-  logic       buffer_full;
-  logic       push;
-  logic       pop;
-  logic [125:0] buffer_data [16];
+  logic [EntryBits-1:0] buffer_write;
+  logic [EntryBits-1:0] buffer_read;
+  logic [EntryBits:0]   buffer_count;
+  logic                 push;
+  logic                 pop;
+  logic [125:0]         buffer_data [RESULT_DEPTH];
 
-  assign buffer_full = buffer_count[4];
-  assign push = staged_valid && !buffer_full;
+  assign push = staged_valid;
   assign pop = res_valid && res_ready;
 
-  for (genvar e = 0; e < 16; e++) begin : g_entry
+  for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_entry
     logic         entry_clk;
     logic [125:0] entry;
 
     kf_clock_gate u_gate (
       .clk(clk),
-      .enable(push && (buffer_write == 4'(e))),
+      .enable(push && (buffer_write == EntryBits'(e))),
       .reset(!rst_n),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
@@ -134,28 +135,55 @@ module kf_result #(
     assign buffer_data[e] = entry;
   end
 
+  // Step the pointers, wrapping at the depth
+  logic [EntryBits-1:0] write_next;
+  logic [EntryBits-1:0] read_next;
+
+  assign write_next = (buffer_write == EntryBits'(RESULT_DEPTH - 1)) ? '0 : buffer_write + 1'b1;
+  assign read_next = (buffer_read == EntryBits'(RESULT_DEPTH - 1)) ? '0 : buffer_read + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_write <= '0;
       buffer_read <= '0;
       buffer_count <= '0;
     end else begin
-      buffer_write <= buffer_write + 4'(push);
-      buffer_read <= buffer_read + 4'(pop);
-      buffer_count <= buffer_count + 5'(push) - 5'(pop);
+      if (push) begin
+        buffer_write <= write_next;
+      end
+      if (pop) begin
+        buffer_read <= read_next;
+      end
+      buffer_count <= buffer_count + (EntryBits + 1)'(push) - (EntryBits + 1)'(pop);
     end
   end
 
   assign res_valid = (buffer_count != '0);
-  assign res_data = buffer_data[buffer_read];
 
-  // Sticky overflow
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error <= 1'b0;
-    end else begin
-      error <= (!err_clear && error) || (staged_valid && buffer_full);
+  // Select the oldest entry
+  // The pointer never passes the depth, but a pointer value beyond it reads zeros, so that the
+  // netlist's read stays equal to the RTL's without an invariant.
+  always_comb begin
+    res_data = '0;
+    for (int e = 0; e < RESULT_DEPTH; e++) begin
+      if (buffer_read == EntryBits'(e)) begin
+        res_data = buffer_data[e];
+      end
     end
   end
+
+  // Count the entries promised to issued last-layer words
+  // A last-layer word issues only while an entry is free for its result, so the buffer never overflows.
+  logic [EntryBits:0] reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + (EntryBits + 1)'(reserve) - (EntryBits + 1)'(pop);
+    end
+  end
+
+  assign room = (reserved != (EntryBits + 1)'(RESULT_DEPTH));
 
 endmodule

@@ -8,6 +8,10 @@ package kf_pkg;
   // issue broadcast and queue input words loaded only when valid
   localparam bit GATED_INPUTS = 1;
 
+  // staging FIFO words and result buffer entries of every engine
+  localparam int STAGE_DEPTH = 32;
+  localparam int RESULT_DEPTH = 24;
+
   localparam int ENGINES = 4;
   localparam int STREAMS = 4;
   localparam int LAYERS = 36;

@@ -188,7 +188,6 @@ module kf_top (
   logic [15:0]  timeout;
   logic [895:0] variance_table;
   logic [15:0]  engine_error;
-  logic         error_clear;
   logic         broadcast_overflow;
   logic [2:0]   dropped_words;
   logic         event_timed_out;
@@ -220,7 +219,6 @@ module kf_top (
     .timeout(timeout),
     .variance_table(variance_table),
     .engine_error(engine_error),
-    .error_clear(error_clear),
     .broadcast_overflow(broadcast_overflow),
     .dropped_words(dropped_words),
     .event_timed_out(event_timed_out),
@@ -483,6 +481,7 @@ module kf_top (
   end
 
   // Engines
+  // Their sticky error bits are cleared in every cycle, so each bit reports the losses of one cycle.
   logic [3:0] engine_error_bits [4];
 
   kf_engine u_engine0 (
@@ -509,7 +508,7 @@ module kf_top (
     .res_valid(engine_res_valid[0]),
     .res_ready(engine_ready[0]),
     .res_data(engine_res_data[125:0]),
-    .err_clear(error_clear),
+    .err_clear(1'b1),
     .error(engine_error_bits[0])
   );
 
@@ -537,7 +536,7 @@ module kf_top (
     .res_valid(engine_res_valid[1]),
     .res_ready(engine_ready[1]),
     .res_data(engine_res_data[251:126]),
-    .err_clear(error_clear),
+    .err_clear(1'b1),
     .error(engine_error_bits[1])
   );
 
@@ -565,7 +564,7 @@ module kf_top (
     .res_valid(engine_res_valid[2]),
     .res_ready(engine_ready[2]),
     .res_data(engine_res_data[377:252]),
-    .err_clear(error_clear),
+    .err_clear(1'b1),
     .error(engine_error_bits[2])
   );
 
@@ -593,7 +592,7 @@ module kf_top (
     .res_valid(engine_res_valid[3]),
     .res_ready(engine_ready[3]),
     .res_data(engine_res_data[503:378]),
-    .err_clear(error_clear),
+    .err_clear(1'b1),
     .error(engine_error_bits[3])
   );
 

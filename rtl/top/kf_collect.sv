@@ -57,52 +57,50 @@ module kf_collect (
 
   logic [3:0] result_tag;
   logic [5:0] result_id;
-  logic [1:0] result_context;
 
   assign result_tag = result_data[125:122];
   assign result_id = result_data[121:116];
-  assign result_context = result_tag[1:0];
 
-  // Event contexts, one for each low tag pair
-  logic [3:0]  active;
-  logic [3:0]  live;
-  logic [3:0]  closed;
-  logic [3:0]  reading;
-  logic [3:0]  context_tag [4];
-  logic [15:0] timer [4];
-  logic [63:0] opened [4];
-  logic [63:0] finished [4];
+  // Event contexts, one for each tag
+  // An event's results share a bank half with the events whose tags have the same two low bits, so
+  // the start of such an event forces the older one out. Sixteen contexts keep every event that has
+  // not begun its readout, because no event waits that long under the input rules.
+  logic [15:0] active;
+  logic [15:0] live;
+  logic [15:0] closed;
+  logic [15:0] reading;
+  logic [15:0] forced;
+  logic [15:0] timer [16];
+  logic [63:0] opened [16];
+  logic [63:0] finished [16];
 
   logic write_result;
 
-  assign write_result = result_valid && active[result_context] && !reading[result_context]
-      && (context_tag[result_context] == result_tag);
+  assign write_result = result_valid && active[result_tag] && !reading[result_tag];
 
   // Start order of the events
-  logic [1:0] order [4];
-  logic [1:0] head;
-  logic [2:0] count;
+  logic [3:0] order [16];
+  logic [3:0] head;
+  logic [4:0] count;
   logic       pop;
 
-  logic [1:0] start_context [2];
-  logic [1:0] push;
-  logic [1:0] push_offset [2];
-  logic [2:0] push_total;
+  logic [3:0] start_tag [2];
+  logic [3:0] push_offset [2];
+  logic [4:0] push_total;
 
   always_comb begin
     push_total = '0;
     for (int p = 0; p < 2; p++) begin
-      start_context[p] = event_tag[4*p +: 2];
-      push[p] = event_start[p] && !active[start_context[p]];
-      push_offset[p] = 2'(push_total);
-      push_total = push_total + 3'(push[p]);
+      start_tag[p] = event_tag[4*p +: 4];
+      push_offset[p] = 4'(push_total);
+      push_total = push_total + 5'(event_start[p]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (push[p]) begin
-        order[2'(head + 2'(count) + push_offset[p])] <= start_context[p];
+      if (event_start[p]) begin
+        order[4'(head + 4'(count) + push_offset[p])] <= start_tag[p];
       end
     end
   end
@@ -112,14 +110,31 @@ module kf_collect (
       head <= '0;
       count <= '0;
     end else begin
-      head <= head + 2'(pop);
-      count <= count + push_total - 3'(pop);
+      head <= head + 4'(pop);
+      count <= count + push_total - 5'(pop);
     end
   end
 
   // Keep the context state
-  logic [1:0] read_context;
+  logic [3:0] read_context;
   logic       read_begin;
+  logic [15:0] starting;
+  logic [15:0] displaced;
+
+  always_comb begin
+    starting = '0;
+    displaced = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 16; c++) begin
+        if (event_start[p] && start_tag[p] == 4'(c)) begin
+          starting[c] = 1'b1;
+        end
+        if (event_start[p] && start_tag[p][1:0] == 2'(c) && start_tag[p] != 4'(c)) begin
+          displaced[c] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -127,12 +142,12 @@ module kf_collect (
       live <= '0;
       closed <= '0;
       reading <= '0;
-      for (int c = 0; c < 4; c++) begin
-        context_tag[c] <= '0;
+      forced <= '0;
+      for (int c = 0; c < 16; c++) begin
         timer[c] <= '0;
       end
     end else begin
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 16; c++) begin
         if (timer[c] != 16'hFFFF) begin
           timer[c] <= timer[c] + 16'd1;
         end
@@ -142,6 +157,9 @@ module kf_collect (
         if (event_start[c % 2]) begin
           live[c] <= 1'b0;
         end
+        if (displaced[c]) begin
+          forced[c] <= 1'b1;
+        end
       end
       if (read_begin) begin
         reading[read_context] <= 1'b1;
@@ -150,35 +168,45 @@ module kf_collect (
         active[read_context] <= 1'b0;
         reading[read_context] <= 1'b0;
       end
-      for (int p = 0; p < 2; p++) begin
-        if (event_start[p]) begin
-          active[start_context[p]] <= 1'b1;
-          live[start_context[p]] <= 1'b1;
-          closed[start_context[p]] <= 1'b0;
-          reading[start_context[p]] <= 1'b0;
-          context_tag[start_context[p]] <= event_tag[4*p +: 4];
-          timer[start_context[p]] <= '0;
+      for (int c = 0; c < 16; c++) begin
+        if (starting[c]) begin
+          active[c] <= 1'b1;
+          live[c] <= 1'b1;
+          closed[c] <= 1'b0;
+          reading[c] <= 1'b0;
+          forced[c] <= 1'b0;
+          timer[c] <= '0;
         end
       end
     end
   end
 
+  // Note each parity's opened mask as it was a cycle ago
+  // The distributor only adds ids to a mask, so a difference means a new id to copy.
+  logic [63:0] source_last [2];
+  logic [1:0]  source_changed;
+
+  for (genvar p = 0; p < 2; p++) begin : g_source
+    always_ff @(posedge clk) begin
+      source_last[p] <= event_opened[64*p +: 64];
+    end
+
+    assign source_changed[p] = event_opened[64*p +: 64] != source_last[p];
+  end
+
   // Opened and finished masks behind a clock gate for each context
-  for (genvar c = 0; c < 4; c++) begin : g_context
+  for (genvar c = 0; c < 16; c++) begin : g_context
     logic        opened_clk;
     logic        finished_clk;
-    logic        starting;
     logic        copying;
     logic        finishing;
     logic [63:0] source;
 
-    assign starting = event_start[c % 2] && (start_context[c % 2] == 2'(c));
     assign source = event_opened[64*(c % 2) +: 64];
     // Skip the cycle in which the parity's next event starts, because the
     // source already holds that event's mask while live is still set.
-    assign copying = starting || (live[c] && !event_start[c % 2] && !reading[c]
-        && source != opened[c]);
-    assign finishing = starting || (write_result && result_context == 2'(c));
+    assign copying = starting[c] || (live[c] && !event_start[c % 2] && !reading[c] && source_changed[c % 2]);
+    assign finishing = starting[c] || (write_result && result_tag == 4'(c));
 
     kf_clock_gate u_opened_gate (
       .clk(clk),
@@ -208,7 +236,7 @@ module kf_collect (
     end
 
     always_ff @(posedge finished_clk) begin
-      if (reset || starting) begin
+      if (reset || starting[c]) begin
         finished_mask <= '0;
       end else begin
         finished_mask[result_id] <= 1'b1;
@@ -228,19 +256,13 @@ module kf_collect (
   end
 
   // Choose the event to read out
-  logic [3:0] complete;
-  logic [3:0] expired;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      complete[c] = closed[c] && ((opened[c] & ~finished[c]) == 64'd0);
-      expired[c] = (timer[c] >= timeout_held);
-    end
-  end
+  logic complete;
+  logic expired;
 
   assign read_context = order[head];
-  assign read_begin = (count != 3'd0) && active[read_context] && !reading[read_context]
-      && (complete[read_context] || expired[read_context]);
+  assign complete = closed[read_context] && ((opened[read_context] & ~finished[read_context]) == 64'd0);
+  assign expired = forced[read_context] || (timer[read_context] >= timeout_held);
+  assign read_begin = (count != 5'd0) && active[read_context] && !reading[read_context] && (complete || expired);
 
   // Walk the opened ids in ascending order
   logic [63:0] remaining;
@@ -259,11 +281,11 @@ module kf_collect (
     end
   end
 
-  assign bank_busy = write_result && (result_context[0] == read_context[0]);
+  assign bank_busy = write_result && (result_tag[0] == read_context[0]);
   assign issue = reading[read_context] && (remaining != 64'd0) && !bank_busy;
   assign last_issue = issue && ((remaining & (remaining - 64'd1)) == 64'd0);
 
-  assign pop = (count != 3'd0) && (!active[read_context]
+  assign pop = (count != 5'd0) && (!active[read_context]
       || (reading[read_context] && remaining == 64'd0));
 
   always_ff @(posedge clk) begin
@@ -286,12 +308,12 @@ module kf_collect (
     logic writing;
     logic reading_bank;
 
-    assign writing = write_result && (result_context[0] == 1'(b));
+    assign writing = write_result && (result_tag[0] == 1'(b));
     assign reading_bank = issue && (read_context[0] == 1'(b));
     assign bank_enable[b] = writing || reading_bank;
     assign bank_write[b] = writing;
     assign bank_address[b] = writing ? {result_tag[1], result_id}
-                                     : {context_tag[read_context][1], issue_id};
+                                     : {read_context[1], issue_id};
 
     kf_result_ram u_ram (
       .clk(clk),
@@ -325,7 +347,7 @@ module kf_collect (
     out_last <= last_issue;
     out_finished <= finished[read_context][issue_id];
     out_bank <= read_context[0];
-    out_tag <= context_tag[read_context];
+    out_tag <= read_context;
     out_id <= issue_id;
   end
 

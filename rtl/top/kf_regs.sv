@@ -30,7 +30,6 @@ module kf_regs (
   output logic [895:0] variance_table,
 
   input  logic [15:0]  engine_error,
-  output logic         error_clear,
   input  logic         broadcast_overflow,
   input  logic [2:0]   dropped_words,
   input  logic         event_timed_out,
@@ -175,28 +174,25 @@ module kf_regs (
     end
   end
 
-  // Catch new engine errors
+  // Sample the engine errors
+  // The engines' sticky bits are cleared every cycle, so each bit is high for one cycle after a loss.
   logic [15:0] engine_error_sample;
-  logic [15:0] engine_error_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_error_sample <= '0;
-      engine_error_last <= '0;
     end else begin
       engine_error_sample <= engine_error;
-      engine_error_last <= engine_error_sample;
     end
   end
 
   // Keep the sticky status
-  // The engines keep their own sticky bits, so every STATUS write also
-  // clears them to let a repeated error rise again.
+  // A loss in the cycle of a clearing write is kept.
   logic [16:0] status;
   logic [16:0] status_new;
   logic [16:0] status_clear;
 
-  assign status_new = {broadcast_overflow, engine_error_sample & ~engine_error_last};
+  assign status_new = {broadcast_overflow, engine_error_sample};
 
   always_comb begin
     status_clear = '0;
@@ -210,10 +206,8 @@ module kf_regs (
   always_ff @(posedge clk) begin
     if (reset) begin
       status <= '0;
-      error_clear <= 1'b0;
     end else begin
       status <= (status & ~status_clear) | status_new;
-      error_clear <= register_write[4];
     end
   end
 
