@@ -5,7 +5,7 @@ import argparse
 import math
 import random
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -483,7 +483,7 @@ def write_case(context, name, config, schedule, text, expect_violations=False, s
         raise RuntimeError(f"{name}: schedule breaks the input rules: {violations[:5]}")
     if expect_violations and not violations:
         raise RuntimeError(f"{name}: schedule was meant to break the input rules")
-    outcome = model.run(config, cycles, timing.lanes, schedule_kept=not violations)
+    outcome = model.run(config, cycles, timing.lanes)
 
     # Wait for the timeout of the last event and its readout
     last_first = max((record["first_cycle"] for record in outcome.event_records), default=0)
@@ -827,56 +827,165 @@ def case_reset_partial(context):
     assert not any(outcome.staging_lost)
 
 
-# Send whole layers back to back in layer 0 order, as fast as the engines issue
-def place_layers(schedule, event, event_index, layers, start, timing):
+# Send whole layers back to back in layer 0 order, as fast as the engines
+# issue, leaving out the words already sent. A layer takes at least the
+# given number of cycles.
+def place_layers(schedule, event, event_index, layers, start, timing, sent=frozenset(), least=0):
     per_cycle = 4 // timing.stretch
-    count = len(event.order)
     cycle = start
     for layer in layers:
-        for rank, cluster in enumerate(event.order):
-            schedule.place(cycle + rank // per_cycle, rank % per_cycle, event.words[cluster][layer], event_index)
-        cycle += (count + per_cycle - 1) // per_cycle
+        words = [event.words[cluster][layer] for cluster in event.order if event.words[cluster][layer] not in sent]
+        for rank, word in enumerate(words):
+            schedule.place(cycle + rank // per_cycle, rank % per_cycle, word, event_index)
+        cycle += max((len(words) + per_cycle - 1) // per_cycle, least)
     return cycle
 
 
-def place_interleaved(schedule, blocks, start, timing):
+def place_interleaved(schedule, blocks, start, timing, sent=frozenset()):
     cycle = start
-    for event, event_index, layer in blocks:
-        cycle = place_layers(schedule, event, event_index, [layer], cycle, timing)
+    for event, event_index, layer, least in blocks:
+        cycle = place_layers(schedule, event, event_index, [layer], cycle, timing, sent, least)
     return cycle
 
 
 # Lose the layer 0 word of every cluster of an event in the staging FIFO of
-# its engine. Each engine in turn gets 19 words of the filler event in five
-# cycles, which brings its FIFO to 15 words, and then one more filler on
-# stream 0 beside the layer 0 word on another stream, which finds no room.
-# The layer 0 words take streams 1 to 3 in turn, so the id table is written
-# from every lane but the first. The fillers of one engine come from its 16
-# clusters in layer order.
-FILL_CYCLES = (4, 4, 4, 4, 3, 1)
-
-
+# its engine. In its turn each engine gets four words of the filler event a
+# cycle until its FIFO holds one word less than its depth, fewer in the last
+# of these cycles, and then one more filler on stream 0 beside the layer 0
+# word on another stream, which finds no room. From empty a 16-word FIFO
+# takes 19 words in five cycles. The layer 0 words take streams 1 to 3 in
+# turn, so the id table is written from every lane but the first. The
+# fillers of one engine come from its 16 clusters in layer order. Returns the
+# cycle after the last turn and the words sent besides the lost ones.
+#
+# A 32-word FIFO takes 41 words from empty, and it drains between two turns
+# of its engine however the turns are laid out, because the four FIFOs pass
+# the four streams' words. The 560 words of an engine's filler clusters then
+# fall short of its 16 turns, so the turns also borrow layers 1 to 8 of the
+# lost event's clusters opened in earlier rounds.
 def place_lost_openers(schedule, filler, filler_index, lost, lost_index, start, timing):
     engines = model.ENGINES
+    depth = model.STAGE_DEPTHS[timing.lanes]
     queues = []
     for engine in range(engines):
         clusters = filler.order[engine::engines]
         queues.append([filler.words[cluster][layer] for layer in range(1, LAYERS) for cluster in clusters])
-    used = [0] * engines
+    plan = plan_lost_openers(queues, lost, start, timing, depth, borrow=False)
+    if plan is None:
+        plan = plan_lost_openers(queues, lost, start, timing, depth, borrow=True)
+    if plan is None:
+        raise RuntimeError(f"too few filler words to fill a staging FIFO of {depth} words in every turn")
+    placements, end = plan
+    sent = set()
+    for cycle, stream, word in placements:
+        if word.tag == lost.tag:
+            schedule.place(cycle, stream, word, lost_index)
+        else:
+            schedule.place(cycle, stream, word, filler_index)
+        if word.layer != 0:
+            sent.add(word)
+    borrowed = sum(word.tag == lost.tag for word in sent)
+    print(f"  {len(sent) - borrowed} filler words and {borrowed} words of the lost event sent in the turns")
+    return end, sent
 
-    # A round refills each FIFO once, spaced so the rings drain as fast as they fill
-    round_cycles = max(len(FILL_CYCLES) * engines, 22 * timing.stretch)
-    rounds = len(lost.order) // engines
-    for round_index in range(rounds):
+
+# Layers of the lost event that a turn may borrow, and how many words of one
+# cluster. Layer 9 would take the cache entry of layer 1, which the clusters
+# opened last still need. Two words of one cluster in a turn keep its
+# updates from piling up in the ring behind a busy slot.
+BORROWED_LAYERS = 8
+BORROWED_PER_TURN = 2
+
+
+# Turns of one round start a round period apart, spaced so the rings drain
+# as fast as they fill. The FIFO levels follow the staging estimate of the
+# model. Returns None when the fillers run out.
+def plan_lost_openers(queues, lost, start, timing, depth, borrow):
+    engines = model.ENGINES
+    used = [0] * engines
+    level = [0] * engines
+    now = start
+    placements = []
+    next_layer = {}
+    last_cycle = {}
+    turn_words = Counter()
+
+    # Step every FIFO through one cycle of arrivals
+    def step(cycle, words):
+        nonlocal now
         for engine in range(engines):
-            cycle = start + round_index * round_cycles + len(FILL_CYCLES) * engine
-            for offset, words in enumerate(FILL_CYCLES):
-                for stream in range(words):
-                    schedule.place(cycle + offset, stream, queues[engine][used[engine]], filler_index)
-                    used[engine] += 1
+            level[engine] = max(level[engine] - (cycle - now), 0)
+        for engine in range(engines):
+            held = level[engine]
+            level[engine] = min(held + words.count(engine), depth) - int(held > 0)
+        now = cycle + 1
+
+    # Borrow the lowest layer of an opened cluster, at most one word of a
+    # cluster in four cycles, as the filler's own words come
+    def take_lost(engine, round_index, cycle):
+        candidates = []
+        for rank, cluster in enumerate(lost.order[engine::engines][:round_index]):
+            layer = next_layer.get(cluster, 1)
+            if (layer <= BORROWED_LAYERS and turn_words[cluster] < BORROWED_PER_TURN
+                    and cycle - last_cycle.get(cluster, -4) >= 4):
+                candidates.append((layer, rank, cluster))
+        if not candidates:
+            return None
+        layer, _, cluster = min(candidates)
+        next_layer[cluster] = layer + 1
+        last_cycle[cluster] = cycle
+        turn_words[cluster] += 1
+        return lost.words[cluster][layer]
+
+    def take(engine, round_index, cycle):
+        if borrow:
+            word = take_lost(engine, round_index, cycle)
+            if word is not None:
+                return word
+        if used[engine] >= len(queues[engine]):
+            return None
+        used[engine] += 1
+        return queues[engine][used[engine] - 1]
+
+    round_cycles = 22 * timing.stretch
+    cycle = start
+    for round_index in range(len(lost.order) // engines):
+        cycle = max(cycle, start + round_index * round_cycles)
+        for engine in range(engines):
+            turn_words.clear()
+
+            # Fill to one word below the depth
+            while True:
+                held = max(level[engine] - (cycle - now), 0)
+                room = depth - 1 - held + int(held > 0)
+                count = min(model.STREAMS, room)
+                if count <= 0:
+                    break
+                words = []
+                for stream in range(count):
+                    word = take(engine, round_index, cycle)
+                    if word is None:
+                        return None
+                    words.append((engine, word))
+                for stream, (owner, word) in enumerate(words):
+                    placements.append((cycle, stream, word))
+                step(cycle, [owner for owner, _ in words])
+                cycle += 1
+                if count < model.STREAMS or held + count - int(held > 0) >= depth - 1:
+                    break
+
+            # One more filler beside the layer 0 word, which is lost
+            word = take(engine, round_index, cycle)
+            if word is None:
+                return None
+            opener_stream = 1 + (round_index + engine) % 3
             opener = lost.words[lost.order[engines * round_index + engine]][0]
-            schedule.place(cycle + len(FILL_CYCLES) - 1, 1 + (round_index + engine) % 3, opener, lost_index)
-    return start + rounds * round_cycles, used[0] // len(filler.order[0::engines])
+            words = {0: (engine, word), opener_stream: (engine, opener)}
+            for stream, (owner, placed) in sorted(words.items()):
+                placements.append((cycle, stream, placed))
+            step(cycle, [owner for owner, _ in words.values()])
+            cycle += 1
+    return placements, max(cycle, start + len(lost.order) // engines * round_cycles)
 
 
 # A core reset in the middle of an event of the tested parity, then an event
@@ -913,15 +1022,21 @@ def reset_slots_case(context, name, seed, parity, primer_tags, closing):
     if tested.tag % 2 != parity:
         raise RuntimeError(f"{name}: the tested event must have parity {parity}")
     cycle = place_layers(schedule, filler, 1, [0], begin + 44, timing)
-    cycle, filled = place_lost_openers(schedule, filler, 1, tested, 2, cycle + 8, timing)
+    cycle, sent = place_lost_openers(schedule, filler, 1, tested, 2, cycle + 8, timing)
 
     # Finish both events, then optionally a third that closes the tested one
+    remaining = [layer for layer in range(1, LAYERS)
+                 if any(filler.words[cluster][layer] not in sent for cluster in filler.order)]
+    # Give each layer of the tested event the cycles of a whole layer, so
+    # that the clusters behind the borrowed layers do not pile up in the
+    # rings behind their own busy slots
+    full_layer = model.CLUSTER_IDS * timing.stretch // 4
     blocks = []
-    for layer in range(1, LAYERS):
-        blocks.append((tested, 2, layer))
-        if filled + layer < LAYERS:
-            blocks.append((filler, 1, filled + layer))
-    cycle = place_interleaved(schedule, blocks, cycle, timing)
+    for index, layer in enumerate(range(1, LAYERS)):
+        blocks.append((tested, 2, layer, full_layer))
+        if index < len(remaining):
+            blocks.append((filler, 1, remaining[index], 0))
+    cycle = place_interleaved(schedule, blocks, cycle, timing, sent)
     if closing:
         third = physics_event(rng, config, tags[2], model.CLUSTER_IDS)
         place_layers(schedule, third, 3, range(LAYERS), cycle, timing)
@@ -929,6 +1044,7 @@ def reset_slots_case(context, name, seed, parity, primer_tags, closing):
     outcome = write_case(context, name, config, schedule,
                          f"core reset during an event of parity {parity}, then every layer 0 word of the next "
                          f"event of that parity lost", expect_violations=True)
+    print(f"  staging FIFO peak {outcome.staging_peak}")
     lost = sum(outcome.coverage[f"staging FIFO full at engine {engine}"] for engine in range(model.ENGINES))
     assert lost == model.CLUSTER_IDS, f"{lost} words lost in the staging FIFOs"
     assert outcome.status == 0x1111 and outcome.dropped == 0 and outcome.timeouts == 0
@@ -1172,14 +1288,31 @@ def case_result_burst(context):
     assert len(outcome.results) == len(burst) and not any(outcome.staging_lost)
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
 
+    # Run engine 0's share with a take every fourth cycle: its last-layer
+    # words wait for result entries, and every result leaves
+    share_rng = random.Random(1516)
+    stimulus = EngineStimulus()
+    start = engine_prelude(stimulus, share_rng)
+    end = engine_share(stimulus, schedule, events, config, start, share_rng)
+    collector_ready(stimulus, start, end + ENGINE_DRAIN)
+    share = model.run_engine(stimulus.cycles(stimulus.end + ENGINE_DRAIN), timing.lanes)
+    taken = [word for cycle, word, lost in share.results if cycle > start and not lost]
+    engine = share.engine
+    print(f"  engine 0: {len(taken)} results, layer 35 words held in {len(engine.held)} cycles, result buffer "
+          f"peak {engine.buffer_peak} and reservations {engine.reserved_peak} of {engine.result_depth}")
+    assert len(taken) == 2 * model.CLUSTER_IDS // model.ENGINES and engine.held
+    assert engine.reserved_peak == engine.result_depth
+
 
 # Events of 53 clusters start every 504 cycles and send each word as soon as
 # its cluster's previous one is a window old, the older event first. Engine
 # 0 takes 14 of every 53 words, one word a cycle over an event period, so a
 # staging FIFO that passes one word a cycle keeps every excess. Events of 37
 # and 38 clusters follow at their own period of 360 cycles, each size after
-# a pause of one event period that lets the previous size drain. Two lanes
-# only, because one lane halves the engine's share of the streams.
+# a pause of one event period that lets the previous size drain. The fill
+# passes the 16 words of a one-lane FIFO and stays inside the 32 of the
+# two-lane one. Two lanes only, because one lane halves the engine's share of
+# the streams.
 SUSTAINED_SIZES = [53] * 40 + [37] * 4 + [38] * 4
 SIZE_PAUSE = TWO_LANE_PERIOD
 
@@ -1201,9 +1334,9 @@ def case_sustained(context):
     full = SUSTAINED_SIZES.count(53) - 1
     print(f"  events {min(gaps)} to {max(gaps)} cycles apart, {sum(gaps[:full]) / full:.1f} on average between "
           "the events of 53 clusters")
-    print(f"  a staging FIFO of {model.STAGING_DEPTH} words passing one word a cycle would lose "
-          f"{outcome.staging_lost} words by engine")
-    assert outcome.staging_lost[0] > 0
+    depth = model.STAGE_DEPTHS[timing.lanes]
+    print(f"  staging FIFO peak {outcome.staging_peak} words by engine, {depth} words deep")
+    assert model.STAGE_DEPTHS[1] < outcome.staging_peak[0] <= depth and not any(outcome.staging_lost)
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
     assert outcome.events == len(events)
 
@@ -1295,7 +1428,7 @@ def check_case(folder, name, timing, check):
                                       else None for stream in range(model.STREAMS)))
               for value in stimulus]
     violations = check_rules(schedule, timing)
-    outcome = model.run(config, cycles, timing.lanes, schedule_kept=not violations)
+    outcome = model.run(config, cycles, timing.lanes)
 
     # File shape
     check(f"{name}: eight meta words", len(meta) == 8)
@@ -1594,8 +1727,10 @@ def write_engine_case(context, name, stimulus, text, event_cycles=0, expect_erro
           f"{len(outcome.discarded)} taken out by a reset, res_ready low in "
           f"{len(stimulus.not_ready)} cycles")
     print(f"  words lost in the staging FIFO {len(engine.lost)}, dropped at a full ring {len(engine.dropped)}, "
-          f"issued without their layer {len(engine.expired)}, results lost at a full buffer {len(engine.overflowed)}")
-    print(f"  peaks: staging FIFO {engine.staging_peak}, rings {engine.ring_peak}, result buffer {engine.buffer_peak}")
+          f"issued without their layer {len(engine.expired)}, last-layer words held for a result entry in "
+          f"{len(engine.held)} cycles")
+    print(f"  peaks: staging FIFO {engine.staging_peak} of {engine.stage_depth}, rings {engine.ring_peak}, "
+          f"result buffer {engine.buffer_peak} and reservations {engine.reserved_peak} of {engine.result_depth}")
     print(f"  error bits seen {sorted({error for error in errors})}")
     for key in sorted(engine.coverage):
         print(f"    {key}: {engine.coverage[key]}")
@@ -1818,6 +1953,13 @@ def deepest_ring_fill(timing, config, tag):
         count += 1
 
 
+# Words of a burst at four a cycle from an empty staging FIFO whose last
+# word alone finds no room. The free count is taken before the cycle's move
+# to the queue, so the FIFO gains three words a cycle after the first.
+def burst_words(depth):
+    return depth + (depth - 2) // 3
+
+
 def case_engine_depths(context):
     timing = context.timing
     rng = random.Random(8303)
@@ -1829,40 +1971,47 @@ def case_engine_depths(context):
         cycle = broadcast_layers(stimulus, config, tag, (0, LAYERS - 1), cycle)
     notes = []
 
-    # Staging FIFO at its depth: four words in each of four cycles at an
-    # empty queue, then four more later
-    ids = rng.sample(range(model.CLUSTER_IDS), 20)
-    slots = [(tags[k % 2], k) for k in range(20)]
-    for rank in range(16):
+    # Staging FIFO at its depth: four words a cycle at an empty queue, as
+    # many as the FIFO holds, then the rest one a cycle later
+    depth = model.STAGE_DEPTHS[timing.lanes]
+    count = burst_words(depth)
+    ids = rng.sample(range(model.CLUSTER_IDS), count)
+    slots = [(tags[k % 2], k if count <= model.ENGINE_SLOTS else k // 2) for k in range(count)]
+    for rank in range(depth):
         tag, slot = slots[rank]
         stimulus.put(cycle + rank // 4, rank % 4, measured_word(rng, 0, slot, tag, ids[rank]))
-    for rank in range(16, 20):
+    for rank in range(depth, count):
         tag, slot = slots[rank]
         stimulus.put(cycle + 30 + rank, 0, measured_word(rng, 0, slot, tag, ids[rank]))
     cycle += 120
 
-    # One cycle more: five cycles of four layer 35 words lose the last word,
-    # which sets bit 0; err_clear clears it, and the lost word comes again
+    # One word more: four layer 35 words a cycle lose the last word, which
+    # sets bit 0; err_clear clears it, and the lost word comes again
     burst = cycle
-    for rank in range(20):
+    for rank in range(count):
         tag, slot = slots[rank]
         stimulus.put(burst + rank // 4, rank % 4, measured_word(rng, LAYERS - 1, slot, tag, ids[rank]))
     stimulus.clears.add(burst + 60)
-    tag, slot = slots[19]
-    stimulus.put(burst + 80, 2, measured_word(rng, LAYERS - 1, slot, tag, ids[19]))
-    notes.append(("staging FIFO overflow", burst + 5))
+    tag, slot = slots[count - 1]
+    stimulus.put(burst + 80, 2, measured_word(rng, LAYERS - 1, slot, tag, ids[count - 1]))
+    notes.append(("staging FIFO overflow", burst + (count - 1) // 4 + 1))
     cycle = burst + 200
 
-    # A new overflow in the cycle of a clearing err_clear is kept
-    ids = rng.sample(range(model.CLUSTER_IDS), 20)
-    cycle = broadcast_layers(stimulus, config, tags[2], (0, LAYERS - 1), cycle)
-    for rank in range(20):
-        stimulus.put(cycle + rank, rank % 4, measured_word(rng, 0, rank, tags[2], ids[rank]))
+    # A new overflow in the cycle of a clearing err_clear is kept. Two lanes
+    # need more slots than one tag has, so a second tag takes half of them.
+    ids = rng.sample(range(model.CLUSTER_IDS), count)
+    slots = [(tags[2], k) if count <= model.ENGINE_SLOTS else (tags[2 + k % 2], k // 2) for k in range(count)]
+    for tag in sorted({tag for tag, _ in slots}):
+        cycle = broadcast_layers(stimulus, config, tag, (0, LAYERS - 1), cycle)
+    for rank in range(count):
+        tag, slot = slots[rank]
+        stimulus.put(cycle + rank, rank % 4, measured_word(rng, 0, slot, tag, ids[rank]))
     burst = cycle + 80
-    for rank in range(20):
-        stimulus.put(burst + rank // 4, rank % 4, measured_word(rng, LAYERS - 1, rank, tags[2], ids[rank]))
-    stimulus.clears.add(burst + 5)
-    notes.append(("staging FIFO overflow kept over err_clear", burst + 5))
+    for rank in range(count):
+        tag, slot = slots[rank]
+        stimulus.put(burst + rank // 4, rank % 4, measured_word(rng, LAYERS - 1, slot, tag, ids[rank]))
+    stimulus.clears.add(burst + (count - 1) // 4 + 1)
+    notes.append(("staging FIFO overflow kept over err_clear", burst + (count - 1) // 4 + 1))
     cycle = burst + 200
 
     # A ring at its depth, then one word beyond it on the other ring while
@@ -1926,9 +2075,13 @@ def case_engine_depths(context):
     stimulus.put(cycle, 1, measured_word(rng, LAYERS - 1, 27, walk, ids[8]))
     cycle += 100
 
-    # Result buffer: 16 results with res_ready low fit, 18 lose two and set
-    # bit 3; err_clear then clears every bit at once
-    for count, low in ((16, 180), (18, 180)):
+    # Result buffer: as many results as it has entries wait with res_ready
+    # low, and with two more the last two layer 35 words wait at the head
+    # until results leave, so none is lost; err_clear then clears every bit
+    # at once
+    depth = model.RESULT_DEPTHS[timing.lanes]
+    buffer_start = cycle
+    for count, low in ((depth, 180), (depth + 2, 180)):
         ids = rng.sample(range(model.CLUSTER_IDS), count)
         tag = tags[count % 4 // 2]
         cycle = broadcast_layers(stimulus, config, tag, (0, LAYERS - 1), cycle) + 4
@@ -1943,7 +2096,12 @@ def case_engine_depths(context):
                                 expect_errors=True)
     engine = outcome.engine
     print(f"  deepest ring fill {deepest} words, {notes}")
-    assert len(engine.lost) == 2 and len(engine.dropped) >= 1 and len(engine.overflowed) == 2
+    held = [cycle for cycle in engine.held if cycle >= buffer_start]
+    taken = [cycle for cycle, _, lost in outcome.results if cycle >= buffer_start and not lost]
+    print(f"  result buffer: {len(taken)} results taken, layer 35 words held in {len(held)} cycles from "
+          f"{held[0] if held else None} to {held[-1] if held else None}")
+    assert len(engine.lost) == 2 and len(engine.dropped) >= 1
+    assert held and len(taken) == 2 * depth + 2 and engine.buffer_peak == depth
     assert len(engine.expired) == 1 and engine.ring_peak[0] == model.RING_DEPTH
     assert engine.coverage["innovation clamped high"] and engine.coverage["innovation clamped low"]
 
@@ -2105,10 +2263,10 @@ def event_broadcasts(config, tags):
 
 
 # Hold res_ready low in stretches and let it flicker in between, keeping
-# the result buffer at most full: it reaches 16 words, and a result never
+# the result buffer at most full: it reaches its depth, and a result never
 # meets a full buffer. Results are staged in cycles that res_ready does not
 # move, so they come from a run with res_ready high.
-def ready_pattern(stimulus, rng, staged, first, last):
+def ready_pattern(stimulus, rng, staged, first, last, depth):
     count = 0
     cycle = first
     wanted = {}
@@ -2126,14 +2284,20 @@ def ready_pattern(stimulus, rng, staged, first, last):
         ready = wanted.get(cycle, True)
         push = cycle in staged
         after = count + int(push) - int(ready and count > 0)
-        if cycle + 1 in staged and after >= model.RESULT_DEPTH:
+        if cycle + 1 in staged and after >= depth:
             ready = True
             after = count + int(push) - 1
         if not ready:
             stimulus.not_ready.add(cycle)
         count = after
-        full += count == model.RESULT_DEPTH
+        full += count == depth
     return full
+
+
+# Cycles between the two events and the short clusters. With two lanes a low
+# stretch can hold the events' last-layer words for result entries until
+# the short clusters' broadcasts take their cache entries.
+READY_GAP = {1: 0, 2: 80}
 
 
 # Two events of both parities finish together, so the results of both rings
@@ -2150,7 +2314,7 @@ def case_engine_ready(context):
     broadcasts = event_broadcasts(config, next_tags(2, 6))
     layer_period = 75 * timing.stretch
     place_events(stimulus, rng, events, broadcasts, [start, start + 1], layer_period)
-    cycle = start + LAYERS * layer_period
+    cycle = start + LAYERS * layer_period + READY_GAP[timing.lanes]
 
     # Short clusters of all four tag values, opened four a cycle, each slot
     # from every lane in turn: every id table entry is written from each lane
@@ -2165,11 +2329,12 @@ def case_engine_ready(context):
     # Stage cycles with res_ready high, then the pattern around them
     probe = model.run_engine(stimulus.cycles(stimulus.end + ENGINE_DRAIN), timing.lanes)
     staged = {cycle - 1 for cycle, _, _ in probe.results}
-    full = ready_pattern(stimulus, rng, staged, start, stimulus.end + 60)
+    depth = model.RESULT_DEPTHS[timing.lanes]
+    full = ready_pattern(stimulus, rng, staged, start, stimulus.end + 60, depth)
     outcome = write_engine_case(context, "engine_ready", stimulus,
                                 "res_ready held low in stretches and flickering, the result buffer up to full")
     assert [word for _, word, _ in outcome.results] == [word for _, word, _ in probe.results]
-    assert outcome.engine.buffer_peak == model.RESULT_DEPTH and not outcome.engine.overflowed
+    assert outcome.engine.buffer_peak == depth
     print(f"  result buffer full in {full} cycles")
 
 
@@ -2189,7 +2354,9 @@ def around_reset(stimulus, rng, words, reset, broadcast):
 # events' layer 35, to the reset that meets a full loop. Two lanes issue the
 # words twice as fast, so their loop empties sooner.
 LOADED_RESET_A = {1: 72, 2: 48}
+READY_LOW_A = {1: 12, 2: 6}
 LOADED_RESET_B = {1: 41, 2: 37}
+READY_LOW_B = {1: 12, 2: 7}
 
 
 # Resets of one cycle, each in mid-traffic:
@@ -2227,7 +2394,7 @@ def case_engine_reset(context):
         group = rank // 4
         stimulus.put(burst + group + 6 * (group // 5), rank % 4, lane_word(cluster, LAYERS - 1, tag, rng))
     reset_a = burst + LOADED_RESET_A[timing.lanes]
-    stimulus.not_ready.update(range(burst + 30, reset_a + 1))
+    stimulus.not_ready.update(range(reset_a - READY_LOW_A[timing.lanes], reset_a + 1))
     stimulus.reset(reset_a)
     around_reset(stimulus, rng, words, reset_a, broadcasts[tags[0], 3])
 
@@ -2254,11 +2421,14 @@ def case_engine_reset(context):
         cycle = base + 30
 
     # New ids from layer 0 words lost in a full staging FIFO, which fillers
-    # without a measurement keep full
+    # without a measurement keep full. Four words a cycle gain three a
+    # cycle after the first, so the fill takes one cycle more than a third
+    # of the depth beyond four.
     flood = cycle + 40
+    fill = -(-(model.STAGE_DEPTHS[timing.lanes] - 4) // 3) + 1
     for tag in tags[:2]:
         stimulus.broadcast(flood - 10 + (tag & 1), after[tag, 9])
-    for offset in range(5):
+    for offset in range(fill):
         for lane in range(4):
             tag = tags[lane % 2]
             stimulus.put(flood + offset, lane, model.LaneWord(
@@ -2267,7 +2437,7 @@ def case_engine_reset(context):
     rng.shuffle(openers)
     new_ids = {}
     for rank, (tag, cluster) in enumerate(openers):
-        cycle = flood + 5 + rank // 3
+        cycle = flood + fill + rank // 3
         new_ids[tag, cluster.slot] = rng.randrange(model.CLUSTER_IDS)
         data = measurement_word(cluster.measurements[0], 0, cluster.slot, tag)
         stimulus.put(cycle, 1 + rank % 3, model.LaneWord(data, new_ids[tag, cluster.slot], tag >> 2))
@@ -2292,7 +2462,7 @@ def case_engine_reset(context):
     short_period = 40 * timing.stretch
     place_events(stimulus, rng, second, broadcasts, [cycle, cycle + 1], short_period)
     reset_b = cycle + (LAYERS - 1) * short_period + LOADED_RESET_B[timing.lanes]
-    stimulus.not_ready.update(range(reset_b - 12, reset_b - 2))
+    stimulus.not_ready.update(range(reset_b - READY_LOW_B[timing.lanes], reset_b - 2))
     stimulus.reset(reset_b)
     around_reset(stimulus, rng, [(tag, cluster) for tag, clusters in second for cluster in clusters], reset_b,
                  broadcasts[tags[3], 0])

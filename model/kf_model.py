@@ -8,8 +8,11 @@ ENGINES = 4
 STREAMS = 4
 CLUSTER_IDS = 64
 TAGS = 16
-STAGING_DEPTH = 16
 LANES = 1
+
+# Staging FIFO words and result buffer entries of every engine, by update lanes
+STAGE_DEPTHS = {1: 16, 2: 32}
+RESULT_DEPTHS = {1: 16, 2: 24}
 
 SEED_TABLE = tuple((1 << 31) // (32768 + 512 * index + 256) for index in range(64))
 
@@ -394,14 +397,14 @@ class Outcome:
     last_reset_end: int
 
 
-# The staging estimate is a FIFO of 16 words that passes one word a cycle to
-# the queue. An input that keeps the input schedule loses no word, so the
-# estimate sets STATUS only when schedule_kept is false.
+# The staging estimate is a FIFO of the build's depth that passes one word a
+# cycle to the queue. A word that it loses sets STATUS, but its update stays
+# in the fit, so a case that loses words must give them no measurement.
 class TopModel:
-    def __init__(self, config, lanes=LANES, schedule_kept=False):
+    def __init__(self, config, lanes=LANES):
         self.config = config
         self.lanes = lanes
-        self.schedule_kept = schedule_kept
+        self.stage_depth = STAGE_DEPTHS[lanes]
         self.params = [config.params(layer) for layer in range(LAYERS)]
         self.coverage = Counter()
         self.last_reset_end = 0
@@ -525,12 +528,11 @@ class TopModel:
         for engine in range(ENGINES):
             held = self.staging[engine]
             level = held + arrivals[engine]
-            if level > STAGING_DEPTH:
-                if not self.schedule_kept:
-                    self.status |= 1 << (4 * engine)
-                self.staging_lost[engine] += level - STAGING_DEPTH
-                self.coverage[f"staging FIFO full at engine {engine}"] += level - STAGING_DEPTH
-                level = STAGING_DEPTH
+            if level > self.stage_depth:
+                self.status |= 1 << (4 * engine)
+                self.staging_lost[engine] += level - self.stage_depth
+                self.coverage[f"staging FIFO full at engine {engine}"] += level - self.stage_depth
+                level = self.stage_depth
             self.staging_peak[engine] = max(self.staging_peak[engine], level)
             self.staging[engine] = level - 1 if held else level
 
@@ -542,12 +544,15 @@ class TopModel:
             self.backlog[engine] = max(level - self.lanes, 0)
 
     # An event leaves once complete, at its timeout, or at the latest when
-    # the fourth event after it starts, whichever comes first
+    # the next event whose tag has the same two low bits starts, whichever
+    # comes first. With consecutive tags that is the fourth event after it.
     def deadline(self, index):
         event = self.events[index]
         latest = event.first_cycle + self.config.timeout
-        if index + 4 < len(self.events):
-            latest = min(latest, self.events[index + 4].first_cycle)
+        for later in self.events[index + 1:]:
+            if later.tag & 3 == event.tag & 3:
+                latest = min(latest, later.first_cycle)
+                break
         return latest
 
     def finish(self):
@@ -594,8 +599,8 @@ class TopModel:
         )
 
 
-def run(config, cycles, lanes=LANES, schedule_kept=False):
-    top = TopModel(config, lanes, schedule_kept)
+def run(config, cycles, lanes=LANES):
+    top = TopModel(config, lanes)
     for index, cycle in enumerate(cycles):
         top.cycle(index, cycle)
     return top.finish()
@@ -606,15 +611,14 @@ def run(config, cycles, lanes=LANES, schedule_kept=False):
 # One kf_engine at its ports, cycle by cycle: an input register, the staging
 # FIFO, one ring of 64 words for each event parity with two head words each,
 # the issue stage with its busy bits and parameter cache, the 15-cycle loop
-# and the result buffer. A model cycle is one clock cycle. Its inputs are
-# those driven during the cycle, its outputs those seen before its closing
-# edge.
+# and the result buffer with its reservations. A model cycle is one clock
+# cycle. Its inputs are those driven during the cycle, its outputs those seen
+# before its closing edge.
 
 ENGINE_SLOTS = 32
 RING_DEPTH = 64
 CACHE_ENTRIES = 16
 CACHE_WAIT = 64
-RESULT_DEPTH = 16
 LOOP_EDGES = 15
 LAST_LAYER = LAYERS - 1
 ENGINE_RESULT_MASK = (1 << 126) - 1
@@ -700,17 +704,20 @@ class EngineModel:
         if lanes not in (1, 2):
             raise ValueError(f"{lanes} lanes")
         self.lanes = lanes
+        self.stage_depth = STAGE_DEPTHS[lanes]
+        self.result_depth = RESULT_DEPTHS[lanes]
         self.coverage = Counter()
         self.lost = []
         self.dropped = []
         self.expired = []
-        self.overflowed = []
+        self.held = []
         self.discarded = []
         self.reset_loads = []
         self.read_gaps = Counter()
         self.ring_peak = [0, 0]
         self.staging_peak = 0
         self.buffer_peak = 0
+        self.reserved_peak = 0
         self.started = False
 
         # Storage without a reset: the id table, the regfiles and the data
@@ -757,12 +764,13 @@ class EngineModel:
         self.status = [SlotStatus()] * 64
         self.staged_valid = False
         self.buffer = []
+        self.reserved = 0
         self.queue_error = 0
         self.cache_error = False
-        self.result_error = False
 
+    # Bit 3, once the result buffer overflow, reads 0
     def error(self):
-        return int(self.result_error) << 3 | int(self.cache_error) << 2 | self.queue_error
+        return int(self.cache_error) << 2 | self.queue_error
 
     def ring_count(self, ring):
         return (self.ring_write[ring] - self.ring_read[ring]) & 127
@@ -849,7 +857,7 @@ class EngineModel:
         pop = res_valid and cycle.res_ready
 
         # Staging FIFO: the valid lanes in lane order, as far as there is room
-        free = STAGING_DEPTH - len(self.stage)
+        free = self.stage_depth - len(self.stage)
         accepted = []
         lost = False
         rank = 0
@@ -880,9 +888,14 @@ class EngineModel:
             if read_address in self.last_read:
                 self.read_gaps[index - self.last_read[read_address]] += 1
             self.last_read[read_address] = index
+        # A last-layer word also needs a result entry that no issued
+        # last-layer word has reserved
+        room = self.reserved != self.result_depth
         hit = [False] * 4
         ready = [False] * 4
         waiting = [False] * 4
+        last_layer = [False] * 4
+        held = False
         for h in range(4):
             if not self.head_valid[h]:
                 continue
@@ -896,7 +909,11 @@ class EngineModel:
             behind_same = h % 2 == 1 and self.head_valid[h ^ 1] and (self.head_data[h ^ 1] >> 56) & 31 == slot
             waiting[h] = not hit[h]
             expired = self.head_wait[h] >= CACHE_WAIT
-            ready[h] = not slot_busy and (hit[h] or expired) and not behind_same
+            last_layer[h] = layer == LAST_LAYER
+            ready[h] = not slot_busy and (hit[h] or expired) and not behind_same and (not last_layer[h] or room)
+            if last_layer[h] and not room and not slot_busy and (hit[h] or expired) and not behind_same:
+                held = True
+                self.coverage["last-layer word waits for a result entry"] += 1
             if slot_busy and (hit[h] or expired):
                 self.coverage["head word waits for its slot"] += 1
             if not hit[h]:
@@ -920,6 +937,9 @@ class EngineModel:
             if not hit[pick]:
                 self.expired.append((index, self.head_data[pick]))
         cache_miss = issue_any and not hit[pick]
+        reserve = issue_any and last_layer[pick]
+        if held:
+            self.held.append(index)
 
         # Refill the head words from the rings
         want = [False, False]
@@ -992,11 +1012,10 @@ class EngineModel:
                 finish = True
                 word = self.result_word(status_new, back)
 
-        # Result buffer
-        full = len(self.buffer) >= RESULT_DEPTH
-        push = self.staged_valid and not full
-        if self.staged_valid and full:
-            self.overflowed.append((index, self.staged_word))
+        # Result buffer, which the reservations keep from overflowing
+        push = self.staged_valid
+        if push and len(self.buffer) >= self.result_depth:
+            raise RuntimeError(f"cycle {index}: a result meets a full buffer with {self.reserved} entries reserved")
 
         # The closing edge. Every value below is formed from the state before
         # the edge, then all of them are taken at once.
@@ -1048,7 +1067,7 @@ class EngineModel:
             next_buffer.append(self.staged_word)
         next_queue_error = (0 if cycle.err_clear else self.queue_error) | int(ring_overflow) << 1 | int(lost)
         next_cache_error = (self.cache_error and not cycle.err_clear) or cache_miss
-        next_result_error = (self.result_error and not cycle.err_clear) or (self.staged_valid and full)
+        next_reserved = self.reserved + int(reserve) - int(pop)
 
         # Storage without a reset
         if queue_write:
@@ -1098,11 +1117,13 @@ class EngineModel:
             self.status[back.address] = status_new
         self.staged_valid = finish
         self.buffer = next_buffer
-        self.queue_error, self.cache_error, self.result_error = next_queue_error, next_cache_error, next_result_error
+        self.reserved = next_reserved
+        self.queue_error, self.cache_error = next_queue_error, next_cache_error
 
         # Depths seen
         self.staging_peak = max(self.staging_peak, len(self.stage))
         self.buffer_peak = max(self.buffer_peak, len(self.buffer))
+        self.reserved_peak = max(self.reserved_peak, self.reserved)
         for ring in range(2):
             self.ring_peak[ring] = max(self.ring_peak[ring], self.ring_count(ring))
         return output

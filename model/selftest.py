@@ -254,16 +254,22 @@ expect("both clusters end before that", [model.decode_result(word).missing for w
        [False, False])
 
 # Clusters 0 and 4 both go to engine 0, whose staging estimate then gains a
-# word a cycle and overflows. STATUS shows it unless the schedule is kept.
+# word a cycle: 37 words in all, of which 16 words lose 21 and 32 lose 5
 burst = [cycle(primer), cycle(*[InputWord(4, cluster, 0, 1, 0, 0) for cluster in range(4)]),
          cycle(*[InputWord(4, cluster, 0, 1, 0, 0) for cluster in range(4, 8)])]
 burst += [cycle(InputWord(4, 0, layer, 1, 0, 0), InputWord(4, 4, layer, 1, 0, 0)) for layer in range(1, model.LAYERS)]
-kept = model.run(config, burst, schedule_kept=True)
-broken = model.run(config, burst)
-expect("staging estimate loses words of engine 0 alone", [lost > 0 for lost in broken.staging_lost],
-       [True, False, False, False])
-expect("STATUS of a broken schedule and of a kept one", (broken.status, kept.status), (0x1, 0x0))
-expect("a kept schedule changes no result", kept.results, broken.results)
+one = model.run(config, burst)
+two = model.run(config, burst, lanes=2)
+expect("staging estimate loses words of engine 0 alone, one and two lanes", (one.staging_lost, two.staging_lost),
+       ([21, 0, 0, 0], [5, 0, 0, 0]))
+expect("STATUS with one and two lanes", (one.status, two.status), (0x1, 0x1))
+
+# Two events of tags 4 and 8 share the low tag bits, so tag 4 leaves when
+# tag 8 starts although tags 5 to 7 are left out
+jump = [cycle(primer), cycle(InputWord(4, 1, 0, 1, 0, 0))]
+jump += [model.Cycle() for _ in range(20)] + [cycle(InputWord(8, 1, 0, 1, 0, 0))]
+jumped = model.run(replace(config, timeout=5000), jump)
+expect("latest readout at the next event with the same low tag bits", jumped.event_records[0]["deadline"], 22)
 
 
 # Engine at its ports
@@ -349,16 +355,26 @@ expect("a word without its layer issues after its wait", len(outcome.engine.expi
 first = next(index for index, output in enumerate(outcome.outputs) if output is not None and output[2] & 4)
 expect("cache error after 64 cycles at the head", first - 10 > 64, True)
 
-# Result buffer: 16 results wait with res_ready low, the 17th is lost and sets bit 3
-for count, lost in ((16, 0), (17, 1)):
-    events = [(1, {"broadcast": engine_broadcast(4, 0)}), (2, {"broadcast": engine_broadcast(4, model.LAYERS - 1)})]
-    for slot in range(count):
-        events.append((10 + slot, {"words": (engine_word(0, slot, 4), None, None, None)}))
-        events.append((80 + slot, {"words": (engine_word(model.LAYERS - 1, slot, 4), None, None, None)}))
-    events += [(cycle, {"res_ready": False}) for cycle in range(1, 200)]
-    outcome = engine_run(events, 400)
-    expect(f"{count} results with res_ready low", (len(outcome.results), len(outcome.engine.overflowed)),
-           (count - lost, lost))
+# Result buffer: as many results as it has entries wait with res_ready low,
+# and one more layer 35 word waits at the head until a result leaves. No
+# result is lost, and bit 3 stays 0.
+for lanes in (1, 2):
+    depth = model.RESULT_DEPTHS[lanes]
+    for count in (depth, depth + 1):
+        events = [(1, {"broadcast": engine_broadcast(4, 0)}),
+                  (2, {"broadcast": engine_broadcast(4, model.LAYERS - 1)})]
+        for slot in range(count):
+            events.append((10 + slot, {"words": (engine_word(0, slot, 4), None, None, None)}))
+            events.append((80 + slot, {"words": (engine_word(model.LAYERS - 1, slot, 4), None, None, None)}))
+        events += [(cycle, {"res_ready": False}) for cycle in range(1, 200)]
+        outcome = engine_run(events, 400, lanes)
+        waited = [index for index in outcome.engine.held if index < 200]
+        expect(f"{lanes} lane(s), {count} results with res_ready low: taken, held from before the rise, bit 3",
+               (len(outcome.results), bool(waited), any(output[2] & 8 for output in outcome.outputs[1:])),
+               (count, count > depth, False))
+        if count > depth:
+            expect(f"{lanes} lane(s): the held word issues after the first take at cycle 200",
+                   outcome.engine.held[-1], 200)
 
 # err_clear clears the sticky bits, but not a new error of the same cycle
 events = [(1, {"broadcast": engine_broadcast(4, 7)})]
@@ -378,7 +394,8 @@ for cycle in range(5):
 events += [(cycle, {"res_ready": False}) for cycle in range(1, 200)]
 events.append((150, {"reset": True}))
 outcome = engine_run(events, 300)
-expect("results taken out by the reset", (len(outcome.discarded), outcome.outputs[150][2]), (16, 9))
+expect("results taken out by the reset, staging overflow alone", (len(outcome.discarded), outcome.outputs[150][2]),
+       (16, 1))
 expect("nothing valid after a reset", {output[:1] + output[2:] for output in outcome.outputs[151:]}, {(False, 0)})
 
 

@@ -1001,7 +1001,9 @@ module kf_tb;
     monitor_mode = IGNORE;
 
     // Break the input schedule with four words a cycle for engine 0, so its
-    // staging FIFO overflows and STATUS can be cleared bit by bit.
+    // staging FIFO overflows and STATUS can be cleared bit by bit. The burst
+    // lasts half as many cycles as the FIFO has words, so it gains half as
+    // many words again as it holds.
     $display("sticky errors");
     for (int c = 0; c < 4; c++) begin
       logic [3:0][79:0] data;
@@ -1009,7 +1011,7 @@ module kf_tb;
         data[s] = input_word(2, 4 * c + s, 0, 100, 0, 0);
       drive_cycle(4'hF, data);
     end
-    for (int layer = 1; layer <= 8; layer++) begin
+    for (int layer = 1; layer <= kf_pkg::STAGE_DEPTH / 2; layer++) begin
       logic [3:0][79:0] data;
       for (int s = 0; s < 4; s++)
         data[s] = input_word(2, 4 * s, layer, 100, 0, 0);
@@ -1175,6 +1177,8 @@ module kf_tb;
 
   // Fill the staging FIFO of each engine with a burst of four words a cycle,
   // so that the layer 0 word of a new cluster that comes next is lost there.
+  // The burst takes a quarter of the FIFO depth of the engine's clusters
+  // layer by layer, so it stays within the eight layers of the cache.
   // The distributor has opened that cluster on a slot untouched since the
   // reset, so its later layers must start from a clear status: 35 measured
   // layers and no start beyond the last layer. The event has 64 clusters, so
@@ -1188,6 +1192,8 @@ module kf_tb;
     int id;
     int expected_engine;
     int expected_count;
+    int filled;
+    int clusters;
 
     watchdog_cycles = cycle + 60000;
     reset_both(40);
@@ -1200,34 +1206,45 @@ module kf_tb;
     // primer event, discarded after the reset
     send_word(0, input_word(0, 0, 0, 300, 0, 0));
     idle_cycles(20);
+    clusters = kf_pkg::STAGE_DEPTH / 4;
 
-    // open clusters 0 to 15, cluster c on engine c % 4 at slot c / 4
-    for (int c = 0; c < 4; c++) begin
+    // open the burst's clusters, cluster c on engine c % 4 at slot c / 4
+    for (int c = 0; c < kf_pkg::STAGE_DEPTH / 4; c++) begin
       for (int s = 0; s < 4; s++)
         data[s] = lost_word(4 * c + s, 0);
       drive_cycle(4'hF, data);
     end
     idle_cycles(30);
 
-    // Burst each engine, then lose the layer 0 word of cluster 16 + e. The
-    // free count is taken before the cycle's move to the queue, so the FIFO
-    // stands at 4, 7, 10, 13 and 15 words and then has room for one word,
-    // layer 5 of cluster e + 12 on the first lane.
+    // Burst each engine, then lose the layer 0 word of the next cluster. The
+    // free count is taken before the cycle's move to the queue, so a 16-word
+    // FIFO stands at 4, 7, 10, 13 and 15 words and then has room for one
+    // word, the next of the burst on the first lane. A 32-word FIFO takes ten
+    // cycles of four words to reach 31.
     for (int e = 0; e < 4; e++) begin
-      for (int layer = 1; layer <= 5; layer++) begin
+      int held;
+      int count;
+      held = 0;
+      filled = 0;
+      while (held < kf_pkg::STAGE_DEPTH - 1) begin
+        count = (kf_pkg::STAGE_DEPTH - 1 - held + (held > 0 ? 1 : 0)) < 4
+            ? kf_pkg::STAGE_DEPTH - 1 - held + (held > 0 ? 1 : 0) : 4;
         for (int s = 0; s < 4; s++)
-          data[s] = lost_word(4 * s + e, layer);
-        drive_cycle(layer < 5 ? 4'hF : 4'h7, data);
+          data[s] = lost_word(4 * ((filled + s) % clusters) + e, 1 + (filled + s) / clusters);
+        drive_cycle(4'((1 << count) - 1), data);
+        held = held + count - (held > 0 ? 1 : 0);
+        filled += count;
       end
-      data[0] = lost_word(e + 12, 5);
-      data[1] = lost_word(16 + e, 0);
+      data[0] = lost_word(4 * (filled % clusters) + e, 1 + filled / clusters);
+      data[1] = lost_word(kf_pkg::STAGE_DEPTH + e, 0);
       drive_cycle(4'h3, data);
+      filled++;
       idle_cycles(60);
     end
     $display("four bursts sent at cycle %0d", cycle);
 
-    // open clusters 20 to 63, so that every engine reaches slot 15
-    for (int c = 20; c < 64; c += 4) begin
+    // open the other clusters, so that every engine reaches slot 15
+    for (int c = kf_pkg::STAGE_DEPTH + 4; c < 64; c += 4) begin
       for (int s = 0; s < 4; s++)
         data[s] = lost_word(c + s, 0);
       drive_cycle(4'hF, data);
@@ -1236,12 +1253,12 @@ module kf_tb;
     // remaining layers at four words a cycle, one layer every 40 cycles
     for (int layer = 1; layer < 36; layer++) begin
       pending.delete();
-      for (int c = 16; c < 20; c++)
+      for (int c = kf_pkg::STAGE_DEPTH; c < kf_pkg::STAGE_DEPTH + 4; c++)
         pending.push_back(lost_word(c, layer));
-      if (layer > 5)
-        for (int c = 0; c < 16; c++)
+      for (int c = 0; c < kf_pkg::STAGE_DEPTH; c++)
+        if (clusters * (layer - 1) + c / 4 >= filled)
           pending.push_back(lost_word(c, layer));
-      for (int c = 20; c < 64; c++)
+      for (int c = kf_pkg::STAGE_DEPTH + 4; c < 64; c++)
         pending.push_back(lost_word(c, layer));
       for (int k = 0; k < pending.size(); k += 4) begin
         for (int s = 0; s < 4; s++)
@@ -1268,7 +1285,7 @@ module kf_tb;
         continue;
       id = int'(word[121:116]);
       expected_engine = id % 4;
-      expected_count = (id >= 16 && id < 20) ? 35 : 36;
+      expected_count = (id >= kf_pkg::STAGE_DEPTH && id < kf_pkg::STAGE_DEPTH + 4) ? 35 : 36;
       if (id != results)
         fail($sformatf("result %0d is for cluster %0d:%s", results, id, result_text(word)));
       else if (word[108] || word[107] || int'(word[127:126]) != expected_engine || int'(word[115:110]) != expected_count
@@ -1310,8 +1327,8 @@ module kf_tb;
   endtask
 
   // Send layers 1 to 35 of the 16 clusters of one engine four words a
-  // cycle, 560 words in 140 cycles. The staging FIFO is full after its first
-  // 16 words and loses words in every later cycle.
+  // cycle, 560 words in 140 cycles. The staging FIFO is full within 11
+  // cycles, also with 32 words, and loses words in every later cycle.
   task automatic flood(int tag, int engine);
     logic [3:0][79:0] data;
     flood_start = cycle + 1;

@@ -4,21 +4,24 @@
 set -u
 
 usage() {
-  echo "usage: tb/run_engine_bench.sh [--build DIR] [--seed N] [--simulator verilator|team] [RUN ...]"
-  echo "RUN is a case name (engine_depths) or plusargs as listed in designs/kf_engine.json"
+  echo "usage: tb/run_engine_bench.sh [--build DIR] [--seed N] [--design FILE] [--simulator verilator|team] [RUN ...]"
+  echo "RUN is a case name (engine_depths) or plusargs as listed in the design description"
   echo "(\"+test=engine_depths\"). Without RUN every run of the design is taken."
+  echo "FILE is the design description, designs/kf_engine.json by default."
   echo "team runs the SIMULATE command of tools/tools.mk, in four states."
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=build/engine_bench
 seed=1
+design=designs/kf_engine.json
 simulator=verilator
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --build) build=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --simulator) simulator=$2; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) runs+=("$1"); shift ;;
@@ -33,7 +36,6 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 # read sources, top, period and runs from the design description
-design=designs/kf_engine.json
 mapfile -t sources < <(python3 -c '
 import json, sys
 d = json.load(open(sys.argv[1]))
