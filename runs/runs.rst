@@ -515,3 +515,69 @@ until routing.
      - 0
      - 14,920
      - `p07_closure_signoff.rst`
+   * - M01
+     - c37fe4f
+     - kf_engine
+     - routed, one lane, mended RTL
+     - +22.9
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 11,638
+     - `m01_port_mends.rst`
+   * - M01
+     - c37fe4f
+     - kf_top
+     - routed, one lane, mended RTL, one endpoint missed
+     - -7.6
+     - -0.008
+     - +9.2
+     - 0
+     - 0
+     - 16,586
+     - `m01_port_mends.rst`
+   * - M01
+     - c37fe4f
+     - kf_engine_lanes2
+     - routed repair, outline for 32 staging words and 24 result entries
+     - +30.9
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 18,507
+     - `m01_port_mends.rst`
+   * - M01
+     - c37fe4f
+     - kf_top_lanes2
+     - routed repair, mended RTL
+     - +28.0
+     - 0.0
+     - +8.9
+     - 0
+     - 0
+     - 15,904
+     - `m01_port_mends.rst`
+   * - M01
+     - c37fe4f
+     - kf_engine_lp
+     - routed repair, slack read again before each SLVT swap
+     - +15.1
+     - 0.0
+     - +9.9
+     - 0
+     - 0
+     - 18,106
+     - `m01_port_mends.rst`
+   * - M01
+     - c37fe4f
+     - kf_top_lp
+     - routed repair, mended RTL
+     - +0.7
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 16,219
+     - `m01_port_mends.rst`

@@ -3,8 +3,8 @@
 source flow/kf_engine_lanes2/settings.tcl
 
 # Outline
-# The power build's cells are 1,855 um2 fewer than the two-lane engine's at the same outline, so its core
-# is 29,380 um2 for 66%, 242.352 x 121.23 um on the site and row grid.
+# The power build routed with 420 um2 fewer cells than the two-lane engine in release 1.1's outline (16,507
+# against 16,927 um2), so its core is 29,380 um2 for 66%, 242.352 x 121.23 um on the site and row grid.
 set fixed_outline {242.352 121.23}
 if {[info exists ::env(KF_OUTLINE)] && $::env(KF_OUTLINE) ne ""} {
   set fixed_outline $::env(KF_OUTLINE)

@@ -1,0 +1,86 @@
+M01: mends at the ports, laid out through routing
+==================================================
+
+Four defects were found at the block's ports after the power-recovery build
+closed. They sit in RTL files that every build shares, so the mends change the
+RTL of release 1.0's design, the two-lane derivative and the power-recovery
+build. This run adds a bench run for each defect, mends the RTL, and lays out
+the mended levels of all three builds through routing. No mended level is
+signed off yet, and no released database carries the mends. The RTL, flow and
+document changes are commit c37fe4f, and the layouts below were made from
+that tree.
+
+Defects and mends
+-----------------
+
+Each bench run below failed on the RTL as it stood (commit af04046) with the
+symptom that the defect report gave, and passes on the mended RTL.
+
+=================  ==============================================  ==========
+Bench run          Failure before the mend                         Review row
+=================  ==============================================  ==========
+``timeout_order``  tag 7 left ahead of tags 3 to 6, tag 3 never    DR-38
+                   left, ``EVENTS`` 6 of 10
+``result_burst``   ``STATUS`` 0x00008888, tag 1 left with 34 of    DR-39
+                   64 clusters missing
+``sustained``      ``STATUS`` 0x00000011, a result with 33         DR-40
+                   measured layers instead of 34
+``status_clear``   ``STATUS`` 0x00000006 after the flood, bit 0    DR-41
+                   clear while engine 0 lost words
+=================  ==============================================  ==========
+
+The collector keeps a context for each of the 16 tags, and the start of an
+event whose tag has the same two low bits times the older one out, since
+both use one bank half. The top clears the engines' sticky error bits in
+every cycle and ORs each sampled bit into ``STATUS``. In the engine a layer 35
+word issues only while a result entry is free that no issued layer 35 word
+has taken, so the result buffer cannot overflow and ``STATUS`` bit 3 of each
+engine reads 0. With two lanes the staging FIFO holds 32 words and the result
+buffer 24 entries. The specification derives these depths (Input schedule and
+depths) and the collector's readout bound (Collector).
+
+Review row DR-42 stays open: rules 1 to 3 of the input schedule also allow
+inputs that hold one event's words back and then keep the streams full for
+many event periods, and no depth covers those at engine 0.
+
+Layout
+------
+
+The two-lane engines grew by about 1,435 um2 of cells with the deeper FIFO
+and buffer, so their outlines grew to keep 66% utilization (244.944 x 122.58
+um for the derivative, 242.352 x 121.23 um for the power build), and the tops
+follow the engines' size. Release 1.0's engine keeps its outline, because its
+depths did not change.
+
+The power build's engine first ended at -30.9 ps. Its routed repair had left
+43.5% SLVT cells, and the step that takes SLVT cells back to LVT down to 34%
+read every candidate's slack once, before any swap, so that 10,640 swaps on
+shared paths added up. The step now reads a candidate's slack again just
+before its swap: 10,439 swaps, 34.2% SLVT and +15.1 ps.
+
+========================  ===========  ======  ==========  ==========
+Level, in the flow        Die (um2)    Util.   Setup, SS   Hold, FF
+========================  ===========  ======  ==========  ==========
+``kf_engine``             20,176       64.9%   +22.9 ps    +8.1 ps
+``kf_top``                123,298      81.3%   -7.6 ps     +9.2 ps
+``kf_engine_lanes2``      30,158       66.2%   +30.9 ps    +10.0 ps
+``kf_top_lanes2``         172,463      80.9%   +28.0 ps    +8.9 ps
+``kf_engine_lp``          29,577       66.1%   +15.1 ps    +9.9 ps
+``kf_top_lp``             169,935      80.9%   +0.7 ps     +11.9 ps
+========================  ===========  ======  ==========  ==========
+
+Utilization is the flow's figure over the die. Release 1.0's levels are from
+the route stage, the others from the routed repair. ``kf_top`` misses by
+7.6 ps at one endpoint of ``u_bary1``'s reciprocal, with 66 ps of clock skew
+against it; the top's collector grew by about 4,200 cells with its 16
+contexts, and the placement moved. Every level routed with no overflow, no
+router violation and no wiring fault.
+
+Not done
+--------
+
+The mended levels have no whole sign-off, no flat timing, power, drop or
+skew figures, and their scan shift, four-state and equivalence checks run
+only in CI. Release 1.0's design is still laid out on the original kit and
+taken to the updated kit by the ECO of run R15; whether that ECO is kept for
+the mended design or replaced by a layout on the updated kit is open.
