@@ -515,6 +515,28 @@ until routing.
      - 0
      - 14,920
      - `p07_closure_signoff.rst`
+   * - P08
+     - cf28d8a
+     - kf_engine_lp
+     - recorded sign-off from a clean clone, SIGNOFF PASS, 28 checks
+     - +14.5
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 16,434
+     - `p08_release_1_2.rst`
+   * - P08
+     - cf28d8a
+     - kf_top_lp
+     - recorded sign-off from a clean clone, SIGNOFF PASS, 29 checks
+     - +37.6
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 14,920
+     - `p08_release_1_2.rst`
    * - M01
      - c37fe4f
      - kf_engine

@@ -45,6 +45,21 @@ kf_engine_lanes2,setup_slack_ns,0.015186
 kf_engine_lanes2,synth_cells,91706
 kf_engine_lanes2,timed_endpoints,75152
 kf_engine_lanes2,wire_length_um,628617
+kf_engine_lp,bench_cycles,7091
+kf_engine_lp,bench_event_cycles,504
+kf_engine_lp,bench_update_lanes,2
+kf_engine_lp,cell_area_um2,16433.9
+kf_engine_lp,core_area_um2,27588.9
+kf_engine_lp,die_area_um2,27716
+kf_engine_lp,excepted_endpoints,0
+kf_engine_lp,exceptions,2
+kf_engine_lp,hold_slack_ns,0.009685
+kf_engine_lp,period_ns,0.8911
+kf_engine_lp,power_mw,113.304
+kf_engine_lp,setup_slack_ns,0.014507
+kf_engine_lp,synth_cells,89895
+kf_engine_lp,timed_endpoints,75512
+kf_engine_lp,wire_length_um,625470
 kf_top,bench_cycles,21057
 kf_top,bench_event_cycles,1008
 kf_top,bench_update_lanes,1
@@ -97,3 +112,20 @@ kf_top_lanes2,setup_slack_ns,0.017082
 kf_top_lanes2,synth_cells,69951
 kf_top_lanes2,timed_endpoints,82692
 kf_top_lanes2,wire_length_um,829540
+kf_top_lp,bench_cycles,11714
+kf_top_lp,bench_event_cycles,504
+kf_top_lp,bench_update_lanes,2
+kf_top_lp,cell_area_um2,14920.5
+kf_top_lp,core_area_um2,159705
+kf_top_lp,die_area_um2,160010
+kf_top_lp,excepted_endpoints,202
+kf_top_lp,exceptions,11
+kf_top_lp,hold_slack_ns,0.011499
+kf_top_lp,lane_event_cycles,1008
+kf_top_lp,max_delays_ns,2.6736
+kf_top_lp,period_ns,0.8911
+kf_top_lp,power_mw,542.02
+kf_top_lp,setup_slack_ns,0.037642
+kf_top_lp,synth_cells,67534
+kf_top_lp,timed_endpoints,82912
+kf_top_lp,wire_length_um,939786
