@@ -1222,7 +1222,10 @@ def case_thresholds(context):
 # at full rate. TIMEOUT lasts longer than four event periods: the reset value
 # of 3,072 cycles with two lanes, 5,000 cycles with one. The fourth event
 # after tag 3 therefore starts first, and tag 3 must leave by then, in start
-# order, with the stopped cluster missing.
+# order, with the stopped cluster missing. Cluster 36 is the stopped one, so
+# that the finished bit of an id in the mask's upper half decides when tag 3
+# may leave. One cluster of the last event stops too, and no later event
+# displaces it, so only its timer can read it out.
 def case_timeout_order(context):
     timing = context.timing
     rng = random.Random(1414)
@@ -1234,24 +1237,39 @@ def case_timeout_order(context):
     events = [physics_event(rng, config, tag, 56) for tag in tags]
     starts = place_full_rate(schedule, events, PRIMER_GAP, timing)
 
-    # stop one cluster of tag 3
+    # stop cluster 36 of tag 3
     waiting = events[2]
-    stopped = rng.choice(waiting.order)
+    stopped = 36
+    assert stopped in waiting.order
     last_layer = rng.randint(10, 34)
     for layer in range(last_layer + 1, LAYERS):
         schedule.remove(waiting.words[stopped][layer])
+
+    # stop one cluster of the last event
+    final = events[-1]
+    final_stopped = rng.choice([cluster for cluster in final.order if cluster != stopped])
+    final_layer = rng.randint(10, 34)
+    for layer in range(final_layer + 1, LAYERS):
+        schedule.remove(final.words[final_stopped][layer])
+
     outcome = write_case(context, "timeout_order", config, schedule,
                          f"tag 3 waits for its timeout beyond the start of tag 7, cluster {stopped} "
-                         f"stops after layer {last_layer}", expect_violations=True)
-    assert check_rules(schedule, timing) == [f"rule 1: event 2 cluster {stopped} layers out of order or missing"]
+                         f"stops after layer {last_layer}, tag {tags[-1]} leaves at its TIMEOUT with cluster "
+                         f"{final_stopped} stopped after layer {final_layer}", expect_violations=True)
+    assert check_rules(schedule, timing) == [
+        f"rule 1: event 2 cluster {stopped} layers out of order or missing",
+        f"rule 1: event {len(events) - 1} cluster {final_stopped} layers out of order or missing"]
     assert config.timeout > 4 * timing.period
     records = outcome.event_records
     print(f"  tag 3 starts at cycle {starts[2]}, tag 7 at {starts[6]}, latest readout of tag 3 at "
           f"{records[2]['deadline']}")
+    print(f"  tag {tags[-1]} starts at cycle {starts[-1]}, latest readout at its TIMEOUT, cycle "
+          f"{records[-1]['deadline']}")
     assert records[2]["deadline"] == starts[6] and records[2]["missing"] == 1
+    assert records[-1]["deadline"] == starts[-1] + config.timeout and records[-1]["missing"] == 1
     assert [record["tag"] for record in records] == tags
-    assert sum(record["missing"] for record in records) == 1
-    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 1
+    assert sum(record["missing"] for record in records) == 2
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 2
 
 
 # Two events of 64 clusters, tags 0 and 1, start 576 two-lane cycles apart
