@@ -61,9 +61,19 @@ Release runs
 ------------
 
 ``signoff run --release`` runs for each level in the same clone, one at a
-time, each with its own output folder. The engine's started at 18:12 UTC,
-after the recorded run. The top's has not run yet, so release 1.2 is not
-made.
+time, each with its own output folder. The engine's ran from 18:12 to 18:59
+UTC, after the recorded run, and compared its figures with the rows that the
+recorded run had written::
+
+   PASS  mutants      2 of 2 items passed, 2809 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kf_engine_lp: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+
+The top's release run has not run yet, so release 1.2 is not made. It needs
+the clone of cf28d8a with these rows of ``runs/signoff.csv``, rebuilt with
+``make handoff-lp``, which gives the same databases.
 
 Pictures
 --------

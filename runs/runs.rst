@@ -537,6 +537,17 @@ until routing.
      - 0
      - 14,920
      - `p08_release_1_2.rst`
+   * - P08
+     - cf28d8a
+     - kf_engine_lp
+     - release run, SIGNOFF PASS, 29 checks with record
+     - +14.5
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 16,434
+     - `p08_release_1_2.rst`
    * - M01
      - c37fe4f
      - kf_engine
