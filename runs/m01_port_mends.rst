@@ -76,6 +76,17 @@ against it; the top's collector grew by about 4,200 cells with its 16
 contexts, and the placement moved. Every level routed with no overflow, no
 router violation and no wiring fault.
 
+.. image:: img/m01_engine_lp_route.png
+   :width: 480
+
+.. image:: img/m01_top_lp_route.png
+   :width: 640
+
+The power build's mended engine (final DEF) and top (routed repair), drawn
+with the flow's picture script from the layouts of this run. The engines now
+stand 242.352 um wide, and the top's spine carries the same wiring as in run
+P07.
+
 Not done
 --------
 
