@@ -87,6 +87,26 @@ with the flow's picture script from the layouts of this run. The engines now
 stand 242.352 um wide, and the top's spine carries the same wiring as in run
 P07.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 92e638c, with an empty HOME, failed after 20
+minutes: the release-1.0 top's mutation check caught 25 of 30 mutants,
+against its bar of 85%. Two survivors were in the collector, a timer that
+never counts and bit 36 of the finished mask stuck at 1. The bench run
+``timeout_order`` now stops cluster 36 of tag 3 and lets the last event leave
+at its ``TIMEOUT`` (commit 31a30fb), and both faults, applied by hand to a
+copy of the RTL, fail it. On a clean clone of 31a30fb CI passed in 2,196 s,
+with the top's mutation check at 26 of 30::
+
+   PASS  mutants      2 of 2 items passed, 645 s
+         note: survivor 29 (all): rtl/top/kf_collect.sv:140: 'timer[c] !=
+         16'hFFFF' inverted in 'if (reset) begin', in the logic of
+         u_collect.timer
+
+The timer survivor stays: the check applies that fault in a form that the
+hand-applied one does not match, and the bench still lets it through.
+
 Not done
 --------
 
