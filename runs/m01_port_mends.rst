@@ -105,7 +105,21 @@ with the top's mutation check at 26 of 30::
          u_collect.timer
 
 The timer survivor stays: the check applies that fault in a form that the
-hand-applied one does not match, and the bench still lets it through.
+hand-applied one does not match, and the bench still lets it through. CI's
+sign-off runs of the mended benches read:
+
+====================  ==================  ===============  =======  ========
+Configuration         Mutants, all        Control          Lines    Branches
+====================  ==================  ===============  =======  ========
+``kf_engine``         28 of 30 (93%)      20 of 20         99.5%    95.7%
+``kf_top``            26 of 30 (87%)      17 of 20 (85%)   99.7%    97.0%
+``kf_engine_lanes2``  29 of 30 (97%)      20 of 20         99.5%    94.9%
+``kf_top_lanes2``     26 of 30 (87%)      17 of 20 (85%)   99.7%    96.9%
+``kf_engine_lp``      28 of 30 (93%)      20 of 20         99.5%    95.0%
+``kf_top_lp``         26 of 30 (87%)      16 of 20 (80%)   99.7%    96.9%
+====================  ==================  ===============  =======  ========
+
+The tops pass the mutation bar of 85% by one mutant.
 
 Not done
 --------
