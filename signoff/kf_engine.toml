@@ -45,3 +45,9 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
+
+# Outputs that the function holds constant
+[[allow]]
+what = "constant_output"
+names = ["error[3]"]
+reason = "a layer 35 word issues only while its result has a free buffer entry, so the result buffer never overflows and its error bit is always 0"
