@@ -37,17 +37,12 @@ EFFORT := 2
 LEAK_PRICE := 0.15
 DONT_USE :=
 
-# The top is placed with the routed engine's views
-ENGINE_VIEWS := $(BUILD)/$(ENGINE)/abstract.lef $(BUILD)/$(ENGINE)/abstract.lib
-FLOORPLAN_EXTRA_kf_engine :=
-FLOORPLAN_EXTRA_kf_top := $(ENGINE_VIEWS)
-
-.PHONY: FORCE all ci-flow check-flow
+.PHONY: FORCE all
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: ci-flow
+all: ci-release-flow
 
 # Hash the inputs of a stage, and touch the hash only when their content changes
 define content_hash
@@ -133,12 +128,6 @@ $(BUILD)/%/hash/8_place.md5: $(BUILD)/%/7_stitch.odb flow/place.tcl flow/report.
 $(BUILD)/%/8_place.odb: $(BUILD)/%/hash/8_place.md5
 	$(call run_stage,place)
 
-# The engine's views for the top are those of the routed engine at the slow corner
-$(BUILD)/$(ENGINE)/abstract.lef: $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
-	cp $< $@
-$(BUILD)/$(ENGINE)/abstract.lib: $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.lib
-	cp $< $@
-
 # Targets by level and stage
 STAGES := synth:synth.v floorplan:1_floorplan.odb macros:2_macros.odb pdn:3_pdn.odb taps:4_taps.odb \
   scan:5_scan.odb global:6_global.odb stitch:7_stitch.odb place:8_place.odb
@@ -146,28 +135,10 @@ define level_targets
 .PHONY: $(1)-$(firstword $(subst :, ,$(2)))
 $(1)-$(firstword $(subst :, ,$(2))): $(BUILD)/$(3)/$(lastword $(subst :, ,$(2)))
 endef
-$(foreach stage,$(STAGES),$(eval $(call level_targets,engine,$(stage),$(ENGINE))))
-$(foreach stage,$(STAGES),$(eval $(call level_targets,top,$(stage),$(TOP))))
-
-.PHONY: engine-abstract
-engine-abstract: $(ENGINE_VIEWS)
-
-# Floorplan and scan checks of the placed levels
-.PHONY: engine-check top-check
-engine-check: $(BUILD)/$(ENGINE)/8_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level $(ENGINE) --def $(BUILD)/$(ENGINE)/8_place.def \
-	  --settings flow/$(ENGINE)/settings.tcl --lef $(PLATFORM)/lef
-top-check: $(BUILD)/$(TOP)/8_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level $(TOP) --def $(BUILD)/$(TOP)/8_place.def \
-	  --settings flow/$(TOP)/settings.tcl --lef $(PLATFORM)/lef --lef $(BUILD)/$(ENGINE)/abstract.lef
 
 # Later stages
 BACKEND_COMMON = flow/backend.tcl flow/$*/backend.tcl $(BACKEND_EXTRA_$*)
-BACKEND_EXTRA_kf_engine :=
-BACKEND_EXTRA_kf_top := $(foreach corner,ss tt ff,$(BUILD)/$(ENGINE)/views/$(ENGINE)_$(corner).lib)
 GDS_FILES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_MACROS_kf_engine :=
-GDS_MACROS_kf_top := $(BUILD)/$(ENGINE)/11_final.gds
 LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS_kf_engine := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_kf_top := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram7_128x64.lef $(BUILD)/$(ENGINE)/abstract.lef
@@ -260,31 +231,6 @@ $(BUILD)/%/views/ff.done: $(BUILD)/%/hash/views.md5
 	$(call run_view,ff)
 	@touch $@
 
-$(BUILD)/$(ENGINE)/views/$(ENGINE).lef: $(BUILD)/$(ENGINE)/views/abstract.done
-	@test -f $@
-$(BUILD)/$(ENGINE)/views/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/views/%.done
-	@test -f $@
-
-.PHONY: $(foreach stage,cts route final gds views,engine-$(stage) top-$(stage)) handoff
-engine-cts: $(BUILD)/$(ENGINE)/9_cts.odb
-top-cts: $(BUILD)/$(TOP)/9_cts.odb
-engine-route: $(BUILD)/$(ENGINE)/10_route.odb
-top-route: $(BUILD)/$(TOP)/10_route.odb
-engine-final: $(BUILD)/$(ENGINE)/11_final.odb
-top-final: $(BUILD)/$(TOP)/11_final.odb
-engine-gds: $(BUILD)/$(ENGINE)/11_final.gds
-top-gds: $(BUILD)/$(TOP)/11_final.gds
-engine-views: $(foreach view,abstract shift $(CORNERS),$(BUILD)/$(ENGINE)/views/$(view).done)
-top-views: $(foreach view,abstract shift $(CORNERS),$(BUILD)/$(TOP)/views/$(view).done)
-
-# Every hand-off view of both levels
-handoff: engine-gds engine-views top-gds top-views
-
-# Both levels as far as the flow goes
-ci-flow:
-	$(MAKE) engine-route engine-check engine-abstract
-	$(MAKE) top-route top-check
-
 # Testbench in the simulator, every run
 .PHONY: bench bench-engine
 bench:
@@ -292,121 +238,30 @@ bench:
 bench-engine:
 	tb/run_engine_bench.sh --build $(BUILD)/engine_bench
 
-# Sign-off of sources and bench at both levels
+# Sign-off folders
+# SIGNOFF_FLAGS=--record writes the figures of every whole sign-off run to runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: ci-function ci-early ci-slack ci
-ci-function:
-	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(ENGINE).function
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/$(TOP).function
-
-# Constraints and taps of the placed levels
-ci-early: ci-flow
-	signoff run signoff/$(ENGINE).toml --early $(BUILD)/$(ENGINE)/8_place.def --out $(SIGNOFF_OUT)/$(ENGINE).early
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/8_place.def --out $(SIGNOFF_OUT)/$(TOP).early
-
-# Placed slack against the pending list
-ci-slack: ci-flow
-	$(PYTHON) scripts/check_slack.py --level $(ENGINE) --stage route --summary $(BUILD)/$(ENGINE)/reports/route_summary.rpt
-	$(PYTHON) scripts/check_slack.py --level $(TOP) --stage route --summary $(BUILD)/$(TOP)/reports/route_summary.rpt
-
-# Scan shift and four-state checks on what the flow placed
-.PHONY: ci-checks
-ci-checks: ci-flow
-	$(MAKE) scan-check-engine scan-check-top xcheck
-
-ci-release: ci-function ci-flow ci-slack ci-checks ci-early ci-equiv
+SIGNOFF_FLAGS :=
 
 # The three builds' chains side by side, each stage with its thread count pinned
 # Three chains of five threads fill the 15 cores, and the flow's results do not depend on the count.
 CI_THREADS := 5
-.PHONY: ci ci-release
+.PHONY: ci
 ci:
 	$(MAKE) -j3 --output-sync=target THREADS=$(CI_THREADS) ci-release ci-lanes2 ci-lp
 
-# Scan shift through every chain of a placed level, and four-state outputs after reset
-# The scan checks read the placed databases as they are and never run the flow.
+# Scan and four-state checks, and the own sign-off checks of what the sign-off command does not measure
+# Each build makes its own targets of them, which read its databases and never run the flow.
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
-.PHONY: scan-check-engine scan-check-top xcheck
-scan-check-engine:
-	$(PYTHON) scripts/scan_shift.py --level $(ENGINE) --build $(BUILD) --scratch $(CHECKS)/scan \
-	  --platform $(PLATFORM) --layout "$(LAYOUT)" --simulate "$(SIMULATE_NETLIST)" --threads $(CHECK_THREADS)
-scan-check-top:
-	$(PYTHON) scripts/scan_shift.py --level $(TOP) --build $(BUILD) --scratch $(CHECKS)/scan \
-	  --platform $(PLATFORM) --layout "$(LAYOUT)" --simulate "$(SIMULATE_NETLIST)" --threads $(CHECK_THREADS)
-xcheck:
-	$(PYTHON) scripts/xcheck.py --scratch $(CHECKS)/xcheck --simulate "$(SIMULATE)"
-
-# Own sign-off checks of what the sign-off command does not measure
-# They read the final results of both levels and the sign-off folders, and never run the flow.
 OWN_CHECKS := $(CHECKS)/own
-OWN_ENGINE := $(BUILD)/$(ENGINE)
-OWN_TOP := $(BUILD)/$(TOP)
-OWN_SIGNOFF_ENGINE := $(SIGNOFF_OUT)/$(ENGINE)
-OWN_SIGNOFF_TOP := $(SIGNOFF_OUT)/$(TOP)
-FLAT_OUT := $(OWN_CHECKS)/flat
-FLAT_THREADS := 3
-FLAT_JOBS := 2
 FLAT_CORNERS := ss ff
-
-# The skew check reads the arrivals of the flat timing, so that runs first
-OWN_CHECK_TARGETS := own-flat-timing own-skew own-channels own-ir own-cells own-utilization
-
-.PHONY: own-checks own-bad-inputs $(OWN_CHECK_TARGETS)
-own-checks:
-	@status=0; \
-	for check in $(OWN_CHECK_TARGETS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	exit $$status
-
-# Flat timing of the top with the engines' netlists and parasitics, one session a mode and corner
-own-flat-timing:
-	$(PYTHON) scripts/flat_timing.py --top-netlist $(OWN_TOP)/11_final.v --engine-netlist $(OWN_ENGINE)/11_final.v \
-	  --top-spef $(OWN_TOP)/11_final.spef --engine-spef $(OWN_ENGINE)/11_final.spef \
-	  --sdc func=constraints/$(TOP).func.sdc --sdc shift=constraints/$(TOP).shift.sdc --corners $(FLAT_CORNERS) \
-	  --platform $(PLATFORM) --layout "$(LAYOUT)" --threads $(FLAT_THREADS) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
-
-# Core clock skew and insertion delay over the flat design, per engine and for the top's own registers
-own-skew:
-	$(PYTHON) scripts/clock_tree.py $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/func_$(corner)/arrivals.tsv) \
-	  --clock core_clk --sdc constraints/$(TOP).func.sdc \
-	  --newer-than $(OWN_TOP)/11_final.spef $(OWN_ENGINE)/11_final.spef
-
-# Channels between neighbouring engines
-own-channels:
-	$(PYTHON) scripts/channels.py --def $(OWN_TOP)/11_final.def --lef $(OWN_ENGINE)/views/$(ENGINE).lef
-
-# Static drop of both levels together, from the sign-off folders of these layouts
-own-ir:
-	$(PYTHON) scripts/ir_total.py --engine-run $(OWN_SIGNOFF_ENGINE) --top-run $(OWN_SIGNOFF_TOP) \
-	  --engine-def $(OWN_ENGINE)/11_final.def --top-def $(OWN_TOP)/11_final.def
-
-# SLVT share and banned families of each level's final netlist
-own-cells:
-	@status=0; \
-	$(PYTHON) scripts/cell_report.py $(OWN_ENGINE)/11_final.v --top $(ENGINE) --banned --pending signoff/pending \
-	  || status=1; \
-	$(PYTHON) scripts/cell_report.py $(OWN_TOP)/11_final.v --top $(TOP) --banned --pending signoff/pending \
-	  || status=1; \
-	exit $$status
-
-# Utilization and floorplan of each level's final DEF
-own-utilization:
-	@status=0; \
-	$(PYTHON) scripts/check_floorplan.py --final --level $(ENGINE) --def $(OWN_ENGINE)/11_final.def \
-	  --settings flow/$(ENGINE)/settings.tcl --lef $(PLATFORM)/lef || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --final --level $(TOP) --def $(OWN_TOP)/11_final.def \
-	  --settings flow/$(TOP)/settings.tcl --lef $(PLATFORM)/lef --lef $(OWN_ENGINE)/views/$(ENGINE).lef || status=1; \
-	exit $$status
 
 # Pictures of the final layouts without supply nets; the engine's without signal wires, so that its
 # regfiles, keep-outs and clock tree show
 PICTURES := $(BUILD)/pictures
 DISPLAY_kf_engine := Nets/Signal=false Blockages/Placement=true
 DISPLAY_kf_top :=
-PICTURE_LEF_kf_engine :=
-PICTURE_LEF_kf_top := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
-.PHONY: pictures
-pictures: $(PICTURES)/$(ENGINE)_routed.png $(PICTURES)/$(TOP)_routed.png
 $(PICTURES)/%_routed.png: $(BUILD)/%/11_final.def flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen KF_PLATFORM=$(PLATFORM) KF_DEF=$< KF_IMAGE=$@ KF_EXTRA_LEF="$(PICTURE_LEF_$*)" \
@@ -426,23 +281,10 @@ $(KIT)/kit_update.rpt: $(KIT)/hash/kit.md5
 .PHONY: kit
 kit: $(KIT)/kit_update.rpt
 
-# Slack that the late kit update takes from both routed levels and the flat top, with nothing repaired
-.PHONY: kit-margin
-kit-margin:
-	$(PYTHON) scripts/kit_margin.py --build $(BUILD) --platform $(PLATFORM) --layout "$(LAYOUT)" \
-	  --threads $(FLAT_THREADS) --jobs 4 --out $(CHECKS)/kit_margin
-
-# Each own check fed a bad input, which it must fail
-own-bad-inputs: kit
-	$(PYTHON) scripts/bad_inputs.py --build $(BUILD) --scratch $(OWN_CHECKS)/bad --platform $(PLATFORM) \
-	  --layout "$(LAYOUT)" --threads $(FLAT_THREADS)
-
 # Equivalence of each routed level with its source
 # The checks read the routed databases as they are and never run the flow. The scan ports are checked by the
 # scan shift instead: scan_en is held low and scan_out is left out.
 EQUIVALENCE := $(CHECKS)/equivalence
-CLOCKS_kf_engine := clk
-CLOCKS_kf_top := clk axi_clk
 
 # Last routed stage of a level
 routed = $(or $(ROUTED_$(1)),10_route)
@@ -461,68 +303,16 @@ define check_equivalence
 	  --sources "$(SOURCES_$(1))" --blackboxes "$(BLACKBOXES_$(1))" --hold scan_en=0 --drop-output scan_out
 endef
 
-.PHONY: equiv equiv-engine equiv-top ci-equiv
-equiv-engine:
-	$(call check_equivalence,$(ENGINE))
-equiv-top:
-	$(call check_equivalence,$(TOP))
-equiv:
-	@status=0; \
-	$(MAKE) equiv-engine || status=1; \
-	$(MAKE) equiv-top || status=1; \
-	exit $$status
-ci-equiv: ci-flow
-	$(MAKE) equiv
-
-# Whole sign-off of the frozen build and of its ECO at both levels, then the project's own checks of each
-# The frozen build is made first, because the ECO rules read its databases without rebuilding them.
-# SIGNOFF_FLAGS=--record writes the figures of every run to runs/signoff.csv.
-SIGNOFF_FLAGS :=
-ECO_CHECKS := own-eco-layout own-eco-abstract own-eco-banned
-ECO_OWN := OWN_ENGINE=$(BUILD)/$(ENGINE)_eco OWN_TOP=$(BUILD)/$(TOP)_eco \
-  OWN_SIGNOFF_ENGINE=$(SIGNOFF_OUT)/$(ENGINE)_eco OWN_SIGNOFF_TOP=$(SIGNOFF_OUT)/$(TOP)_eco FLAT_OUT=$(OWN_CHECKS)/flat_eco
-.PHONY: signoff eco own-eco-checks $(ECO_CHECKS)
-eco:
-	$(MAKE) handoff
-	$(MAKE) kit
-	$(MAKE) eco-engine
-	$(MAKE) eco-top
-signoff: eco
-	@status=0; \
-	for config in $(ENGINE) $(TOP) $(ENGINE)_eco $(TOP)_eco; do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) -k scan-check-engine scan-check-top xcheck own-checks || status=1; \
-	$(MAKE) -k own-checks own-eco-checks $(ECO_OWN) || status=1; \
-	exit $$status
-
-# The ECO against the frozen build: macros and supply wiring, the engine's abstract, and banned cells
-own-eco-checks:
-	@status=0; \
-	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	exit $$status
-own-eco-layout:
-	@status=0; \
-	for level in $(ENGINE) $(TOP); do \
-	  $(PYTHON) scripts/eco_check.py layout --eco $(BUILD)/$${level}_eco/11_final.def \
-	    --frozen $(BUILD)/$$level/11_final.def --config signoff/$${level}_eco.toml || status=1; \
-	done; \
-	exit $$status
-own-eco-abstract:
-	$(PYTHON) scripts/eco_check.py abstract --eco $(BUILD)/$(ENGINE)_eco/views/$(ENGINE).lef \
-	  --frozen $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
-own-eco-banned:
-	@status=0; \
-	for level in $(ENGINE) $(TOP); do \
-	  $(PYTHON) scripts/eco_check.py banned --netlist $(BUILD)/$${level}_eco/11_final.v --top $$level \
-	    --list $(KIT)/banned_cells.txt || status=1; \
-	done; \
-	exit $$status
-
-include eco/eco.mk
-
-# Derivatives: the two-lane release 1.1 and the power-recovery build
+# Builds: release 1.0's design, the two-lane release 1.1 and the power-recovery build
 include flow/derivative.mk
+
+# Release 1.0's design under short names
+$(foreach stage,$(DERIVATIVE_STAGES),$(eval $(call level_targets,engine,$(stage),$(ENGINE))))
+$(foreach stage,$(DERIVATIVE_STAGES),$(eval $(call level_targets,top,$(stage),$(TOP))))
+.PHONY: handoff equiv signoff
+handoff: handoff-release
+equiv: equiv-release
+signoff: signoff-release
 
 # Synthesized cells of each level by unit, for the plan's tables
 UNIT_LEVELS := $(ENGINE) $(TOP) $(ENGINE2) $(TOP2) $(ENGINE_LP) $(TOP_LP)

@@ -137,21 +137,18 @@ Late kit update
 ---------------
 
 The kit release that bans SLVT flip-flops and clock gates and the x1 XOR and
-XNOR cells, and raises the capacitance of M1 to M7 by 10%, is taken by ECO
-(``make eco``). The frozen build of run R14 had no SLVT flip-flop or clock
-gate, so the ECO swaps each ``XOR2x1`` and ``XNOR2x1`` for the ``x2`` cell of
-the same threshold voltage, which is narrower, and repairs hold with a few
-buffers. Outlines, pins, macros and the power grid are unchanged, and the
-engine's abstract is the frozen one. If your top was built with the frozen
-engine, it needs only the ECO engine's Liberty views and GDS. The figures of
-the ECO are in its run records.
+XNOR cells, and raises the capacitance of M1 to M7 by 10%, was taken into
+release 1.0 by ECO on its frozen build. The block with the mends at its ports
+is laid out on the updated kit from synthesis on, like the derivatives, so no
+ECO is involved. ``make kit`` writes the updated kit's Liberty, layer RC values
+and extraction rules to ``build/kit``, and every level is synthesized, laid
+out and timed with them.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the frozen build's views under ``build/kf_engine`` and
-``build/kf_top``, and ``make eco`` the ECO's under ``build/kf_engine_eco`` and
-``build/kf_top_eco``:
+``make handoff`` builds the views under ``build/kf_engine`` and
+``build/kf_top``:
 
 ==================================  ==========================================
 File                                Contents
@@ -168,8 +165,8 @@ File                                Contents
 
 Each Liberty view is written with one corner loaded and without port drivers,
 so that hold at the fast corner is not hidden. The kit has one set of
-extraction rules for every corner, so one SPEF serves SS, TT and FF. The ECO's
-SPEF is extracted with the updated rules.
+extraction rules for every corner, so one SPEF, extracted with the updated
+rules, serves SS, TT and FF.
 
 Estimates
 ---------
@@ -192,10 +189,10 @@ Outline and pins
 ==================  ======================  ==================================
 Level               Outline                 Pins and layers
 ==================  ======================  ==================================
-``kf_engine``       235.44 x 117.72 um      every signal pin on the south
+``kf_engine``       244.944 x 123.12 um     every signal pin on the south
 (two lanes)                                 edge, supply pins on M6, routes
                                             on M1 to M6
-``kf_top``          565.488 x 282.96 um     pins as in release 1.0, signals
+``kf_top``          587.088 x 293.76 um     pins as in release 1.0, signals
 (two lanes)                                 on M1 to M7, power on M8 and M9
 ==================  ======================  ==================================
 
@@ -219,9 +216,8 @@ the module name ``kf_engine`` (``views/kf_engine.lef``,
 ``views/kf_engine_ss.lib`` and so on), so take care not to mix them with the
 views of release 1.0's engine.
 
-Both levels are built and timed on the updated kit that ``make kit`` writes to
-``build/kit``, with its Liberty, layer RC values and extraction rules, from
-synthesis on. No ECO is involved.
+Both levels are built and timed on the updated kit, as release 1.0's design
+is.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

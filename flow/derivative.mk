@@ -1,8 +1,9 @@
-# Derivative products
+# Builds on the updated kit
 
-# A derivative builds kf_engine from the release's sources and its own package in rtl/PRODUCT/, places it four
-# times in its own top, and lays both levels out on the updated kit. Its levels are kf_engine_PRODUCT and
-# kf_top_PRODUCT, and their settings lie in flow/LEVEL/.
+# Each build lays kf_engine and the top that places it four times out on the updated kit. Release 1.0's design is
+# the build "release", whose levels are kf_engine and kf_top. A derivative builds kf_engine from the release's
+# sources and its own package in rtl/PRODUCT/, and its levels are kf_engine_PRODUCT and kf_top_PRODUCT. The
+# settings of each level lie in flow/LEVEL/.
 
 # Sources of a product: the release's list, with each file that rtl/PRODUCT/ also holds taken from there in place,
 # and the level's added files (ADDED_SOURCES_LEVEL) after its package
@@ -15,7 +16,7 @@ derivative_sources = $(strip $(firstword $(call derivative_replaced,$(1),$(2))) 
 KIT_STD_LIBS = $(abspath $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT)/lib/asap7sc7p5t_$(group)_*VT_SS_*.lib*)))
 KIT_BANNED := *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL XOR2x1_ASAP7_75t_* XNOR2x1_ASAP7_75t_*
 
-# Stages of a derivative level, each a target PRODUCT-engine-STAGE and PRODUCT-top-STAGE
+# Stages of a level, each a target PRODUCT-engine-STAGE and PRODUCT-top-STAGE
 DERIVATIVE_STAGES := $(STAGES) cts:9_cts.odb shift:9_shift.odb route:10_route.odb repair:10_repair.odb \
   final:11_final.odb gds:11_final.gds
 
@@ -126,8 +127,9 @@ ci-$(1): ci-$(1)-function ci-$(1)-flow ci-$(1)-slack ci-$(1)-checks ci-$(1)-earl
 ci-$(1)-function: kit
 	signoff run signoff/$(2).toml --only lock,design,bench,mutants,coverage --out $$(SIGNOFF_OUT)/$(2).function
 	signoff run signoff/$(3).toml --only lock,design,bench,mutants,coverage --out $$(SIGNOFF_OUT)/$(3).function
-# The floorplan checks read the databases as they are, so each follows the flow that writes its database
-ci-$(1)-flow:
+# The kit is written once for every chain. The floorplan checks read the databases as they are, so each
+# follows the flow that writes its database.
+ci-$(1)-flow: kit
 	$$(MAKE) $(1)-engine-repair $(1)-engine-abstract
 	$$(MAKE) $(1)-engine-check
 	$$(MAKE) $(1)-top-repair
@@ -161,6 +163,9 @@ signoff-$(1):
 endef
 
 include scripts/derivative_checks.mk
+
+# Release 1.0's design
+$(eval $(call derivative,release,kf_engine,kf_top,))
 
 # Release 1.1: two lanes
 $(eval $(call derivative,lanes2,kf_engine_lanes2,kf_top_lanes2,))

@@ -13,8 +13,8 @@ from check_floorplan import LIMITS_LEVELS
 
 ROOT = Path(__file__).resolve().parent.parent
 PYTHON = sys.executable
-# Top level of each derivative's engine level
-DERIVATIVES = {"kf_engine_lanes2": "kf_top_lanes2", "kf_engine_lp": "kf_top_lp"}
+# Top level of each build's engine level on the updated kit
+BUILDS = {"kf_engine": "kf_top", "kf_engine_lanes2": "kf_top_lanes2", "kf_engine_lp": "kf_top_lp"}
 
 
 def log(message):
@@ -231,7 +231,7 @@ def invented_shares(folder, engine_pct, top_pct, at_engine_pct):
 
 
 def derivative_checks(args, build, scratch, no_pending):
-    """Bad inputs of a derivative's own checks, each made only when the files it starts from exist"""
+    """Bad inputs of the own checks of a build on the updated kit, each made only when the files it starts from exist"""
     engine_level, top_level = args.engine_level, args.top_level
     engine = build / engine_level
     top = build / top_level
@@ -343,9 +343,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--layout", required=True, help="layout tool command that runs a Tcl script")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--engine-level", choices=["kf_engine", *DERIVATIVES], default="kf_engine")
-    parser.add_argument("--top-level", choices=["kf_top", *DERIVATIVES.values()], default="kf_top")
-    parser.add_argument("--kit", help="updated kit folder, which a derivative is built on")
+    parser.add_argument("--engine-level", choices=list(BUILDS), default="kf_engine")
+    parser.add_argument("--top-level", choices=list(BUILDS.values()), default="kf_top")
+    parser.add_argument("--kit", help="updated kit folder, which the build is laid out on")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -358,10 +358,11 @@ def main():
     no_pending = scratch / "pending"
     no_pending.write_text("")
 
-    # Take a derivative's own checks alone, without the release's kit and ECO checks
-    if (args.engine_level, args.top_level) != ("kf_engine", "kf_top"):
-        if DERIVATIVES.get(args.engine_level) != args.top_level or not args.kit:
-            parser.error("a derivative takes both of its levels and --kit")
+    # Take a build on the updated kit alone; without --kit the checks are those of release 1.0's frozen build
+    # and its kit update ECO
+    if args.kit:
+        if BUILDS.get(args.engine_level) != args.top_level:
+            parser.error("a build takes both of its levels")
         return derivative_checks(args, build, scratch, no_pending)
     dense = scratch / "kf_engine_settings.tcl"
     dense.write_text((ROOT / "flow/kf_engine/settings.tcl").read_text().replace("set utilization 0.66", "set utilization 0.70"))

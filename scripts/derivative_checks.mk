@@ -1,7 +1,7 @@
-# Derivative checks
+# Checks of a build
 
-# Checks of one product, with the arguments of the derivative rules
-# These rules read the product's databases, netlists and sign-off folders as they are, and never run the flow
+# Checks of one build, with the arguments of its rules
+# These rules read the build's databases, netlists and sign-off folders as they are, and never run the flow
 # or the sign-off. A file that is missing fails its check.
 define derivative_checks
 OWN_$(1) := $$(OWN_CHECKS)/$(1)
@@ -66,8 +66,8 @@ $(1)-own-channels:
 $(1)-own-ir:
 	$$(PYTHON) scripts/ir_total.py --level $(3) --engine-run $$(SIGNOFF_OUT)/$(2) --top-run $$(SIGNOFF_OUT)/$(3) \
 	  --engine-def $$(BUILD)/$(2)/11_final.def --top-def $$(BUILD)/$(3)/11_final.def \
-	  --engine-limits signoff/kf_engine_$(or $(4),$(1)).limits.toml \
-	  --top-limits signoff/kf_top_$(or $(4),$(1)).limits.toml
+	  --engine-limits signoff/$(if $(4),kf_engine_$(4),$(2)).limits.toml \
+	  --top-limits signoff/$(if $(4),kf_top_$(4),$(3)).limits.toml
 
 # SLVT share, and no instance of a cell that the updated kit bans
 $(1)-own-cells:

@@ -1,4 +1,4 @@
-include = ["signoff/kf_engine_lanes2.limits.toml", "signoff/two_lane/kf_engine.toml"]
+include = ["signoff/kf_engine_lanes2.limits.toml", "signoff/updated_kit/kf_engine.toml"]
 design = "designs/kf_engine_lp.json"
 patience = 3
 

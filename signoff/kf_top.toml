@@ -1,4 +1,4 @@
-include = "signoff/kf_top.limits.toml"
+include = ["signoff/kf_top.limits.toml", "signoff/updated_kit/kf_top.toml"]
 design = "designs/kf_top.json"
 patience = 4
 
@@ -7,105 +7,10 @@ synth = "build/kf_top/synth.v"
 def = "build/kf_top/11_final.def"
 gds = "build/kf_top/11_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/kf_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kf_top.shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
-
+# Engine, from its own layout, views and sign-off run
 [[macro]]
 name = "kf_engine"
 lef = "build/kf_engine/views/kf_engine.lef"
 gds = "build/kf_engine/11_final.gds"
 lib = { slow = "build/kf_engine/views/kf_engine_ss.lib", fast = "build/kf_engine/views/kf_engine_ff.lib", typical = "build/kf_engine/views/kf_engine_tt.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
-
-# Drivers and loads of every port, and the budgets of the scan ports in capture mode and of every port in shift
-# mode, which the specification leaves to the design
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3
-
-# Outputs that the function holds constant
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_axi_cdc.acknowledge_toggle", "u_axi_cdc.request_toggle"]
-reason = "request and acknowledge toggles of the AXI crossing, each into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_axi_cdc.core_write", "u_axi_cdc.core_strobe", "u_axi_cdc.core_data", "u_axi_cdc.core_address"]
-reason = "access held in the AXI domain until the synchronized request toggle lets the core take it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_axi_cdc.axi_error", "u_axi_cdc.axi_read_data"]
-reason = "response held in the core domain until the synchronized acknowledge toggle lets the AXI side take it"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_result_reset_sync.first_stage", "u_result_reset_sync.second_stage"]
-reason = "core reset, asserted asynchronously and released through two-stage synchronizers"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["axi_rst_n"]
-to = ["u_axi_reset_sync.first_stage", "u_axi_reset_sync.second_stage"]
-reason = "AXI reset, asserted asynchronously and released through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_axi_reset_sync.second_stage", "u_core_reset_sync.second_stage"]
-reason = "each synchronized reset is synchronized again into the other domain to clear its half of the crossing"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["axi_rst_n"]
-to = ["axi_reset", "u_axi_reset_to_core.first_stage"]
-reason = "the raw reset reaches these registers only through the test-mode bypass of the reset synchronizer, and test_mode is 0 in functional mode"
+report = "build/signoff/kf_engine/report.json"

@@ -1,4 +1,4 @@
-include = ["signoff/kf_top_lanes2.limits.toml", "signoff/two_lane/kf_top.toml"]
+include = ["signoff/kf_top_lanes2.limits.toml", "signoff/updated_kit/kf_top.toml"]
 design = "designs/kf_top_lanes2.json"
 patience = 4
 

@@ -28,3 +28,10 @@ set fill_cells {}
 foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Repair the routed layout on extracted wires, because two write data pins of a state regfile read 6.6 ps
+# short of hold there after a repair to 10 ps on global routes, and a margin of 20 ps in the earlier
+# repairs took 11,600 more cells
+set routed_stage 10_repair
+set routed_hold_margin 5
+set routed_setup_margin 0

@@ -2,6 +2,7 @@
 
 set top_module kf_engine
 set sdc_file constraints/kf_engine.func.sdc
+source flow/kit_update.tcl
 
 # Macros
 set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef $platform_dir/lef/fakeregfile_128x64.lef]

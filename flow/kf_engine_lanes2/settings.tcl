@@ -1,7 +1,6 @@
 # Two-lane engine settings
 
 source flow/kf_engine/settings.tcl
-source flow/kit_update.tcl
 set shift_sdc_file constraints/kf_engine.shift.sdc
 
 # Outline

@@ -2,6 +2,7 @@
 
 set top_module kf_top
 set sdc_file constraints/kf_top.func.sdc
+source flow/kit_update.tcl
 
 # Macros, with the engine from its placed abstract
 # A derivative names the level of its own engine before it reads these settings.
@@ -77,3 +78,8 @@ set place_density 0.65
 set scan_chains 4
 set scan_in_bits {0 1 2 3}
 set sync_first_stage {*first_stage*}
+
+# Repair
+# On the updated kit the barycenter units' reciprocal missed by 164 ps on the two-lane top after the
+# placement's repair, which gave up early at the default price of speed. A price of 20 closes it.
+set opt_config {-area_per_period 20}

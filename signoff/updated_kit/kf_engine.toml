@@ -1,6 +1,6 @@
-# Two-lane engine on the updated kit
+# Engine on the updated kit
 
-# Corners of the updated kit, which the derivative is built on: Liberty with the banned cells marked
+# Corners of the updated kit, which every build is laid out on: Liberty with the banned cells marked
 # dont_use, and rules with the capacitance of M1 to M7 raised 10%
 [[corner]]
 name = "SS"
