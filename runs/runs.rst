@@ -614,3 +614,25 @@ until routing.
      - 0
      - 16,219
      - `m01_port_mends.rst`
+   * - M02
+     - 1441cb5
+     - kf_engine
+     - routed repair, updated kit from synthesis on
+     - +19.3
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 11,646
+     - `m02_release_on_kit.rst`
+   * - M02
+     - 1441cb5
+     - kf_top
+     - routed repair, updated kit from synthesis on
+     - +45.3
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 16,601
+     - `m02_release_on_kit.rst`
