@@ -73,7 +73,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=reset_state,lost_words",
-      "+test=timeout_order",
+      "+test=timeout_order,timeout_tags",
       "+test=result_burst",
       "+test=status_clear"
     ]

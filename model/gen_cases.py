@@ -1272,6 +1272,51 @@ def case_timeout_order(context):
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 2
 
 
+# Seventeen short events take every tag once and tag 8 twice, so each of the
+# collector's 16 timers must read an event out. Every cluster stops after one
+# of its first four layers, and the events start half a TIMEOUT apart. An
+# event therefore leaves at its TIMEOUT, a whole TIMEOUT before the fourth
+# event after it would displace it. Tag 15 starts in the middle of the run.
+SWEEP_TIMEOUT = 500
+
+
+def case_timeout_tags(context):
+    timing = context.timing
+    rng = random.Random(1717)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16,
+                          timeout=SWEEP_TIMEOUT * timing.stretch)
+    tags = next_tags(8, model.TAGS + 1)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+
+    # stop every cluster within its first four layers
+    gap = config.timeout // 2
+    stopped = []
+    for index, tag in enumerate(tags):
+        event = physics_event(rng, config, tag, rng.randint(1, 8))
+        start = PRIMER_GAP + index * gap
+        for rank, cluster in enumerate(event.order):
+            last_layer = rng.randint(0, 3)
+            for layer in range(last_layer + 1):
+                schedule.place(start + layer * timing.window + rank // 4, rank % 4, event.words[cluster][layer], index)
+            stopped.append(f"rule 1: event {index} cluster {cluster} layers out of order or missing")
+
+    outcome = write_case(context, "timeout_tags", config, schedule,
+                         f"events of tags {tags[0]} to {tags[-1]} with every cluster stopped, each read out at "
+                         f"its TIMEOUT of {config.timeout} cycles", expect_violations=True)
+    assert sorted(check_rules(schedule, timing)) == sorted(stopped)
+    records = outcome.event_records
+    assert [record["tag"] for record in records] == tags
+    for index, record in enumerate(records):
+        assert record["deadline"] == record["first_cycle"] + config.timeout
+        assert record["missing"] == record["clusters"]
+        if index + 4 < len(records):
+            assert records[index + 4]["first_cycle"] - record["deadline"] >= config.timeout
+    print(f"  {len(records)} events {gap} cycles apart, {sum(record['clusters'] for record in records)} clusters, "
+          f"tag 15 starts at cycle {records[tags.index(15)]['first_cycle']}")
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == len(tags)
+
+
 # Two events of 64 clusters, tags 0 and 1, start 576 two-lane cycles apart
 # and hold back every layer 35 word. All 128 then come four a cycle, the
 # older event's first, so each engine finishes 32 clusters in about 32
@@ -1374,13 +1419,14 @@ CASE_BUILDERS = {
 # Cases of the readout order and the buffer depths, with limits of their own
 BUFFER_CASES = {
     "timeout_order": case_timeout_order,
+    "timeout_tags": case_timeout_tags,
     "result_burst": case_result_burst,
     "sustained": case_sustained,
 }
 TWO_LANE_CASES = {"sustained"}
 BUFFER_MAX_LINES = 32000
 BUFFER_MAX_BYTES = 4_000_000
-RULE_BREAKERS = {"overload", "drops", "reset_slots_even", "reset_slots_odd", "timeout_order"}
+RULE_BREAKERS = {"overload", "drops", "reset_slots_even", "reset_slots_odd", "timeout_order", "timeout_tags"}
 
 
 # Re-read written cases
