@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=align,overload",
-      "+test=directed,drops",
+      "+test=directed,drops,large_noise",
       "+test=reset_mid,reset_partial",
       "+test=axi",
       "+test=resets +seed=1",

@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload +cases=tests/cases/lanes2",
       "+test=align,overload +cases=tests/cases/lanes2",
-      "+test=directed,drops +cases=tests/cases/lanes2",
+      "+test=directed,drops,large_noise +cases=tests/cases/lanes2",
       "+test=reset_mid,reset_partial +cases=tests/cases/lanes2",
       "+test=axi +cases=tests/cases/lanes2",
       "+test=resets +seed=1 +cases=tests/cases/lanes2",

@@ -626,6 +626,31 @@ def case_overload(context):
     assert outcome.status & 0x1
 
 
+# Process noise and initial slope variances drawn from 2^16 to 2^30 on every
+# layer. The predicted slope variance of nearly every update then has bits
+# set above the 16 that the physics cases reach, in both projections and on
+# every engine at every phase of the loop. Four events of 56 clusters run at
+# full rate.
+def case_large_noise(context):
+    timing = context.timing
+    rng = random.Random(1818)
+    rows = layer_rows(rng)
+    for layer in range(LAYERS):
+        for word in range(1, 5):
+            rows[layer][word] = round(2 ** rng.uniform(16, 30))
+    config = model.Config(rows, variance_table(), min_energy=16, timeout=timing.timeout)
+    tags = next_tags(5, 4)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 56) for tag in tags]
+    place_full_rate(schedule, events, PRIMER_GAP, timing)
+    outcome = write_case(context, "large_noise", config, schedule,
+                         "process noise and initial slope variances from 2^16 to 2^30 on every layer")
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
+    assert outcome.events == len(events)
+
+
 def directed_config(rng, timing):
     # Layers 33 to 35 get very long spacings so a saturated slope drives a position out of range
     rows = layer_rows(rng)
@@ -1408,6 +1433,7 @@ CASE_BUILDERS = {
     "workload": case_workload,
     "align": case_align,
     "overload": case_overload,
+    "large_noise": case_large_noise,
     "directed": case_directed,
     "drops": case_drops,
     "reset_mid": case_reset_mid,

@@ -1888,8 +1888,8 @@ module kf_tb;
 
   task automatic run_test(string name);
     $display("running %s at cycle %0d", name, cycle);
-    if (name inside {"workload", "align", "overload", "drops", "reset_mid", "reset_partial", "timeout_order", "timeout_tags",
-                     "result_burst", "sustained"})
+    if (name inside {"workload", "align", "overload", "large_noise", "drops", "reset_mid", "reset_partial", "timeout_order",
+                     "timeout_tags", "result_burst", "sustained"})
       run_case(name);
     else if (name == "directed") begin
       run_case("directed");
