@@ -97,6 +97,12 @@ from = ["u_axi_cdc.axi_error", "u_axi_cdc.axi_read_data"]
 reason = "response held in the core domain until the synchronized acknowledge toggle lets the AXI side take it"
 
 [[crossing]]
+scheme = "static"
+from = ["u_engine0.error[3]", "u_engine1.error[3]", "u_engine2.error[3]", "u_engine3.error[3]"]
+to = ["u_regs.engine_error_sample"]
+reason = "each engine ties its result-overflow bit to 0, since a layer 35 word issues only while its result has a free buffer entry, so the engine's view gives the pin no timing arc and the bit never changes"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
