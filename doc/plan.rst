@@ -677,7 +677,10 @@ The derivative is built on the late kit update from synthesis on, not by ECO.
 The updated Liberty marks the banned SLVT flip-flops and clock gates and the x1
 XOR and XNOR cells dont_use, and the layer RC values and extraction rules raise
 the capacitance of M1 to M7 by 10%. The sign-off configurations of both
-derivative levels take the updated kit's SS, TT and FF corners.
+derivative levels take the updated kit's SS, TT and FF corners. Release 1.0's
+design took the update by ECO on its routed levels, and with the mends at the
+ports it is laid out on the updated kit in the same way as the derivative,
+with the outlines above.
 
 Loop latency
 ~~~~~~~~~~~~

@@ -636,3 +636,36 @@ until routing.
      - 0
      - 16,601
      - `m02_release_on_kit.rst`
+   * - M03
+     - 800ccd3
+     - kf_engine_lanes2
+     - whole sign-off, PASS
+     - +37.9
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 18,420
+     - `m03_mended_signoffs.rst`
+   * - M03
+     - 2762de5
+     - kf_engine
+     - whole sign-off, PASS
+     - +29.3
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 11,582
+     - `m03_mended_signoffs.rst`
+   * - M03
+     - 71851f2
+     - kf_top
+     - whole sign-off, PASS
+     - +53.4
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 16,452
+     - `m03_mended_signoffs.rst`

@@ -2,18 +2,18 @@ name,figure,value
 kf_engine,bench_cycles,13624
 kf_engine,bench_event_cycles,1008
 kf_engine,bench_update_lanes,1
-kf_engine,cell_area_um2,11668.3
+kf_engine,cell_area_um2,11581.8
 kf_engine,core_area_um2,20067.9
 kf_engine,die_area_um2,20176.4
 kf_engine,excepted_endpoints,0
 kf_engine,exceptions,2
-kf_engine,hold_slack_ns,0.007723
+kf_engine,hold_slack_ns,0.009098
 kf_engine,period_ns,0.8911
-kf_engine,power_mw,94.2404
-kf_engine,setup_slack_ns,0.029431
-kf_engine,synth_cells,60805
-kf_engine,timed_endpoints,58486
-kf_engine,wire_length_um,408481
+kf_engine,power_mw,95.3353
+kf_engine,setup_slack_ns,0.029267
+kf_engine,synth_cells,58847
+kf_engine,timed_endpoints,58500
+kf_engine,wire_length_um,414327
 kf_engine_eco,bench_cycles,13624
 kf_engine_eco,bench_event_cycles,1008
 kf_engine_eco,bench_update_lanes,1
@@ -33,18 +33,18 @@ kf_engine_eco,wire_length_um,408643
 kf_engine_lanes2,bench_cycles,7091
 kf_engine_lanes2,bench_event_cycles,504
 kf_engine_lanes2,bench_update_lanes,2
-kf_engine_lanes2,cell_area_um2,16927
-kf_engine_lanes2,core_area_um2,27588.9
-kf_engine_lanes2,die_area_um2,27716
+kf_engine_lanes2,cell_area_um2,18419.5
+kf_engine_lanes2,core_area_um2,30025.2
+kf_engine_lanes2,die_area_um2,30157.5
 kf_engine_lanes2,excepted_endpoints,0
 kf_engine_lanes2,exceptions,2
-kf_engine_lanes2,hold_slack_ns,0.008502
+kf_engine_lanes2,hold_slack_ns,0.007682
 kf_engine_lanes2,period_ns,0.8911
-kf_engine_lanes2,power_mw,117.762
-kf_engine_lanes2,setup_slack_ns,0.015186
-kf_engine_lanes2,synth_cells,91706
-kf_engine_lanes2,timed_endpoints,75152
-kf_engine_lanes2,wire_length_um,628617
+kf_engine_lanes2,power_mw,120.328
+kf_engine_lanes2,setup_slack_ns,0.037916
+kf_engine_lanes2,synth_cells,94906
+kf_engine_lanes2,timed_endpoints,83370
+kf_engine_lanes2,wire_length_um,681270
 kf_engine_lp,bench_cycles,7091
 kf_engine_lp,bench_event_cycles,504
 kf_engine_lp,bench_update_lanes,2
@@ -63,20 +63,20 @@ kf_engine_lp,wire_length_um,625470
 kf_top,bench_cycles,21057
 kf_top,bench_event_cycles,1008
 kf_top,bench_update_lanes,1
-kf_top,cell_area_um2,15114.2
+kf_top,cell_area_um2,16452.4
 kf_top,core_area_um2,123030
 kf_top,die_area_um2,123298
 kf_top,excepted_endpoints,202
 kf_top,exceptions,11
-kf_top,hold_slack_ns,0.007337
+kf_top,hold_slack_ns,0.008538
 kf_top,lane_event_cycles,1008
 kf_top,max_delays_ns,2.6736
 kf_top,period_ns,0.8911
-kf_top,power_mw,464.335
-kf_top,setup_slack_ns,0.032152
-kf_top,synth_cells,70623
-kf_top,timed_endpoints,82692
-kf_top,wire_length_um,777963
+kf_top,power_mw,472.282
+kf_top,setup_slack_ns,0.053375
+kf_top,synth_cells,75165
+kf_top,timed_endpoints,90520
+kf_top,wire_length_um,817447
 kf_top_eco,bench_cycles,21057
 kf_top_eco,bench_event_cycles,1008
 kf_top_eco,bench_update_lanes,1
