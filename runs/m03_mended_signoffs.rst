@@ -105,9 +105,11 @@ ps alone and 812.2 ps flat, and the extra 60 ps sit on four full-adder carry
 outputs, whose table delays (24.5 ps on ``_130279_``'s A to CON arc) are the
 same in both sessions. The extra delay comes from the timer's model of
 inputs that carry one signal and switch together: with that model turned off
-in the flat session, the path reads +85.9 ps and the worst setup +3.5 ps. Why
-the model adds delay on these carries in the flat design and not in the engine
-timed alone was not found.
+in the flat session, the path reads +85.9 ps and the worst setup +3.5 ps. The
+three inputs of ``_130279_`` arrive with the same slews and the same relative
+times in both sessions (all 303.7 ps later in the flat one), so why the model
+adds delay on these carries in the flat design and not in the engine timed
+alone was not found.
 
 The power build's shift-mode hold miss at FF is on
 ``u_axi_cdc.core_address[8]`` to ``u_regs.access_address[8]``, a path that
