@@ -17,6 +17,7 @@ Level                 Commit   Verdict          Setup SS /      Power (TT)  Drop
 ``kf_engine_lanes2``  800ccd3  PASS, 28 checks  +37.9 / +7.7    120.33 mW   1.03 / 0.73%
 ``kf_engine``         2762de5  PASS, 28 checks  +29.3 / +9.1    95.34 mW    0.78 / 0.96%
 ``kf_top``            71851f2  PASS, 29 checks  +53.4 / +8.5    472.28 mW   1.09 / 1.19%
+``kf_top_lanes2``     71851f2  PASS, 29 checks  +42.4 / +8.8    566.98 mW   see below
 ====================  =======  ===============  ==============  ==========  ============
 
 The drop limits are 1.0% inside an engine and 2.0% at the top for release
@@ -58,8 +59,12 @@ before the runs above:
   started again.
 
 The two-lane top's whole run was stopped after its engine passed, so that
-release 1.0's pair could run first, and was started again after them.
-``kf_engine_lp`` and ``kf_top_lp`` have no whole sign-off yet.
+release 1.0's pair could run first. It ran again afterwards in the clone of
+71851f2, where both two-lane levels were first rebuilt from synthesis on the
+moved settings to the same final DEFs (4aaf7351, 8f14f76e), and passed. The
+derivative's own checks that read both sign-offs (the drop of both levels)
+were still running when this record was written. ``kf_engine_lp`` and
+``kf_top_lp`` have no whole sign-off yet.
 
 Own checks
 ----------
@@ -154,5 +159,6 @@ before. The survivors left have no legal test at the top:
 - the AXI write address taken one edge early: a compliant master holds
   ``AWADDR`` until the handshake.
 
-Not run here: the whole sign-off of ``kf_top_lanes2``, ``kf_engine_lp`` and
-``kf_top_lp``, their drops and power, and ``--release`` on any mended level.
+Not run here: the whole sign-off of ``kf_engine_lp`` and ``kf_top_lp``, the
+drop of both levels of the two-lane and power-recovery builds, and
+``--release`` on any mended level.

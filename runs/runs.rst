@@ -669,3 +669,14 @@ until routing.
      - 0
      - 16,452
      - `m03_mended_signoffs.rst`
+   * - M03
+     - 71851f2
+     - kf_top_lanes2
+     - whole sign-off, PASS
+     - +42.4
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 15,724
+     - `m03_mended_signoffs.rst`
