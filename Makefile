@@ -172,11 +172,20 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/hash/10_route.md5
 	@grep -E "overflow|violations|faults" $(BUILD)/$*/reports/route_summary.rpt
 
 # A level may repair its routed layout in a stage of its own, which the final database then starts from
-$(BUILD)/%/hash/10_repair.md5: $(BUILD)/%/10_route.odb flow/route_repair.tcl $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+$(BUILD)/%/hash/10_repair.md5: $(BUILD)/%/10_route.odb flow/route_repair.tcl flow/eco_route.tcl $$(FLOW_COMMON) \
+  $$(BACKEND_COMMON) FORCE
 	$(content_hash)
 $(BUILD)/%/10_repair.odb: $(BUILD)/%/hash/10_repair.md5
 	$(call run_backend,route_repair,route_repair)
 	@grep -E "changed|routed again|violations|faults" $(BUILD)/$*/reports/route_repair_summary.rpt
+
+# A level may also repair hold in shift mode on its routed layout, in a stage of its own after that
+$(BUILD)/%/hash/10_shift.md5: $(BUILD)/%/10_repair.odb flow/route_shift_hold.tcl flow/eco_route.tcl \
+  constraints/$$(CONSTRAINTS_$$*).shift.sdc $$(FLOW_COMMON) $$(BACKEND_COMMON) FORCE
+	$(content_hash)
+$(BUILD)/%/10_shift.odb: $(BUILD)/%/hash/10_shift.md5
+	$(call run_backend,route_shift_hold,route_shift)
+	@grep -E "hold WNS|changed|routed again|violations|faults" $(BUILD)/$*/reports/route_shift_summary.rpt
 
 $(BUILD)/%/hash/11_final.md5: $(BUILD)/%/$$(or $$(ROUTED_$$*),10_route).odb flow/final.tcl $$(FLOW_COMMON) \
   $$(BACKEND_COMMON) FORCE

@@ -132,13 +132,15 @@ ci-$(1)-function: kit
 ci-$(1)-flow: kit
 	$$(MAKE) $(1)-engine-repair $(1)-engine-abstract
 	$$(MAKE) $(1)-engine-check
-	$$(MAKE) $(1)-top-repair
+	$$(MAKE) $$(BUILD)/$(3)/$$(ROUTED_$(3)).odb
 	$$(MAKE) $(1)-top-check
 ci-$(1)-slack: ci-$(1)-flow
 	$$(PYTHON) scripts/check_slack.py --level $(2) --stage route_repair \
 	  --summary $$(BUILD)/$(2)/reports/route_repair_summary.rpt
 	$$(PYTHON) scripts/check_slack.py --level $(3) --stage route_repair \
 	  --summary $$(BUILD)/$(3)/reports/route_repair_summary.rpt
+	$$(if $$(filter 10_shift,$$(ROUTED_$(3))),$$(PYTHON) scripts/check_slack.py --level $(3) --stage route_shift \
+	  --summary $$(BUILD)/$(3)/reports/route_shift_summary.rpt)
 ci-$(1)-checks: ci-$(1)-flow
 	$$(MAKE) $(1)-scan-check-engine $(1)-scan-check-top $(1)-xcheck
 ci-$(1)-early: ci-$(1)-flow

@@ -19,10 +19,8 @@ foreach corner $corners {
 }
 
 # Note every cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source flow/eco_route.tcl
+set before [note_cells]
 
 # Repair the ends that miss on routed wires
 # New and resized cells take their wires from the placement until they are routed.
@@ -35,69 +33,10 @@ if {$routed_design_repair} {
   repair_design
 }
 
-# Legalize the new and resized cells alone, with every other cell locked
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-puts "[llength $changed] cells added, resized or moved"
-
-# Route the nets of changed cells again
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "[dict size $touched] nets to route again"
-set pin_column_blockages [block_pin_columns]
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_repair_congestion.rpt
-lassign [split $signal_layers -] bottom_layer top_layer
+# Legalize the new and resized cells alone, with every other cell locked, and route their nets again
+lassign [route_changed_cells $before route_repair] changed touched violations checked wiring_faults
 set drc_file $build_dir/reports/route_repair_drc.rpt
-file delete $drc_file
-detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -verbose 1
-foreach obstruction $pin_column_blockages {
-  odb::dbObstruction_destroy $obstruction
-}
-
-# Count the router's violations, then check the layout again without the blockages
-set violations [count_violations $drc_file]
 set check_file $build_dir/reports/route_repair_check.rpt
-file delete $check_file
-drt::check_drc -output_file $check_file
-set checked [count_violations $check_file]
-set wiring_faults [check_wiring]
 
 # Take SLVT cells with ample setup slack back to LVT, those with the most first, until the level's share is met
 # The flavors share footprint and pins, so the routes stay as they are.
@@ -165,8 +104,8 @@ save_stage 10_repair
 
 # Reports on extracted wires
 extract_parasitics -for_timing -ext_model_file $rc_rules
-report_stage route_repair $corners [list "cells changed" [llength $changed] "nets routed again" \
-  [dict size $touched] "router violations" $violations "checked violations" $checked "wiring faults" $wiring_faults]
+report_stage route_repair $corners [list "cells changed" $changed "nets routed again" \
+  $touched "router violations" $violations "checked violations" $checked "wiring faults" $wiring_faults]
 if {$violations > 0} {
   puts "FAIL: the router left $violations violations, listed in $drc_file"
 }

@@ -79,6 +79,15 @@ def wiring_summary(source, target, faults):
     Path(target).write_text("".join(kept))
 
 
+def without_line(source, target, label):
+    """A stage summary without the one line of a figure"""
+    lines = Path(source).read_text().splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith(label)]
+    if len(kept) != len(lines) - 1:
+        sys.exit(f"no single {label} line in {source}")
+    Path(target).write_text("".join(kept))
+
+
 def slvt_flop(source, target):
     """The netlist with one flip-flop swapped to SLVT"""
     text = Path(source).read_text()
@@ -276,6 +285,17 @@ def derivative_checks(args, build, scratch, no_pending):
          [repair_summary], lambda: wiring_summary(repair_summary, unwired_summary, None), [
              PYTHON, "scripts/check_slack.py", "--level", engine_level, "--stage", "route_repair",
              "--summary", unwired_summary, "--pending", no_pending]),
+    ]
+    # A top that repairs hold in shift mode on routed wires has that stage's summary judged too
+    if args.shift_stage:
+        shift_summary = top / "reports/route_shift_summary.rpt"
+        holdless_summary = scratch / f"{top_level}.shift_no_hold.rpt"
+        checks.append(
+            (f"routed shift-mode slack of {top_level} without its hold WNS ff line",
+             [shift_summary], lambda: without_line(shift_summary, holdless_summary, "hold WNS ff (ps)"), [
+                 PYTHON, "scripts/check_slack.py", "--level", top_level, "--stage", "route_shift",
+                 "--summary", holdless_summary, "--pending", no_pending]))
+    checks += [
         (f"placed floorplan of {engine_level} with its queue regfile mirrored",
          [engine / "8_place.def"], lambda: turned_macro(engine / "8_place.def", turned, "fakeregfile_128x64", "FN"), [
              PYTHON, "scripts/check_floorplan.py", "--level", engine_level, "--def", turned,
@@ -346,6 +366,8 @@ def main():
     parser.add_argument("--engine-level", choices=list(BUILDS), default="kf_engine")
     parser.add_argument("--top-level", choices=list(BUILDS.values()), default="kf_top")
     parser.add_argument("--kit", help="updated kit folder, which the build is laid out on")
+    parser.add_argument("--shift-stage", action="store_true",
+                        help="the top repairs hold in shift mode on routed wires, in a stage with its own summary")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()

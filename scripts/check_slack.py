@@ -24,6 +24,8 @@ ROUTED = {
               "wiring faults"],
     "route_repair": ["setup WNS ss (ps)", "hold WNS ff (ps)", "router violations", "checked violations",
                      "wiring faults"],
+    "route_shift": ["hold WNS ss (ps)", "hold WNS ff (ps)", "router violations", "checked violations",
+                    "wiring faults"],
 }
 
 

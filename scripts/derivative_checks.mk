@@ -91,5 +91,6 @@ $(1)-own-utilization:
 # Each check fed a bad input, which it must fail
 $(1)-own-bad-inputs:
 	$$(PYTHON) scripts/bad_inputs.py --engine-level $(2) --top-level $(3) --kit $$(KIT) --build $$(BUILD) \
-	  --scratch $$(OWN_$(1))/bad --platform $$(PLATFORM) --layout "$$(LAYOUT)" --threads $$(CHECK_THREADS)
+	  --scratch $$(OWN_$(1))/bad --platform $$(PLATFORM) --layout "$$(LAYOUT)" --threads $$(CHECK_THREADS) \
+	  $$(if $$(filter 10_shift,$$(ROUTED_$(3))),--shift-stage)
 endef
