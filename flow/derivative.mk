@@ -180,6 +180,8 @@ FLAT_FLOORS_lp := --setup-floor 5.7 --hold-floor 5.9
 ADDED_SOURCES_kf_engine_lp := rtl/lp/kf_delay.sv
 ADDED_SOURCES_kf_top_lp := rtl/lp/kf_delay.sv rtl/lp/kf_bary_gated.sv
 $(eval $(call derivative,lp,kf_engine_lp,kf_top_lp,lanes2))
+# Its top repairs hold in shift mode on routed wires, in a stage of its own
+ROUTED_kf_top_lp := 10_shift
 ENGINE_LP := kf_engine_lp
 TOP_LP := kf_top_lp
 

@@ -27,3 +27,23 @@ set routed_hold_margin 9
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend late_clock_registers "u_layer.par_spacing_sq\\\[$bit\\\]\$_DFF_P_" 1
 }
+
+# Clock the distributor's counts of opened clusters one buffer late
+# The count's next value comes from a compare of the stored layer word through 29 cells. On routed wires at
+# SS its capture clock read 40 ps before the launch clock (with the early and late tree delays), and the
+# routed repair left the path at +3.5 ps, under the 5.7 ps that the build must keep. The counts feed only
+# their own next values, with 166 ps to spare at SS.
+foreach half {0 1} {
+  for {set bit 0} {$bit < 6} {incr bit} {
+    lappend late_clock_registers "u_dist.opened_count\\\[$half\\\]\\\[$bit\\\]\$_SDFF_PP0_" 1
+  }
+}
+
+# Repair hold in shift mode on routed wires, in a stage of its own after the routed repair
+# The shift stage pads the paths from the AXI domain into the core domain, which only shift mode times, on
+# placement estimates. On routed wires flat timing read the address path into the register block's access
+# register at +2.5 ps at FF in shift mode, and at -12.4 ps once the distributor's counts were clocked late,
+# against the 5.9 ps that the build must keep; the functional repairs never see it. The margin is that of
+# the functional repair.
+set routed_stage 10_shift
+set routed_shift_hold_margin 9
