@@ -963,3 +963,23 @@ wires:
 
 The top ends at +27.4 ps of setup at SS and +11.5 ps of hold at FF in the
 flow (run P07).
+
+Closure with the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mends at the ports the top's flow ended at +3.5 ps of setup at SS, on
+the distributor's count of opened clusters, whose next value comes from a
+compare of the stored layer word through 29 cells. The counts are clocked one
+buffer late; they feed only their own next values. Shift mode times the paths
+from the AXI domain into the core domain, since both shift clocks come from one
+tester source, and the functional repairs on routed wires never see them. The
+top therefore repairs shift-mode hold once more after its routed repair, with a
+margin of 9 ps, in a routed stage of its own. The top ends at +13.1 ps of setup
+at SS and +10.3 ps of hold at FF in the flow, in both modes (run M04).
+
+Flat timing reads one carry chain of lane 0's gain at -2.5 ps of setup in
+``u_engine3`` and at +24.9 to +55.8 ps in the other engines, with one netlist
+and one set of parasitics. The layout tool's model of inputs that switch
+together slows different full adders in each engine, by the instance's name;
+without that model all four read +85.9 ps, and the worst flat setup is +13.1
+ps. The miss is listed as a tool row, and the engine is unchanged (run M04).

@@ -680,3 +680,14 @@ until routing.
      - 0
      - 15,724
      - `m03_mended_signoffs.rst`
+   * - M04
+     - 19eaf8f
+     - kf_top_lp
+     - routed shift-mode hold repair, opened counts clocked late
+     - +13.1
+     - 0.0
+     - +10.3
+     - 0
+     - 0
+     - 16,294
+     - `m04_power_build_closing.rst`
