@@ -136,6 +136,57 @@ then read 19.3, 5.2, 35.3 and 25.8 ps. Clocking that bit late too gave
 ``u_engine5``; the engine's own setup fell to +9.0 ps and the top's to +0.4
 ps.
 
+Power-recovery build's sign-off
+-------------------------------
+
+One ``make signoff-lp SIGNOFF_FLAGS=--record THREADS=8`` ran in a clean
+clone of 2e677c0, with both levels' build folders copied in from the tree
+that built them. The flow found every layout stage up to date by its content
+hashes; synthesis and the views ran again, and both final DEFs stayed the
+same (4f860d39, 07e4335a).
+
+==================  =======  ===============  ==============  ==========  ==========
+Level               Commit   Verdict          Setup SS /      Power (TT)  Drop
+                                              hold FF (ps)
+==================  =======  ===============  ==============  ==========  ==========
+``kf_engine_lp``    2e677c0  PASS, 28 checks  +21.6 / +9.7    118.63 mW   0.96%
+==================  =======  ===============  ==============  ==========  ==========
+
+The engine's mutants caught (all / control) are 93% / 100%, and coverage is
+99.5% of lines and 95.0% of branches. Its figures went to
+``runs/signoff.csv``. Lines of the engine's report:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 463 s
+   PASS  slack        36 of 36 items passed, 1440 s
+   PASS  power        3 of 3 items passed, 1929 s
+   PASS  drc          3 of 3 items passed, 2962 s
+   PASS  ir           2 of 2 items passed, 2968 s
+   PASS  mutants      2 of 2 items passed, 3099 s
+   SIGNOFF PASS kf_engine_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power against the build's aim
+-----------------------------
+
+The build aims at 85% of the two-lane build's power outside the macros in
+its full-rate window. ``signoff run --only power`` measured the mended
+two-lane engine's final layout in the power build's engine window (``make
+lp-power-baseline``'s engine step), and ``make power-split-LEVEL`` split both
+runs:
+
+==========================================  =========  ==========  =======
+Engine, full-rate window                    Two-lane   Power       Share
+==========================================  =========  ==========  =======
+In all                                      126.29 mW  118.63 mW   93.9%
+Outside the regfiles                        64.91 mW   57.27 mW    88.2%
+==========================================  =========  ==========  =======
+
+The mended engine misses the aim of 85% (55.17 mW) by 2.10 mW. Before the mends it drew
+51.92 mW outside the regfiles, 83.3% of release 1.1's 62.33 mW (run P08).
+Where the mended engine's extra power lies was not analysed, and no change
+for power was made under the mends.
+
 Two-lane build's own checks
 ---------------------------
 

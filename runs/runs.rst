@@ -691,3 +691,36 @@ until routing.
      - 0
      - 16,294
      - `m04_power_build_closing.rst`
+   * - M04
+     - f3807c9
+     - kf_engine
+     - make signoff from a clean checkout, PASS
+     - +29.3
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 11,582
+     - `m04_power_build_closing.rst`
+   * - M04
+     - f3807c9
+     - kf_top
+     - make signoff from a clean checkout, PASS
+     - +53.4
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 16,452
+     - `m04_power_build_closing.rst`
+   * - M04
+     - 2e677c0
+     - kf_engine_lp
+     - whole sign-off, PASS
+     - +21.6
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 18,019
+     - `m04_power_build_closing.rst`

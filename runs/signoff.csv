@@ -48,18 +48,18 @@ kf_engine_lanes2,wire_length_um,681270
 kf_engine_lp,bench_cycles,7091
 kf_engine_lp,bench_event_cycles,504
 kf_engine_lp,bench_update_lanes,2
-kf_engine_lp,cell_area_um2,16433.9
-kf_engine_lp,core_area_um2,27588.9
-kf_engine_lp,die_area_um2,27716
+kf_engine_lp,cell_area_um2,18019.5
+kf_engine_lp,core_area_um2,29445.8
+kf_engine_lp,die_area_um2,29576.6
 kf_engine_lp,excepted_endpoints,0
 kf_engine_lp,exceptions,2
-kf_engine_lp,hold_slack_ns,0.009685
+kf_engine_lp,hold_slack_ns,0.009742
 kf_engine_lp,period_ns,0.8911
-kf_engine_lp,power_mw,113.304
-kf_engine_lp,setup_slack_ns,0.014507
-kf_engine_lp,synth_cells,89895
-kf_engine_lp,timed_endpoints,75512
-kf_engine_lp,wire_length_um,625470
+kf_engine_lp,power_mw,118.635
+kf_engine_lp,setup_slack_ns,0.021635
+kf_engine_lp,synth_cells,93279
+kf_engine_lp,timed_endpoints,83730
+kf_engine_lp,wire_length_um,709809
 kf_top,bench_cycles,21057
 kf_top,bench_event_cycles,1008
 kf_top,bench_update_lanes,1
