@@ -150,11 +150,14 @@ Level               Commit   Verdict          Setup SS /      Power (TT)  Drop
                                               hold FF (ps)
 ==================  =======  ===============  ==============  ==========  ==========
 ``kf_engine_lp``    2e677c0  PASS, 28 checks  +21.6 / +9.7    118.63 mW   0.96%
+``kf_top_lp``       2e677c0  PASS, 29 checks  +22.7 / +7.1    564.35 mW   1.10%
 ==================  =======  ===============  ==============  ==========  ==========
 
-The engine's mutants caught (all / control) are 93% / 100%, and coverage is
-99.5% of lines and 95.0% of branches. Its figures went to
-``runs/signoff.csv``. Lines of the engine's report:
+Mutants caught (all / control) are 93% / 100% at the engine and 90% / 80% at
+the top, and coverage is 99.5% of lines and 95.0% of branches at the engine
+and 99.7% and 96.9% at the top. The top counts 442,065 cells in all levels.
+Both levels' figures went to ``runs/signoff.csv``. Lines of the engine's
+report:
 
 .. code-block:: text
 
@@ -165,6 +168,40 @@ The engine's mutants caught (all / control) are 93% / 100%, and coverage is
    PASS  ir           2 of 2 items passed, 2968 s
    PASS  mutants      2 of 2 items passed, 3099 s
    SIGNOFF PASS kf_engine_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lines of the top's report:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 468 s
+   PASS  lvs          7 of 7 items passed, 1568 s
+   PASS  slack        45 of 45 items passed, 2560 s
+   PASS  power        4 of 4 items passed, 2570 s
+   PASS  ir           2 of 2 items passed, 3184 s
+   PASS  mutants      2 of 2 items passed, 7243 s
+   PASS  drc          3 of 3 items passed, 8532 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS kf_top_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The same target then ran the scan, four-state and own checks, and all passed:
+
+====================================  ==========================================
+Check                                 Result
+====================================  ==========================================
+Scan shift                            8 of 8 engine chains, 36 of 36 top chains
+Four-state outputs after reset        10 of 10
+Copy of the top                       equal to the release's but for the
+                                      barycenter units
+Flat timing, func and shift           setup -2.5 ps at SS, listed as
+                                      ``kf_top_lp_flat_timing``; hold +9.9 ps
+                                      at FF
+Flat skew, core clock                 78.3 ps at SS, 74.3 ps at FF (limit 89.1)
+Channels                              10.000 um side by side, 47.520 um spine
+Drop, VDD                             0.79% engine, 1.09% top, 1.88% in all
+Drop, VSS                             0.96% engine, 0.92% top, 1.88% in all
+SLVT share, banned cells              34.2% engine, 15.4% top, none banned
+Utilization and floorplan             66.4% engine, floorplans pass
+====================================  ==========================================
 
 Power against the build's aim
 -----------------------------
@@ -182,7 +219,10 @@ In all                                      126.29 mW  118.63 mW   93.9%
 Outside the regfiles                        64.91 mW   57.27 mW    88.2%
 ==========================================  =========  ==========  =======
 
-The mended engine misses the aim of 85% (55.17 mW) by 2.10 mW. Before the mends it drew
+The top, measured in the same way in its window (``make
+lp-power-baseline``'s top step on the mended two-lane top), draws 54.04 mW
+outside the macros against 65.55 mW, 82.4%, within the aim. The mended
+engine misses the aim of 85% (55.17 mW) by 2.10 mW. Before the mends it drew
 51.92 mW outside the regfiles, 83.3% of release 1.1's 62.33 mW (run P08).
 Where the mended engine's extra power lies was not analysed, and no change
 for power was made under the mends.
@@ -216,3 +256,8 @@ CI
 with three threads a stage (``CI_THREADS=3``), beside release 1.0's top
 sign-off. The power build's chain now builds its top through the shift stage
 and judges that stage's summary.
+
+Not run here: ``signoff run --release`` on any mended level, and ``make
+lanes2-own-bad-inputs``. The new stage summary's bad input (the shift
+stage's summary without its hold line) was run by hand once, and the check
+failed on it as it must.

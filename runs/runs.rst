@@ -724,3 +724,14 @@ until routing.
      - 0
      - 18,019
      - `m04_power_build_closing.rst`
+   * - M04
+     - 2e677c0
+     - kf_top_lp
+     - whole sign-off, PASS
+     - +22.7
+     - 0.0
+     - +7.1
+     - 0
+     - 0
+     - 16,114
+     - `m04_power_build_closing.rst`
