@@ -9,8 +9,8 @@ Release 1.0's design from a clean checkout
 ------------------------------------------
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran in a clean clone of
-f3807c9, with an empty build folder. It rebuilt both levels from synthesis to
-the final DEFs of run M02 and gave:
+f3807c9, with an empty build folder. It rebuilt both levels from synthesis
+and gave:
 
 =============  =======  ===============  ==============  ==========  ============
 Level          Commit   Verdict          Setup SS /      Power (TT)  Drop VDD /
@@ -21,7 +21,8 @@ Level          Commit   Verdict          Setup SS /      Power (TT)  Drop VDD /
 =============  =======  ===============  ==============  ==========  ============
 
 Every recorded figure equals that of run M03, so ``runs/signoff.csv`` did
-not change. Mutants caught (all / control): 93% / 100% at the engine and
+not change. The rebuilt DEFs' checksums were not taken before the clone was
+deleted. Mutants caught (all / control): 93% / 100% at the engine and
 90% / 85% at the top. The top counts 308,921 cells in all levels. Lines of
 the top's report:
 
@@ -110,14 +111,13 @@ differ only by each engine's clock latency. Yet the path reads differently
 in each, and the difference comes and goes with the layout tool's model of
 inputs that switch together and with the engine's instance name:
 
-=====================================  =====  =====  =====  =====
-Path into ``u_lane0.gain1_p01_13[47]``  e0     e1     e2     e3
-=====================================  =====  =====  =====  =====
-flat, as the check times it            +55.8  +41.4  +24.9  -2.5
-flat, ``u_engine3`` renamed             +55.8  +41.4  +24.9  +55.8
-``u_engine7``
-flat, without that model               +85.9  +85.9  +85.9  +85.9
-=====================================  =====  =====  =====  =====
+==========================================  ========  ========  ========  ========
+Path into ``u_lane0.gain1_p01_13[47]``, ps  engine 0  engine 1  engine 2  engine 3
+==========================================  ========  ========  ========  ========
+flat, as the check times it                 +55.8     +41.4     +24.9     -2.5
+flat, ``u_engine3`` renamed ``u_engine7``   +55.8     +41.4     +24.9     +55.8
+flat, without that model                    +85.9     +85.9     +85.9     +85.9
+==========================================  ========  ========  ========  ========
 
 The engine timed alone reads +55.8 ps on the path. The model slows the
 carry outputs of some of the chain's full adders by 14 to 16 ps each, and in
