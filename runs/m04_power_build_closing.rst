@@ -257,7 +257,9 @@ with three threads a stage (``CI_THREADS=3``), beside release 1.0's top
 sign-off. The power build's chain now builds its top through the shift stage
 and judges that stage's summary.
 
+``make lp-own-bad-inputs`` in the same clone showed each of the power
+build's own checks failing on a bad input (12 of 12), among them the shift
+stage's summary without its hold line.
+
 Not run here: ``signoff run --release`` on any mended level, and ``make
-lanes2-own-bad-inputs``. The new stage summary's bad input (the shift
-stage's summary without its hold line) was run by hand once, and the check
-failed on it as it must.
+lanes2-own-bad-inputs``.
