@@ -51,6 +51,7 @@ module kf_dist (
   logic [3:0] open_tag [2];
   logic [1:0] closed;
   logic [6:0] opened_count [2];
+  logic [1:0] turn [2];
   logic [63:0] opened [2];
 
   // Assignment table
@@ -199,6 +200,7 @@ module kf_dist (
   logic [3:0]  open_tag_next [2];
   logic [1:0]  closed_next;
   logic [6:0]  opened_count_next [2];
+  logic [1:0]  turn_next [2];
   logic [1:0]  started;
   logic [1:0]  start_pulse;
   logic [1:0]  close_pulse;
@@ -218,6 +220,7 @@ module kf_dist (
     open_tag_next = open_tag;
     closed_next = closed;
     opened_count_next = opened_count;
+    turn_next = turn;
     started = '0;
     accept = '0;
     opens = '0;
@@ -263,6 +266,9 @@ module kf_dist (
         open_tag_next[parity] = tag;
         closed_next[parity] = 1'b0;
         opened_count_next[parity] = '0;
+        // The event's clusters take the engines in turn from the one after the last cluster of the
+        // previous event
+        turn_next[parity] = turn_next[!parity];
         if (open_valid_next[!parity]) begin
           closed_next[!parity] = 1'b1;
           close_pulse[!parity] = 1'b1;
@@ -290,11 +296,12 @@ module kf_dist (
       drop[k] = running && word_valid[k] && !accept[k]
           && !(discarding_next && tag == first_tag_next);
 
-      // Assign an opener to the engine with the fewest clusters
+      // Assign an opener to the next engine in turn, and the engine's next slot of the event
       if (opener) begin
-        engine[k] = opened_count_next[parity][1:0];
+        engine[k] = turn_next[parity];
         slot[k] = opened_count_next[parity][5:2];
         opened_count_next[parity] = opened_count_next[parity] + 7'd1;
+        turn_next[parity] = turn_next[parity] + 2'd1;
       end else begin
         engine[k] = lookup_engine[k];
         slot[k] = lookup_slot[k];
@@ -313,6 +320,7 @@ module kf_dist (
       for (int p = 0; p < 2; p++) begin
         open_tag[p] <= '0;
         opened_count[p] <= '0;
+        turn[p] <= '0;
       end
     end else begin
       phase <= phase_next;
@@ -322,6 +330,7 @@ module kf_dist (
       closed <= closed_next;
       open_tag <= open_tag_next;
       opened_count <= opened_count_next;
+      turn <= turn_next;
     end
   end
 
