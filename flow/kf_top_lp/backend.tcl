@@ -39,6 +39,16 @@ foreach half {0 1} {
   }
 }
 
+# Clock the distributor's next engines one buffer late, like the counts
+# Each parity's next engine advances through the four words' openers on the same compare as the counts. With
+# the squarer's channel relieved, the path into it read -26.4 ps at SS on routed wires, and it feeds only its
+# own next value and the table's engine field, which lies a register further on.
+foreach half {0 1} {
+  for {set bit 0} {$bit < 2} {incr bit} {
+    lappend late_clock_registers "u_dist.turn\\\[$half\\\]\\\[$bit\\\]\$_SDFF_PP0_" 1
+  }
+}
+
 # Repair hold in shift mode on routed wires, in a stage of its own after the routed repair
 # The shift stage pads the paths from the AXI domain into the core domain, which only shift mode times, on
 # placement estimates. On routed wires flat timing read the address path into the register block's access

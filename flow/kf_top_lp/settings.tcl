@@ -25,3 +25,10 @@ set scan_gate_groups 1
 # into the squarer, over 150 um (run P07). Each is moved to the middle of its loads after placement, ahead
 # of the repairs.
 set load_centred_registers [list {^u_collect\.timeout_held\\?\[} {^u_layer\.row_word0\\?\[}]
+
+# Spread the top's cells
+# With the distributor's engines in turn, the repairs on global routes buffered the register block's wires
+# to the barycenter units through the squarer's channel, which then held 618 of the 644 congestion marks of
+# the global route. The squarer's carry chain detoured there and missed setup by 84.7 ps at SS. At a density
+# of 0.60 the channel holds 119 of 357.
+set place_density 0.60
