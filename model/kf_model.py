@@ -372,7 +372,6 @@ class Event:
     tag: int
     first_cycle: int
     entries: dict = field(default_factory=dict)
-    counts: list = field(default_factory=lambda: [0] * ENGINES)
     closed: bool = False
 
 
@@ -417,6 +416,7 @@ class TopModel:
         self.first_tag = None
         self.discarded_tag = None
         self.open_events = [None, None]
+        self.next_engine = [0, 0]
         self.events = []
         self.staging = [0] * ENGINES
         self.staging_peak = [0] * ENGINES
@@ -456,6 +456,9 @@ class TopModel:
         event = Event(tag=word.tag, first_cycle=cycle)
         self.events.append(event)
         self.open_events[parity] = event
+
+        # Go on from the other parity's next engine
+        self.next_engine[parity] = self.next_engine[1 - parity]
         if self.discarded_tag is not None and self.discarded_tag & 1 == parity:
             self.discarded_tag = None
         return event
@@ -473,9 +476,11 @@ class TopModel:
             if word.cluster in event.entries:
                 self.drop("second layer 0 word")
                 return None
-            engine = min(range(ENGINES), key=lambda index: (event.counts[index], index))
-            entry = Entry(engine=engine, slot=event.counts[engine], next_layer=0, fit=ClusterFit())
-            event.counts[engine] += 1
+
+            # Take the parity's next engine, and the engine's next slot of the event
+            engine = self.next_engine[parity]
+            entry = Entry(engine=engine, slot=len(event.entries) // ENGINES, next_layer=0, fit=ClusterFit())
+            self.next_engine[parity] = (engine + 1) % ENGINES
             event.entries[word.cluster] = entry
         else:
             if event is None or event.tag != word.tag:

@@ -272,6 +272,53 @@ jumped = model.run(replace(config, timeout=5000), jump)
 expect("latest readout at the next event with the same low tag bits", jumped.event_records[0]["deadline"], 22)
 
 
+# Engines in turn across events: each event goes on from the engine after the
+# last cluster opened before it, and the slot is the event's count divided by
+# four
+def openings(stimulus):
+    top = model.TopModel(config)
+    for index, item in enumerate(stimulus):
+        top.cycle(index, item)
+    return [[(entry.engine, entry.slot) for entry in event.entries.values()] for event in top.events]
+
+
+def openers(tag, clusters):
+    return [InputWord(tag, cluster, 0, 1, 0, 0) for cluster in clusters]
+
+
+def four_a_cycle(words):
+    return [cycle(*words[index:index + 4]) for index in range(0, len(words), 4)]
+
+
+turns = [cycle(primer)] + four_a_cycle(openers(4, range(5)))
+turns += four_a_cycle(openers(5, range(3))) + four_a_cycle(openers(6, range(6))) + [cycle(*openers(7, [9]))]
+expect("engines in turn across events of 5, 3, 6 and 1 clusters", openings(turns),
+       [[(0, 0), (1, 0), (2, 0), (3, 0), (0, 1)], [(1, 0), (2, 0), (3, 0)],
+        [(0, 0), (1, 0), (2, 0), (3, 0), (0, 1), (1, 1)], [(2, 0)]])
+
+# A start in the cycle of the other parity's last openers goes on after them
+shared = [cycle(primer), cycle(*openers(4, range(4))), cycle(*(openers(4, [4, 5]) + openers(5, [0, 1])))]
+expect("a start goes on after the other parity's openers of its own cycle", openings(shared),
+       [[(0, 0), (1, 0), (2, 0), (3, 0), (0, 1), (1, 1)], [(2, 0), (3, 0)]])
+
+# The primer's words and the discarded event's late words open nothing, and
+# a core reset sets both parities back to engine 0
+discarded = [cycle(*openers(2, [1, 2, 3])), cycle(*openers(3, [1, 2])), cycle(InputWord(2, 1, 1, 1, 0, 0))]
+discarded += [cycle(*openers(4, [1, 2, 3]))]
+reset = discarded + [model.Cycle(reset=True)] + [cycle(*openers(9, [5])), cycle(*openers(10, [6, 7]))]
+expect("discarded words open nothing", openings(discarded), [[(0, 0), (1, 0)], [(2, 0), (3, 0), (0, 0)]])
+expect("a core reset starts again from engine 0", openings(reset), [[(0, 0), (1, 0)]])
+
+# Every engine takes 16 clusters of an event of 64, slots 0 to 15, whatever the first engine
+for first in range(model.ENGINES):
+    full = [cycle(primer)] + four_a_cycle(openers(4, range(4 + first))) + four_a_cycle(openers(5, range(64)))
+    engines = openings(full)[-1]
+    expect(f"64 clusters from engine {first}: the first engine and every engine's slots",
+           (engines[0][0], {engine: sorted(slot for owner, slot in engines if owner == engine)
+                            for engine in range(model.ENGINES)}),
+           (first, {engine: list(range(16)) for engine in range(model.ENGINES)}))
+
+
 # Engine at its ports
 
 def engine_run(events, length, lanes=1):
