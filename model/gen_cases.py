@@ -575,14 +575,16 @@ def case_align(context):
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
 
     # With 53 clusters the last word of a layer and the first of the next both
-    # go to engine 0. Two layers every 56 two-lane cycles keep engine 0 at its
-    # issue rate, and a start period of 9 blocks puts the wraps of both events
-    # in flight into one cycle. Bursts of four words a cycle in half of every
-    # window then bunch the arrivals as tightly as rule 4 allows.
+    # go to the event's first engine, which takes 14 words of every layer. Two
+    # layers every 56 two-lane cycles keep that engine close to its issue
+    # rate, and a start period of 9 blocks puts the wraps of both events in
+    # flight into one cycle. The younger event starts one engine later, so the
+    # two wraps land on neighbouring engines. Bursts of four words a cycle in
+    # half of every window then bunch the arrivals as tightly as rule 4 allows.
     events = [physics_event(rng, config, tag, 53) for tag in tags]
     starts = [PRIMER_GAP + timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
     place_paired(schedule, events, starts, timing, block=(106, 3), burst=True)
-    outcome = write_case(context, "align", config, schedule, "two words a cycle onto one engine from both events")
+    outcome = write_case(context, "align", config, schedule, "two words a cycle onto one engine from each event")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
     assert not any(outcome.staging_lost)
 
@@ -1393,14 +1395,15 @@ def case_result_burst(context):
 
 
 # Events of 53 clusters start every 504 cycles and send each word as soon as
-# its cluster's previous one is a window old, the older event first. Engine
-# 0 takes 14 of every 53 words, one word a cycle over an event period, so a
-# staging FIFO that passes one word a cycle keeps every excess. Events of 37
-# and 38 clusters follow at their own period of 360 cycles, each size after
-# a pause of one event period that lets the previous size drain. The fill
-# passes the 16 words of a one-lane FIFO and stays inside the 32 of the
-# two-lane one. Two lanes only, because one lane halves the engine's share of
-# the streams.
+# its cluster's previous one is a window old, the older event first. The
+# first engine of an event takes 14 of its 53 words and the others 13, and
+# the next event starts one engine later. Each event therefore fills the
+# staging FIFO of its first engine to about 16 words, which drain before that
+# engine is first again four events later, so the four engines reach the same
+# peak within a word. Events of 37 and 38 clusters follow at their own period
+# of 360 cycles, each size after a pause of one event period that lets the
+# previous size drain. Two lanes only, because one lane halves the engine's
+# share of the streams.
 SUSTAINED_SIZES = [53] * 40 + [37] * 4 + [38] * 4
 SIZE_PAUSE = TWO_LANE_PERIOD
 
@@ -1424,7 +1427,8 @@ def case_sustained(context):
           "the events of 53 clusters")
     depth = model.STAGE_DEPTHS[timing.lanes]
     print(f"  staging FIFO peak {outcome.staging_peak} words by engine, {depth} words deep")
-    assert model.STAGE_DEPTHS[1] < outcome.staging_peak[0] <= depth and not any(outcome.staging_lost)
+    assert max(outcome.staging_peak) - min(outcome.staging_peak) <= 1
+    assert max(outcome.staging_peak) <= depth and not any(outcome.staging_lost)
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
     assert outcome.events == len(events)
 
@@ -1708,10 +1712,14 @@ def collector_ready(stimulus, first, last, phase=0):
             stimulus.not_ready.add(cycle)
 
 
-# Give engine 0 its share of a top schedule: the distributor opens clusters
-# in the order of their layer 0 words on the engine with the fewest, so
-# engine 0 takes every fourth and numbers them from slot 0. Each layer of an
-# event is broadcast when its first word of any engine is accepted.
+# Give engine 0 its share of a top schedule: every fourth cluster of each
+# event in the order of its layer 0 words, from the first, numbered from slot
+# 0. The distributor gives engine 0 exactly these when every event starts on
+# engine 0, as after events of a multiple of four clusters. After other
+# events engine 0 takes the same clusters one to three ranks later, or one
+# cluster fewer, so the share here is never lighter than the top's. Each
+# layer of an event is broadcast when its first word of any engine is
+# accepted.
 def engine_share(stimulus, schedule, events, config, base, rng, engine=0):
     rank = {}
     first_word = {}
