@@ -1003,7 +1003,9 @@ module kf_tb;
     // Break the input schedule with four words a cycle for engine 0, so its
     // staging FIFO overflows and STATUS can be cleared bit by bit. The burst
     // lasts half as many cycles as the FIFO has words, so it gains half as
-    // many words again as it holds.
+    // many words again as it holds. Cluster 7 of tag 1 took engine 0, so tag
+    // 2 opens its clusters from engine 1 on, and clusters 3, 7, 11 and 15
+    // take engine 0.
     $display("sticky errors");
     for (int c = 0; c < 4; c++) begin
       logic [3:0][79:0] data;
@@ -1014,7 +1016,7 @@ module kf_tb;
     for (int layer = 1; layer <= kf_pkg::STAGE_DEPTH / 2; layer++) begin
       logic [3:0][79:0] data;
       for (int s = 0; s < 4; s++)
-        data[s] = input_word(2, 4 * s, layer, 100, 0, 0);
+        data[s] = input_word(2, 4 * s + 3, layer, 100, 0, 0);
       drive_cycle(4'hF, data);
     end
     idle_cycles(400);
