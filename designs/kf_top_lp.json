@@ -76,8 +76,8 @@
       "+test=resets +seed=2 +cases=tests/cases/lanes2",
       "+test=reset_state,lost_words +cases=tests/cases/lanes2",
       "+test=timeout_order,timeout_tags +cases=tests/cases/lanes2",
-      "+test=result_burst +cases=tests/cases/lanes2",
-      "+test=sustained +cases=tests/cases/lanes2",
+      "+test=result_burst,random_first +cases=tests/cases/lanes2",
+      "+test=sustained,catch_up +cases=tests/cases/lanes2",
       "+test=status_clear +cases=tests/cases/lanes2"
     ]
   },

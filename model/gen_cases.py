@@ -333,28 +333,40 @@ def place_paired(schedule, events, starts, timing, layer_period=None, block=None
 
 
 # Send every word of the given layers as soon as its cluster's previous word
-# is a window old, each event in layer order, the older event first in every
-# cycle and four words a cycle at most. An event starts its given period (in
-# two-lane cycles) after the first word of the one before and after the last
-# word of the one before that, or later when the older event fills that
-# cycle. Returns the first two-lane cycle of each event from base.
-def place_eager(schedule, events, periods, base, timing, layers=range(LAYERS)):
+# is old enough, each event in layer order and four words a cycle at most.
+# Spacings give each event's least distance between two words of a cluster
+# (two-lane cycles, a window by default). The older event goes first in
+# every cycle, or the event that a given random generator puts first. An
+# event starts its given period (in two-lane cycles) after the first word of
+# the one before and after the last word of the one before that, or later
+# when the events served first fill that cycle. Returns the first two-lane
+# cycle of each event from base.
+def place_eager(schedule, events, periods, base, timing, layers=range(LAYERS), spacings=None, rng=None):
     sequences = [[event.words[cluster][layer] for layer in layers for cluster in event.order] for event in events]
+    spacings = spacings or [TWO_LANE_WINDOW] * len(events)
     sent = [0] * len(events)
     last = [{} for _ in events]
     begun = []
     ended = {}
     offset = 0
     while any(sent[index] < len(sequences[index]) for index in range(len(events))):
+
+        # Events in flight, and the next one once it may start
+        serving = [index for index in range(len(begun)) if sent[index] < len(sequences[index])]
+        upcoming = len(begun)
+        if (upcoming < len(events) and (upcoming == 0 or offset >= begun[-1] + periods[upcoming - 1])
+                and (upcoming < 2 or offset > ended.get(upcoming - 2, offset))):
+            serving.append(upcoming)
+        if rng is not None:
+            rng.shuffle(serving)
+
+        # Words of each event in turn while they are due and a stream is free
         stream = 0
-        for index, sequence in enumerate(sequences):
-            if index == len(begun) and index > 0 and offset < begun[-1] + periods[index - 1]:
-                break
-            if index == len(begun) and index > 1 and not offset > ended.get(index - 2, offset):
-                break
+        for index in serving:
+            sequence = sequences[index]
             while stream < model.STREAMS and sent[index] < len(sequence):
                 word = sequence[sent[index]]
-                if offset - last[index].get(word.cluster, offset - TWO_LANE_WINDOW) < TWO_LANE_WINDOW:
+                if offset - last[index].get(word.cluster, offset - spacings[index]) < spacings[index]:
                     break
                 schedule.place(base + timing.at(offset), stream, word, index)
                 if index == len(begun):
@@ -1433,6 +1445,80 @@ def case_sustained(context):
     assert outcome.events == len(events)
 
 
+# Check a case that loads the staging FIFOs: every event read out whole and
+# in start order, and no word lost
+def check_loaded(outcome, tags, timing):
+    depth = model.STAGE_DEPTHS[timing.lanes]
+    print(f"  staging FIFO peak {outcome.staging_peak} words by engine, {depth} words deep")
+    assert [record["tag"] for record in outcome.event_records] == tags
+    assert all(record["missing"] == 0 for record in outcome.event_records)
+    assert max(outcome.staging_peak) <= depth and not any(outcome.staging_lost)
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+
+
+def report_starts(starts):
+    gaps = [later - earlier for earlier, later in zip(starts, starts[1:])]
+    print(f"  events {min(gaps)} to {max(gaps)} two-lane cycles apart")
+
+
+# Sixteen events of 53 clusters start every 504 cycles, each sent layer by
+# layer with the older event first. The first eight send a cluster's words
+# 25 cycles apart. Two such events in flight want 4.24 words a cycle, so the
+# four streams stay full for about 450 cycles of every period, and each
+# event is still sending when the next one starts. The ninth and later
+# events send at the window of 18 cycles, so the ninth closes on the slow
+# eighth. The first engine of an event takes 14 of its 53 words, so its
+# staging FIFO fills while the streams are full, and the next event starts
+# one engine later.
+CATCH_UP_EVENTS = 16
+CATCH_UP_SLOW = 8
+CATCH_UP_SPACING = 25
+
+
+def case_catch_up(context):
+    timing = context.timing
+    rng = random.Random(1919)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=model.RESET_TIMEOUT)
+    tags = next_tags(3, CATCH_UP_EVENTS)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 53) for tag in tags]
+    periods = [event_period(53)] * (len(events) - 1)
+    spacings = [CATCH_UP_SPACING] * CATCH_UP_SLOW + [TWO_LANE_WINDOW] * (len(events) - CATCH_UP_SLOW)
+    starts = place_eager(schedule, events, periods, PRIMER_GAP, timing, spacings=spacings)
+    outcome = write_case(context, "catch_up", config, schedule,
+                         f"{len(events)} events of 53 clusters, words of a cluster {CATCH_UP_SPACING} cycles apart "
+                         f"in the first {CATCH_UP_SLOW} and as early as rule 1 allows in the others")
+    report_starts(starts)
+    check_loaded(outcome, tags, timing)
+
+
+# Ten events of 49 clusters start every 468 cycles, the shortest period of
+# rule 2, and send each word as early as rule 1 allows. In every cycle a
+# seeded draw decides which of the two events in flight is served first, so
+# the streams carry runs of either event's words in any order. Seed 2 fills
+# the staging FIFOs deepest of the seeds 0 to 59, to 14 words.
+RANDOM_FIRST_EVENTS = 10
+RANDOM_FIRST_SEED = 2
+
+
+def case_random_first(context):
+    timing = context.timing
+    rng = random.Random(2020)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=model.RESET_TIMEOUT)
+    tags = next_tags(10, RANDOM_FIRST_EVENTS)
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, 49) for tag in tags]
+    periods = [event_period(49)] * (len(events) - 1)
+    starts = place_eager(schedule, events, periods, PRIMER_GAP, timing, rng=random.Random(RANDOM_FIRST_SEED))
+    outcome = write_case(context, "random_first", config, schedule,
+                         f"{len(events)} events of 49 clusters, each word as early as rule 1 allows, the event "
+                         "served first drawn in every cycle")
+    report_starts(starts)
+    check_loaded(outcome, tags, timing)
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "align": case_align,
@@ -1452,10 +1538,12 @@ BUFFER_CASES = {
     "timeout_tags": case_timeout_tags,
     "result_burst": case_result_burst,
     "sustained": case_sustained,
+    "catch_up": case_catch_up,
+    "random_first": case_random_first,
 }
-TWO_LANE_CASES = {"sustained"}
+TWO_LANE_CASES = {"sustained", "catch_up", "random_first"}
 BUFFER_MAX_LINES = 32000
-BUFFER_MAX_BYTES = 4_000_000
+BUFFER_MAX_BYTES = 5_000_000
 RULE_BREAKERS = {"overload", "drops", "reset_slots_even", "reset_slots_odd", "timeout_order", "timeout_tags"}
 
 

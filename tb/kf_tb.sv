@@ -649,8 +649,9 @@ module kf_tb;
 
     if (name == "workload")
       judge_workload(status, start);
-    if (compare && name inside {"timeout_order", "timeout_tags", "result_burst", "sustained"})
-      judge_events(words, name == "sustained");
+    if (compare && name inside {"timeout_order", "timeout_tags", "result_burst", "sustained", "catch_up",
+                                "random_first"})
+      judge_events(words, name inside {"sustained", "catch_up", "random_first"});
   endtask
 
   // Compare the events that left with the expected ones: start order, each
@@ -1891,7 +1892,7 @@ module kf_tb;
   task automatic run_test(string name);
     $display("running %s at cycle %0d", name, cycle);
     if (name inside {"workload", "align", "overload", "large_noise", "drops", "reset_mid", "reset_partial", "timeout_order",
-                     "timeout_tags", "result_burst", "sustained"})
+                     "timeout_tags", "result_burst", "sustained", "catch_up", "random_first"})
       run_case(name);
     else if (name == "directed") begin
       run_case("directed");
