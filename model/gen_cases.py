@@ -1463,16 +1463,22 @@ def report_starts(starts):
 
 # Sixteen events of 53 clusters start every 504 cycles, each sent layer by
 # layer with the older event first. The first eight send a cluster's words
-# 25 cycles apart. Two such events in flight want 4.24 words a cycle, so the
-# four streams stay full for about 450 cycles of every period, and each
+# 24 cycles apart. Two such events in flight want 4.42 words a cycle, so the
+# four streams stay full for about 470 cycles of every period, and each
 # event is still sending when the next one starts. The ninth and later
 # events send at the window of 18 cycles, so the ninth closes on the slow
 # eighth. The first engine of an event takes 14 of its 53 words, so its
 # staging FIFO fills while the streams are full, and the next event starts
 # one engine later.
+#
+# The spacing of 24 cycles is chosen for a distributor that starts every
+# event on engine 0. Engine 0 then takes 14 words of both events in flight,
+# and its FIFO loses three words of the ninth event, while the engines in
+# turn stay at 16 of 32. With 23, 25 or 26 cycles that FIFO peaks at 30, 28
+# and 32 words and loses none.
 CATCH_UP_EVENTS = 16
 CATCH_UP_SLOW = 8
-CATCH_UP_SPACING = 25
+CATCH_UP_SPACING = 24
 
 
 def case_catch_up(context):
