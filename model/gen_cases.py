@@ -317,7 +317,8 @@ def place_full_rate(schedule, events, base, timing, burst=False):
 # Send every event two words a two-lane cycle, even events on streams 0 and 1,
 # odd ones on 2 and 3. A layer_period (in two-lane cycles) starts one layer
 # every layer_period cycles, a block (words, idle cycles) inserts idle cycles
-# after every run of that many words.
+# after every run of that many words. Without either, the words follow each
+# other with no idle cycle.
 def place_paired(schedule, events, starts, timing, layer_period=None, block=None, burst=False):
     for index, event in enumerate(events):
         stream_base = 2 * (index % 2)
@@ -326,9 +327,12 @@ def place_paired(schedule, events, starts, timing, layer_period=None, block=None
             if layer_period is not None:
                 layer, rank = divmod(position, count)
                 offset = layer * layer_period + rank // 2
-            else:
+            elif block is not None:
                 group, rank = divmod(position, block[0])
                 offset = group * (block[0] // 2 + block[1]) + rank // 2
+            else:
+                rank = position
+                offset = position // 2
             schedule.place(starts[index] + timing.at(offset, burst), stream_base + rank % 2, word, index)
 
 
@@ -578,6 +582,19 @@ def case_workload(context):
     assert outcome.events == len(events)
 
 
+# Events of 57 clusters start at the shortest period of rule 2, 540 cycles,
+# and send two words every cycle, in bursts of four words a cycle in half of
+# every window with one lane. An event's clusters take the engines in turn,
+# so its first engine takes 15 words of every layer, and the last word of a
+# layer and the first of the next go to that engine. The younger event starts
+# one engine later and 1,080 words behind, which puts it three ranks further
+# into its layer than the older event. Both events then send their pair of
+# the cycle to the same two engines, and where a pair holds a layer wrap
+# three words go to one engine. Four cannot, because the younger event's
+# wrap always falls on the engine after the older one's.
+ALIGN_CLUSTERS = 57
+
+
 def case_align(context):
     timing = context.timing
     rng = random.Random(2202)
@@ -585,20 +602,16 @@ def case_align(context):
     tags = next_tags(6, 6)
     schedule = Schedule()
     place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
-
-    # With 53 clusters the last word of a layer and the first of the next both
-    # go to the event's first engine, which takes 14 words of every layer. Two
-    # layers every 56 two-lane cycles keep that engine close to its issue
-    # rate, and a start period of 9 blocks puts the wraps of both events in
-    # flight into one cycle. The younger event starts one engine later, so the
-    # two wraps land on neighbouring engines. Bursts of four words a cycle in
-    # half of every window then bunch the arrivals as tightly as rule 4 allows.
-    events = [physics_event(rng, config, tag, 53) for tag in tags]
-    starts = [PRIMER_GAP + timing.at(TWO_LANE_PERIOD * index) for index in range(len(events))]
-    place_paired(schedule, events, starts, timing, block=(106, 3), burst=True)
-    outcome = write_case(context, "align", config, schedule, "two words a cycle onto one engine from each event")
+    events = [physics_event(rng, config, tag, ALIGN_CLUSTERS) for tag in tags]
+    period = event_period(ALIGN_CLUSTERS)
+    starts = [PRIMER_GAP + timing.at(period * index) for index in range(len(events))]
+    place_paired(schedule, events, starts, timing, burst=True)
+    outcome = write_case(context, "align", config, schedule,
+                         f"{len(events)} events of {ALIGN_CLUSTERS} clusters, both events' words of a cycle onto "
+                         "the same two engines, three onto one at a layer wrap")
     assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
     assert not any(outcome.staging_lost)
+    assert outcome.coverage["cycles with 3 words onto one engine"] > 0
 
 
 def case_overload(context):
@@ -1931,7 +1944,8 @@ def write_engine_case(context, name, stimulus, text, event_cycles=0, expect_erro
 
 # Events at the accepted schedule's worst case, as engine 0 of the top sees
 # them: at full rate with 56 clusters, both events in flight, then 53
-# clusters in bursts of four words a cycle as in the case align
+# clusters in bursts of four words a cycle, two from each event, with three
+# idle cycles after every two layers
 def case_engine_workload(context):
     timing = context.timing
     rng = random.Random(8101)
