@@ -339,7 +339,8 @@ def place_paired(schedule, events, starts, timing, layer_period=None, block=None
 # Send every word of the given layers as soon as its cluster's previous word
 # is old enough, each event in layer order and four words a cycle at most.
 # Spacings give each event's least distance between two words of a cluster
-# (two-lane cycles, a window by default). The older event goes first in
+# (two-lane cycles, a window by default), or a function of the later word's
+# layer that returns it. The older event goes first in
 # every cycle, or the event that a given random generator puts first. An
 # event starts its given period (in two-lane cycles) after the first word of
 # the one before and after the last word of the one before that, or later
@@ -370,7 +371,8 @@ def place_eager(schedule, events, periods, base, timing, layers=range(LAYERS), s
             sequence = sequences[index]
             while stream < model.STREAMS and sent[index] < len(sequence):
                 word = sequence[sent[index]]
-                if offset - last[index].get(word.cluster, offset - spacings[index]) < spacings[index]:
+                spacing = spacings[index](word.layer) if callable(spacings[index]) else spacings[index]
+                if offset - last[index].get(word.cluster, offset - spacing) < spacing:
                     break
                 schedule.place(base + timing.at(offset), stream, word, index)
                 if index == len(begun):
