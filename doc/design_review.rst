@@ -482,9 +482,9 @@ fixes apply to every build. The released databases keep the defects.
        fall back between events and overflowed in the third (``STATUS``
        0x00000001, a layer 5 update lost).
      - high
-     - A 32-word staging FIFO with two lanes. Worked through for every
-       cluster count from 33 to 64 at the full-rate schedule, the fill peaks
-       at 25 words and repeats from event to event.
+     - A 32-word staging FIFO with two lanes, and the engines taken in turn
+       across events (DR-42). At the full-rate schedule the fill stays at
+       18 words or fewer for every cluster count from 33 to 64.
      - ``+test=sustained`` (53, 37 and 38 clusters, two lanes).
    * - DR-41
      - A ``STATUS`` write during an overflow cleared the engines' sticky bits
@@ -496,12 +496,21 @@ fixes apply to every build. The released databases keep the defects.
        bit, also over a clearing write.
      - ``+test=status_clear``.
    * - DR-42
-     - Rules 1 to 3 let a clusterer hold back one event's words until the
-       next event runs and keep the four streams full for many event
-       periods. With 53 clusters engine 0 then gains 0.057 words a cycle
-       throughout, which no staging FIFO or queue depth covers, and a word
-       can outwait its cache entry.
-     - medium
-     - None yet. The specification states the staging FIFO's bound at the
-       full-rate schedule only.
-     - Open.
+     - Rules 1 to 3 let a clusterer fall behind and catch up, or serve
+       either event first in any cycle. With 4k + 1 or 4k + 2 clusters the
+       distributor gave engine 0 ``ceil(N / 4)`` clusters of every event, one
+       word a cycle at the shortest period, so no idle cycle took the excess
+       of a burst out again. Events of 53 clusters after eight at a 25-cycle
+       spacing, and events of 49 clusters with the first event chosen at
+       random in each cycle, lost words at engine 0 (``STATUS`` 0x00000001).
+     - high
+     - The engines take the clusters in turn across events, so the extra
+       clusters of an event go to other engines in the next. The
+       specification bounds the two-lane staging fill by the rules: 34 words
+       while neither event in flight runs ahead of the other at the ends of
+       a burst, 88 in general. The 32-word FIFO covers neither bound, and an
+       input whose younger event runs ahead of the older one fills one
+       engine to 43 words (``model/probe_staging.py``). Open: a staging
+       FIFO that holds the bound, and parameter cache entries that outlast
+       the wait behind it.
+     - ``+test=catch_up`` and ``+test=random_first`` (two lanes). Open.

@@ -279,4 +279,12 @@ Updates per engine and cycle   one projection of    one word, both
 The staging FIFO holds 16 words with one lane and 32 with two, and the result
 buffer 16 entries with one lane and 24 with two. The queue regfile (a ring of
 64 words for each event parity) and the parameter cache (16 entries) are the
-same in both.
+same in both. The engines take the clusters in turn across events, so the
+engine field of a result depends on the clusters opened before it since the
+last core reset.
+
+With two lanes, an input that keeps the schedule but lets the younger of the
+two events in flight run many layers ahead of the older one can fill one
+engine's staging FIFO past its 32 words, and words are then lost and counted
+in ``STATUS`` (Arborvitae-KF specification, Input schedule and depths). At the full-rate
+schedule the fill stays at 18 words or fewer.

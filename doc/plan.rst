@@ -26,8 +26,8 @@ the layer, the layer energy and the energy-weighted x and y position sums.
 1. ``u_bary0`` to ``u_bary3`` divide the sums by the energy and look up the
    measurement variance. Each takes one word a cycle.
 2. ``u_dist`` keeps an assignment table for the two events in flight. A layer 0
-   word opens its cluster on the engine that has the fewest clusters of that
-   event and gives it the next slot there. Later words follow the entry.
+   word opens its cluster on the next engine in turn and gives it the next
+   slot there. Later words follow the entry.
 3. ``u_layer`` reads the layer table once for each layer of each event and
    broadcasts the layer's parameters to all engines, tagged with the event
    parity.
@@ -283,37 +283,67 @@ apart, and the streams together carry at most 72 words in any 36 cycles. Every
 figure below then holds with each cycle count doubled.
 
 A clusterer that sends an event layer by layer and scans its clusters in a
-fixed order keeps rule 3. At layer 0, the distributor assigns clusters in
-turn to engines 0, 1, 2 and 3, because each new cluster goes to the engine
-with the fewest. Rule 3 then keeps that order in every layer, so engine 0
-receives ``ceil(N / 4)`` of the N words of each layer and no engine more, and
-four consecutive words of one layer reach four different engines.
+fixed order keeps rule 3. The distributor gives the clusters to the engines in
+turn across events, so the k-th cluster opened after a reset goes to engine
+``k mod 4``, and rule 3 keeps each event's order in every layer. Four
+consecutive words of one layer therefore reach four different engines, and an
+engine receives ``floor(N / 4)`` or ``ceil(N / 4)`` of the N words of a layer.
+The engines that receive ``ceil(N / 4)`` change from event to event, so over
+a run of events no engine takes more than a quarter of the words, plus at
+most one cluster's words.
 
 With one lane the staging FIFO moves one word a cycle, about twice what an
 engine takes on average, and the streams carry at most 72 words in any 36
 cycles, so no word stays in it from one window to the next. Its 16 words
 cover a burst of four words in each of four cycles.
 
-With two lanes engine 0 takes ``36 x ceil(N / 4)`` words of each event, one
-word a cycle over the shortest event period of rule 2, and the staging FIFO
-passes one word a cycle. At that period its fill does not fall back between
-events, and it rises in every cycle in which engine 0 receives more than one
-word. That happens while both events fill all four streams, because engine 0
-then receives ``ceil(N / 4)`` of every N words of each, ``4 x ceil(N / 4) / N``
-words a cycle (1.057 with 53 clusters, exactly one with a multiple of four).
-At the full-rate schedule, in which every word is sent as soon as rule 1 and
-the four streams allow it, the streams stay full for a few hundred cycles of
-each period, while the younger event makes up the slots that the older one
-took. Worked through cycle by cycle for every cluster count from 33 to 64,
-with either event's words first, the fill reaches at most 25 words (37, 41
-and 45 clusters, 23 with 53) and then repeats from event to event. The
-two-lane staging FIFO has 32 words.
+With two lanes the staging FIFO passes one word a cycle, as many as the engine
+issues, so the excess of the engine's share over one word a cycle stays in
+it. Take the interval of L cycles that ends at a given cycle and begins at the
+last cycle in which the FIFO was empty. The FIFO passed a word in every cycle
+of the interval but the first, so it holds at most ``A - L + 1`` words, where
+A is the number of the engine's words in the interval. The streams carry at
+most ``W = 4L`` words in it.
 
-Rules 1 to 3 alone bound neither this fill nor the queue. An input that holds
-back one event's words until the next event runs can keep the streams full
-for many event periods, and engine 0 gains 0.057 words in each cycle of it
-with 53 clusters. Such an input can lose words at engine 0 of a two-lane
-build.
+For each cluster let w be the number of its words in the interval, and list
+the clusters in the order in which they were opened, with w = 0 beyond either
+end. Summed by parts, the engine receives
+
+   ``A = W / 4 + sum over k of (w(k) - w(k + 1)) x s(k)``
+
+where ``s(k)`` is the number of the engine's clusters among the first k, less
+``k / 4``. With the clusters taken in turn, ``s(k)`` stays within a range of
+3/4 for every engine, so ``A <= W / 4 + 3F / 4``, where F is the sum of the
+falls of w from one cluster to the next. The fill is therefore at most
+``3F / 4 + 1`` words.
+
+A cluster has at most 36 words in the interval. An event's words come in the
+event's own order (rule 3), so within an event w changes only at the ends of
+the interval, by one word each, and at most two events are in flight at
+either end (rule 2). If the younger of the two events in flight at the start
+has at least as many words left as the older one, and the older of the two at
+the end has sent at least as many as the younger one, w rises and falls once
+over the events, F is at most 44 (36, and two words at each of the four
+events that the ends cut) and the fill at most 34 words. Rules 1 to 3 also let
+the younger event run ahead of the older one at either end, which adds a fall
+of up to 36 words at that end. In general F is at most 116, and the fill at
+most 88 words.
+
+With one lane the engine issues half a word a cycle, the staging FIFO passes
+its words on, and they wait in the rings. The same sum, with at most 72 words
+on the streams in any 36 cycles, bounds the words waiting at one engine at 52
+in the first case and 106 in general, against rings of 64 words for each
+event parity.
+
+The two-lane staging FIFO has 32 words, which covers neither bound. At the
+full-rate schedule, in which every word is sent as soon as rule 1 and the four
+streams allow it, with either event's words first and every cluster count from
+33 to 64, the fill reaches at most 18 words (53, 57 and 61 clusters), and
+with one lane at most 17 words wait at an engine. An input in which the
+younger event runs ahead while the older one holds back its layer 2 words,
+and the older one then sends its remaining layers at full rate, fills one
+engine's staging FIFO to 43 words, and 11 words are lost
+(``model/probe_staging.py``, review row DR-42).
 
 The two rings keep the 14 clusters of each event apart. At full rate both
 rings hold words, and issuing from them in turn puts at least 28 cycles
@@ -337,12 +367,14 @@ one of an engine's results at least every four cycles, and the first result
 of a burst can be taken about 19 cycles after its word issued. With two lanes
 an engine issues one layer 35 word a cycle, so its 24 entries are all
 reserved after about 26 words of a burst of 32, and the last word waits about
-18 cycles for an entry. Behind the 25 words that the staging FIFO can hold at
-the full-rate schedule, it issues within 44 cycles of its arrival, inside the
-54 of its cache entry. With one lane an engine issues a layer 35 word at most
-every two cycles, the last of 32 waits about 20 cycles for one of the 16
-entries, and behind at most 25 queued words (50 cycles) it issues within 70
-cycles, inside the 108 of its cache entry.
+18 cycles for an entry. Behind the 18 words that the staging FIFO holds at
+most at the full-rate schedule, it issues within 37 cycles of its arrival,
+inside the 54 of its cache entry. With one lane an engine issues a layer 35
+word at most every two cycles, the last of 32 waits about 20 cycles for one of
+the 16 entries, and behind at most 17 queued words (34 cycles) it issues within
+54 cycles, inside the 108 of its cache entry. Near the staging bound of the
+rules, a word of the last layers could wait longer than its cache entry lasts
+(review row DR-42).
 
 Any word beyond these depths is lost and sets a sticky error bit: staging FIFO
 overflow, queue ring overflow and cache wait, all readable at ``STATUS``. The
@@ -358,16 +390,21 @@ Distributor
 
 The assignment table holds, for each event parity and cluster id, a valid bit,
 the next expected layer, the engine and the slot. For each parity the
-distributor also keeps the tag of the open event, the number of clusters on
-each engine, and the mask of opened cluster ids, which goes to the collector.
+distributor also keeps the tag of the open event, the number of opened
+clusters, the engine that takes the next one, and the mask of opened cluster
+ids, which goes to the collector.
 
 A layer 0 word whose tag differs from the open tag of its parity starts a new
 event: the parity's table, counts and mask are cleared, the tag becomes open,
 and the previous event of the other parity is closed (its cluster set is
 final). A layer 0 word of the open tag opens its cluster if it is not yet
-valid. The engine is the one with the fewest clusters of that event, the
-lowest index on a tie, and the slot is that engine's count before the word.
-Words that arrive in one cycle are assigned in stream order, 0 first.
+valid. It takes its parity's next engine, which then advances by one, modulo
+4, and its slot is the event's count of opened clusters before the word,
+divided by four. A start sets the parity's next engine to that of the other
+parity (engine 0 after a reset), so the clusters take the engines in turn
+across events, and the extra clusters of an event whose count is not a
+multiple of four go to other engines in the next one. Words that arrive in one
+cycle are assigned in stream order, 0 first.
 
 Any other word is accepted when its parity's entry is valid, its tag is the
 open tag and its layer is the next expected one. The next expected layer then

@@ -735,3 +735,47 @@ until routing.
      - 0
      - 16,114
      - `m04_power_build_closing.rst`
+   * - M05
+     - a39f419
+     - kf_top_lp
+     - routed repair, engines taken in turn
+     - -84.7
+     - -0.740
+     - +10.5
+     - 0
+     - 0
+     - 16,483
+     - `m05_engines_in_turn.rst`
+   * - M05
+     - a39f419
+     - kf_top
+     - routed repair, engines taken in turn
+     - +28.1
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 16,444
+     - `m05_engines_in_turn.rst`
+   * - M05
+     - a39f419
+     - kf_top_lanes2
+     - routed repair, engines taken in turn
+     - +42.7
+     - 0.0
+     - +8.6
+     - 0
+     - 0
+     - 15,694
+     - `m05_engines_in_turn.rst`
+   * - M05
+     - d7c26e7
+     - kf_top_lp
+     - routed repair, density 0.60, next engines late
+     - -6.5
+     - -0.011
+     - +12.4
+     - 0
+     - 0
+     - 16,448
+     - `m05_engines_in_turn.rst`
