@@ -74,7 +74,7 @@
       "+test=resets +seed=2",
       "+test=reset_state,lost_words",
       "+test=timeout_order,timeout_tags",
-      "+test=result_burst",
+      "+test=result_burst,start_streams",
       "+test=status_clear"
     ]
   },

@@ -76,7 +76,7 @@
       "+test=resets +seed=2 +cases=tests/cases/lanes2",
       "+test=reset_state,lost_words +cases=tests/cases/lanes2",
       "+test=timeout_order,timeout_tags +cases=tests/cases/lanes2",
-      "+test=result_burst,random_first +cases=tests/cases/lanes2",
+      "+test=result_burst,random_first,start_streams +cases=tests/cases/lanes2",
       "+test=sustained,catch_up +cases=tests/cases/lanes2",
       "+test=status_clear +cases=tests/cases/lanes2"
     ]

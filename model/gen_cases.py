@@ -18,7 +18,7 @@ CASES = REPOSITORY / "tests" / "cases"
 PRIMER_GAP = 24
 NO_COMPARE = 0xFFFFFFFF
 MAX_LINES = 20000
-MAX_BYTES = 6_000_000
+MAX_BYTES = 7_000_000
 STREAM_SLOTS = 72
 
 S24_MAX = (1 << 23) - 1
@@ -1269,6 +1269,57 @@ def case_thresholds(context):
     assert not any(outcome.staging_lost)
 
 
+# Nine short events begin their words on a chosen stream, the first on
+# stream 3 and the others two to a stream from stream 0 on, so events of
+# both parities start on every stream. The cluster counts leave the other
+# parity's next engine at 1, 2 or 3 at every start but the first. A start
+# that took engine 0 instead would change the engine of every later result.
+# Each event starts three cycles after half an event span from the one
+# before. That clears the last word of the event two before, which spills
+# into the third cycle of its window, as rule 2 asks, and it puts the words
+# in the middle of the windows of the event in flight.
+START_STREAM_COUNTS = [5, 6, 7, 3, 6, 7, 5, 3, 6]
+
+
+def case_start_streams(context):
+    timing = context.timing
+    rng = random.Random(2121)
+    config = model.Config(layer_rows(rng), variance_table(), min_energy=16, timeout=timing.timeout)
+    tags = next_tags(3, len(START_STREAM_COUNTS))
+    schedule = Schedule()
+    place_primer(schedule, rng, (tags[0] - 1) % model.TAGS)
+    events = [physics_event(rng, config, tag, count) for tag, count in zip(tags, START_STREAM_COUNTS)]
+
+    # Send every layer in layer 0 order from the event's first stream on
+    gap = (LAYERS - 1) * timing.window // 2 + 3
+    first_streams = [(index - 1) // 2 % model.STREAMS for index in range(len(events))]
+    for index, event in enumerate(events):
+        start = PRIMER_GAP + index * gap
+        for rank, cluster in enumerate(event.order):
+            position = first_streams[index] + rank
+            for layer in range(LAYERS):
+                schedule.place(start + layer * timing.window + position // model.STREAMS,
+                               position % model.STREAMS, event.words[cluster][layer], index)
+    outcome = write_case(context, "start_streams", config, schedule,
+                         "events of both parities starting on every stream, the other parity's next engine not 0")
+
+    # Check that each event starts at the other parity's next engine
+    engines = {(fields.tag, fields.cluster): fields.engine for fields in map(model.decode_result, outcome.results)}
+    turn = 0
+    covered = set()
+    for event, stream in zip(events, first_streams):
+        first_engine = engines[event.tag, event.order[0]]
+        print(f"  tag {event.tag:2d}, {len(event.order)} clusters, starts on stream {stream} at engine {first_engine}")
+        assert first_engine == turn
+        if turn:
+            covered.add((event.tag % 2, stream))
+        turn = (turn + len(event.order)) % model.ENGINES
+    assert covered == {(parity, stream) for parity in range(2) for stream in range(model.STREAMS)}
+    assert outcome.dropped == 0 and outcome.status == 0 and outcome.timeouts == 0
+    assert not any(outcome.staging_lost)
+    assert outcome.events == len(events)
+
+
 # Readout order and buffer depths
 
 # One cluster of the third event (tag 3) stops after a layer between 10 and
@@ -1552,6 +1603,7 @@ CASE_BUILDERS = {
     "reset_slots_even": case_reset_slots_even,
     "reset_slots_odd": case_reset_slots_odd,
     "thresholds": case_thresholds,
+    "start_streams": case_start_streams,
 }
 # Cases of the readout order and the buffer depths, with limits of their own
 BUFFER_CASES = {

@@ -1892,7 +1892,7 @@ module kf_tb;
   task automatic run_test(string name);
     $display("running %s at cycle %0d", name, cycle);
     if (name inside {"workload", "align", "overload", "large_noise", "drops", "reset_mid", "reset_partial", "timeout_order",
-                     "timeout_tags", "result_burst", "sustained", "catch_up", "random_first"})
+                     "timeout_tags", "result_burst", "sustained", "catch_up", "random_first", "start_streams"})
       run_case(name);
     else if (name == "directed") begin
       run_case("directed");
