@@ -513,4 +513,6 @@ fixes apply to every build. The released databases keep the defects.
        engine to 43 words (``model/probe_staging.py``). Open: a staging
        FIFO that holds the bound, and parameter cache entries that outlast
        the wait behind it.
-     - ``+test=catch_up`` and ``+test=random_first`` (two lanes). Open.
+     - ``+test=catch_up`` and ``+test=random_first`` (two lanes), and
+       ``+test=start_streams`` for the start of each parity on each stream.
+       Open.

@@ -86,6 +86,36 @@ which gives 90 cycles with three words onto one engine and staging peaks of
 4 words with one lane and 12 with two (f95cf59). Four words a cycle onto one
 engine still come from the ``overload`` run, which breaks the schedule.
 
+CI (``.ci/run`` with three threads a stage, an empty home folder and a clean
+clone of b9738f3, beside the sign-off below) passed in 2,779 s. Its function
+checks gave, per level:
+
+==================  ==========  =============  =========================
+Level               Lines /     Mutants, all   Mutants, control
+                    branches
+==================  ==========  =============  =========================
+``kf_top``          99.7/97.0%  26 of 30, 87%  17 of 20, 85%
+``kf_top_lanes2``   99.7/96.9%  27 of 30, 90%  17 of 20, 85%
+``kf_top_lp``       99.7/96.9%  27 of 30, 90%  16 of 20, 80%
+==================  ==========  =============  =========================
+
+The engines' figures are those of earlier runs (93%, 97% and 93% of all,
+100% of control). At ``kf_top`` a new mutant of the distributor survived:
+the start's copy of the other parity's next engine read as 0 for a word of
+even tag on stream 1 (number 26 of the draw), which no one-lane run sees,
+since none starts an even event on stream 1 while the odd parity's next
+engine is not 0. A new case, ``start_streams``, starts nine short events so
+that both parities start on every stream while the other parity's next
+engine is 1, 2 or 3 (56c8f17), paired into the ``result_burst`` run of all
+three top benches. With the mutant applied by hand to a copy of the RTL it
+fails (18 of 48 results match, the engine field wrong from the even event
+that starts on stream 1 on), and it passes on the RTL as it is. With it, the
+mutation check of ``kf_top`` (``--only``, at 56c8f17's tree) catches 27 of 30
+(90%) and 17 of 20 of control (85%). The one-lane cases' size limit of the
+generator rose from 6 to 7 MB for it, since rules 1 and 2 make nine events
+take 6,351 one-lane cycles. The stimulus never starts an event in the cycle
+of the other parity's last layer 0 word, which rule 2 allows.
+
 Staging bound
 -------------
 
