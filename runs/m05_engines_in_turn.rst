@@ -198,11 +198,38 @@ Level               Setup, SS   Hold, FF    Util.   Cell area
 ``kf_top_lp``       -6.5 ps     +12.4 ps    81.1%   16,448 um2
 ==================  ==========  ==========  ======  ==========
 
+Release top's whole run
+-----------------------
+
+``make handoff-release`` and one ``signoff run signoff/kf_top.toml -j 4
+--record`` ran on the main build at b9738f3, beside CI. The build folder held
+no sign-off report of the engine, whose last whole run was in a clean clone
+(run M04), so the three checks that read it stopped with an error, and the
+top is not signed off:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 2145 s
+           error run: macro.report: there is no file build/signoff/kf_engine/report.json
+   PASS  slack        45 of 45 items passed, 1599 s
+   PASS  routing      6 of 6 items passed, 3000 s
+   PASS  rtl          7 of 7 items passed, 3232 s
+   PASS  gatesim      22 of 22 items passed, 3396 s
+   PASS  mutants      2 of 2 items passed, 5996 s
+   PASS  drc          3 of 3 items passed, 6360 s
+   SIGNOFF FAIL kf_top (not signed off): 26 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, with +38.8 ps of setup at SS and +7.8 ps of hold
+at FF, 75,417 synthesized cells and mutants of 26 of 30 (87%) and 85% of
+control (the tree before ``start_streams``). The figures that the run wrote
+to ``runs/signoff.csv`` were taken back, since the run failed. A whole run of
+the engine must come first in the same build folder.
+
 Not run
 -------
 
-No whole sign-off, release or own check ran on the mended tops, since they
-are to be laid out again with the engines' staging mend. Their signed-off
+No whole sign-off passed, and no release or own check ran, on the mended
+tops. The two-lane and power tops had no whole run. Their signed-off
 databases are those of runs M03 and M04, before the change. The one-lane
 bench has no run of the two new inputs, since one lane fills its staging FIFO
 to 3 words of 16 with them. The engine benches were not run again after the
