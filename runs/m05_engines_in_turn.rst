@@ -223,7 +223,13 @@ Every other check passed, with +38.8 ps of setup at SS and +7.8 ps of hold
 at FF, 75,417 synthesized cells and mutants of 26 of 30 (87%) and 85% of
 control (the tree before ``start_streams``). The figures that the run wrote
 to ``runs/signoff.csv`` were taken back, since the run failed. A whole run of
-the engine must come first in the same build folder.
+the engine must come first in the same build folder. One then ran there at
+a11ee9c, without ``--record``, and gave SIGNOFF PASS ``kf_engine`` (29
+checks, +29.3 / +9.1 ps, 95.34 mW, the figures of run M04), so the top can
+be run again on that folder.
+
+CI passed again on a clean clone of a11ee9c, with ``start_streams``, in
+2,578 s (three threads a stage, beside the engine's run).
 
 Not run
 -------
