@@ -25,6 +25,26 @@ set before [note_cells]
 # Repair the ends that miss on routed wires
 # New and resized cells take their wires from the placement until they are routed.
 global_route -start_incremental
+
+# Delay the clocks of the registers that a level lists, by whole buffers beside each clock pin, ahead of the
+# repairs, so that hold repair sees the new skew
+# A level lists a register whose capture path misses setup on routed wires while its own launch paths and
+# its hold have time to spare.
+if {![info exists routed_late_clock_registers]} {
+  set routed_late_clock_registers {}
+}
+foreach {register count} $routed_late_clock_registers {
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} {
+    error "FAIL: no instance $register"
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  for {set added 0} {$added < $count} {incr added} {
+    insert_buffer -load_pins [list $register/CLK] -buffer_cell $delay_buffer -buffer_name routed_late_clock \
+      -net_name routed_late_clock -location [list [microns $x] [microns $y]]
+  }
+  puts "delayed the clock of $register by $count buffers on routed wires"
+}
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup {*}$routed_setup_options -setup_margin $routed_setup_margin
 

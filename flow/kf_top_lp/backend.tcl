@@ -57,3 +57,11 @@ foreach half {0 1} {
 # the functional repair.
 set routed_stage 10_shift
 set routed_shift_hold_margin 9
+
+# Clock the squared spacing's top four bits one more buffer late on routed wires
+# The squarer's carry chain into them missed setup by 1.5 to 6.5 ps at SS after the routed repair, with the
+# launching partial square clocked 50 ps after them. Their own paths into the spine keep over 600 ps at SS,
+# and their inputs kept 23 to 41 ps of hold at FF.
+for {set bit 28} {$bit < 32} {incr bit} {
+  lappend routed_late_clock_registers "u_layer.par_spacing_sq\\\[$bit\\\]\$_DFF_P_" 1
+}
