@@ -779,3 +779,25 @@ until routing.
      - 0
      - 16,448
      - `m05_engines_in_turn.rst`
+   * - M06
+     - 270810e
+     - kf_top
+     - whole sign-off, PASS
+     - +38.8
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 16,295
+     - `m06_tops_closed.rst`
+   * - M06
+     - bebd88f
+     - kf_top_lp
+     - routed repair, squared spacing's top bits one more buffer late
+     - +11.4
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - 16,436
+     - `m06_tops_closed.rst`

@@ -63,20 +63,20 @@ kf_engine_lp,wire_length_um,709809
 kf_top,bench_cycles,21057
 kf_top,bench_event_cycles,1008
 kf_top,bench_update_lanes,1
-kf_top,cell_area_um2,16452.4
+kf_top,cell_area_um2,16294.8
 kf_top,core_area_um2,123030
 kf_top,die_area_um2,123298
 kf_top,excepted_endpoints,202
 kf_top,exceptions,11
-kf_top,hold_slack_ns,0.008538
+kf_top,hold_slack_ns,0.007841
 kf_top,lane_event_cycles,1008
 kf_top,max_delays_ns,2.6736
 kf_top,period_ns,0.8911
-kf_top,power_mw,472.282
-kf_top,setup_slack_ns,0.053375
-kf_top,synth_cells,75165
-kf_top,timed_endpoints,90520
-kf_top,wire_length_um,817447
+kf_top,power_mw,471.904
+kf_top,setup_slack_ns,0.038831
+kf_top,synth_cells,75417
+kf_top,timed_endpoints,90536
+kf_top,wire_length_um,815790
 kf_top_eco,bench_cycles,21057
 kf_top_eco,bench_event_cycles,1008
 kf_top_eco,bench_update_lanes,1
