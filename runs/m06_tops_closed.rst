@@ -37,6 +37,23 @@ The figures went to ``runs/signoff.csv``. The mutants that survive are 6, 13
 and 22 of the draw (a reset term of a result entry's gate, a state status
 clear and the result reset synchronizer's first stage) and three of control.
 
+Every own check of the release pair then passed on the same databases
+(``make -k release-scan-check-engine release-scan-check-top release-xcheck
+release-own-checks``, four threads):
+
+.. code-block:: text
+
+   func   ss     setup           19.3  u_engine3/u_lane0.weight_11[2]$_DFF_P_/QN -> u_engine3/u_lane0.nis_low_12[25]$_DFF_P_/D
+   func   ff     hold             8.5  u_regs.g_variance[51].entry[7]$_SDFFE_PP0P_/QN -> u_regs.g_variance[15].entry[6]$_SDFFE_PP0P_/SI
+   PASS: core_clk skew at the registers in func_ss is 57.1 ps (limit 89.1 ps)
+   PASS: VDD drops 1.764 % in all, 0.784 % in the engine and 0.980 % at the top at u_engine3 (limit 3 %)
+   PASS: VSS drops 2.150 % in all, 0.962 % in the engine and 1.188 % at the top at u_engine3 (limit 3 %)
+   PASS: final utilization 65.3% against 66% within 1 point
+
+Scan shift passed through all 36 chains of the top and 8 of the engine, and
+the four-state check through 10 runs. Channels, banned cells and both
+floorplans passed too.
+
 Power top closed on routed wires
 --------------------------------
 
