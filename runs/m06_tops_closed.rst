@@ -109,3 +109,14 @@ Flat skew at SS rose to 88.9 ps, 0.2 ps inside the project's limit, since
 the four delayed registers are now the die's latest (623.9 ps, 21 ps after
 the next). Scan shift (36 chains of the top, 8 of the engine), the
 four-state check, channels, cells, utilization and the floorplans passed.
+
+Power build's whole runs
+------------------------
+
+The power engine's whole run (``signoff run signoff/kf_engine_lp.toml -j 4
+--record``, main build, at 7320e8b's tree, beside CI) gave SIGNOFF PASS
+``kf_engine_lp`` with 28 checks. Its database is that of run M04, and every
+recorded figure came out as before, so ``runs/signoff.csv`` did not change:
++21.6 ps of setup at SS, +9.7 ps of hold at FF, 118.63 mW, a drop of 0.79% on
+VDD and 0.96% on VSS (limit 1.2%), mutants 93% of all and 100% of control,
+and coverage of 99.5% of lines and 95.0% of branches.
