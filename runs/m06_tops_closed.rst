@@ -114,7 +114,7 @@ Power build's whole runs
 ------------------------
 
 The power engine's whole run (``signoff run signoff/kf_engine_lp.toml -j 4
---record``, main build, at 7320e8b's tree, beside CI) gave SIGNOFF PASS
+--record``, main build, at bebd88f, beside CI) gave SIGNOFF PASS
 ``kf_engine_lp`` with 28 checks. Its database is that of run M04, and every
 recorded figure came out as before, so ``runs/signoff.csv`` did not change:
 +21.6 ps of setup at SS, +9.7 ps of hold at FF, 118.63 mW, a drop of 0.79% on
