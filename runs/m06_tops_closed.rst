@@ -85,8 +85,9 @@ The shift-mode hold stage after it kept +12.4 ps at FF and +28.8 ps at SS.
 Sign-off's slack check alone on the final DEF (``--only slack``) read +27.9
 ps of setup and +12.2 ps of hold. The other levels list no register, and
 their routed repairs came out the same: the two-lane engine's final DEF kept
-its checksum, and the two-lane top, rerun with four threads in place of
-five, kept its figures (+42.7 / +8.6 ps) with a different DEF.
+its checksum, and the two-lane top kept its figures (+42.7 / +8.6 ps), though
+its final DEF differs from the one that the main build held before, whose
+origin was not traced.
 
 The routed layout of the power top after the change:
 
@@ -120,3 +121,19 @@ recorded figure came out as before, so ``runs/signoff.csv`` did not change:
 +21.6 ps of setup at SS, +9.7 ps of hold at FF, 118.63 mW, a drop of 0.79% on
 VDD and 0.96% on VSS (limit 1.2%), mutants 93% of all and 100% of control,
 and coverage of 99.5% of lines and 95.0% of branches.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 11012ba, with three threads a stage and an
+empty home folder, passed in 2,814 s beside the power engine's whole run. The
+power top's routed repair there read +11.4 ps of setup and +12.4 ps of hold,
+and the routed repair's DEF of each of the six levels equals the main
+build's, whose stages ran with three to eight threads:
+
+.. code-block:: text
+
+   PASS: kf_top_lp route_repair hold 12.4
+   PASS: kf_top_lp route_repair setup 11.4
+   PASS: kf_top_lp route_shift hold 12.4
+   ci 2814.23 s 5651920 KB
