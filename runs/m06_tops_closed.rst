@@ -137,3 +137,53 @@ build's, whose stages ran with three to eight threads:
    PASS: kf_top_lp route_repair setup 11.4
    PASS: kf_top_lp route_shift hold 12.4
    ci 2814.23 s 5651920 KB
+
+Power top's whole run
+---------------------
+
+``signoff run signoff/kf_top_lp.toml -j 4 --record`` on the main build, at
+af88381's tree (the flow of bebd88f), after the engine's run:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1674 s
+   PASS  power        4 of 4 items passed, 1677 s
+   PASS  routing      6 of 6 items passed, 4264 s
+   PASS  gatesim      24 of 24 items passed, 4298 s
+   PASS  mutants      2 of 2 items passed, 7659 s
+   PASS  drc          3 of 3 items passed, 8431 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS kf_top_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ===============================  ===============================
+Figure                      Run M04, 2e677c0                 This run, af88381
+==========================  ===============================  ===============================
+Setup at SS / hold at FF    +22.7 / +7.1 ps                  +27.9 / +12.2 ps
+Power, workload at TT       564.35 mW                        565.39 mW
+Drop, VDD / VSS             1.10%                            1.09% / 1.10% (limit 1.8%)
+Synthesized cells           71,708                           72,496
+Cell area                   16,114 um2                       16,265 um2
+Mutants, all / control      90% / 80%                        90% / 80% (27 of 30, 16 of 20)
+Lines / branches            99.7% / 96.9%                    99.7% / 96.9%
+==========================  ===============================  ===============================
+
+The figures went to ``runs/signoff.csv``. The power pair's drop check, which
+reads both reports, then passed too (``make lp-own-ir``):
+
+.. code-block:: text
+
+   PASS: VDD drops 1.880 % in all, 0.792 % in the engine and 1.088 % at the top at u_engine3 (limit 3 %)
+   PASS: VSS drops 1.876 % in all, 0.956 % in the engine and 0.920 % at the top at u_engine0 (limit 3 %)
+
+With it, every own check of the power pair has passed on these databases,
+flat timing with the tool row ``kf_top_lp_flat_timing`` (-2.5 ps on the same
+path in ``u_engine3`` as in run M04, with the layout tool still at the same
+version).
+
+Not run
+-------
+
+The two-lane pair has no whole run with the engines in turn, and no own
+check of it ran. No release run (``signoff run --release``) was made of any
+mended level. The power figures of the window and whole-run targets were not
+measured again.

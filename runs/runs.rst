@@ -801,3 +801,14 @@ until routing.
      - 0
      - 16,436
      - `m06_tops_closed.rst`
+   * - M06
+     - af88381
+     - kf_top_lp
+     - whole sign-off, PASS
+     - +27.9
+     - 0.0
+     - +12.2
+     - 0
+     - 0
+     - 16,265
+     - `m06_tops_closed.rst`

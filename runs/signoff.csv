@@ -115,17 +115,17 @@ kf_top_lanes2,wire_length_um,865649
 kf_top_lp,bench_cycles,11714
 kf_top_lp,bench_event_cycles,504
 kf_top_lp,bench_update_lanes,2
-kf_top_lp,cell_area_um2,16114.3
+kf_top_lp,cell_area_um2,16264.6
 kf_top_lp,core_area_um2,169620
 kf_top_lp,die_area_um2,169935
 kf_top_lp,excepted_endpoints,202
 kf_top_lp,exceptions,11
-kf_top_lp,hold_slack_ns,0.00711
+kf_top_lp,hold_slack_ns,0.012195
 kf_top_lp,lane_event_cycles,1008
 kf_top_lp,max_delays_ns,2.6736
 kf_top_lp,period_ns,0.8911
-kf_top_lp,power_mw,564.347
-kf_top_lp,setup_slack_ns,0.022663
-kf_top_lp,synth_cells,71708
-kf_top_lp,timed_endpoints,90740
-kf_top_lp,wire_length_um,979526
+kf_top_lp,power_mw,565.389
+kf_top_lp,setup_slack_ns,0.027899
+kf_top_lp,synth_cells,72496
+kf_top_lp,timed_endpoints,90756
+kf_top_lp,wire_length_um,1.04086e+06
