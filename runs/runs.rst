@@ -812,3 +812,25 @@ until routing.
      - 0
      - 16,265
      - `m06_tops_closed.rst`
+   * - M07
+     - 5c3995e
+     - kf_engine_lanes2
+     - release sign-off run, PASS
+     - +37.9
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 18,420
+     - `m07_lanes2_top_signoff.rst`
+   * - M07
+     - 5c3995e
+     - kf_top_lanes2
+     - whole sign-off, PASS
+     - +51.1
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 15,513
+     - `m07_lanes2_top_signoff.rst`

@@ -98,20 +98,20 @@ kf_top_eco,wire_length_um,778000
 kf_top_lanes2,bench_cycles,11714
 kf_top_lanes2,bench_event_cycles,504
 kf_top_lanes2,bench_update_lanes,2
-kf_top_lanes2,cell_area_um2,15723.7
+kf_top_lanes2,cell_area_um2,15513.1
 kf_top_lanes2,core_area_um2,172146
 kf_top_lanes2,die_area_um2,172463
 kf_top_lanes2,excepted_endpoints,202
 kf_top_lanes2,exceptions,11
-kf_top_lanes2,hold_slack_ns,0.008753
+kf_top_lanes2,hold_slack_ns,0.008531
 kf_top_lanes2,lane_event_cycles,1008
 kf_top_lanes2,max_delays_ns,2.6736
 kf_top_lanes2,period_ns,0.8911
-kf_top_lanes2,power_mw,566.979
-kf_top_lanes2,setup_slack_ns,0.04238
-kf_top_lanes2,synth_cells,75192
-kf_top_lanes2,timed_endpoints,90520
-kf_top_lanes2,wire_length_um,865649
+kf_top_lanes2,power_mw,564.354
+kf_top_lanes2,setup_slack_ns,0.05111
+kf_top_lanes2,synth_cells,75478
+kf_top_lanes2,timed_endpoints,90536
+kf_top_lanes2,wire_length_um,856492
 kf_top_lp,bench_cycles,11714
 kf_top_lp,bench_event_cycles,504
 kf_top_lp,bench_update_lanes,2
