@@ -133,11 +133,38 @@ the layout tool at version 0.25.0:
 The same -2.5 ps on the same path in ``u_engine3`` as in runs M04 and M06,
 so the row ``kf_top_lp_flat_timing`` stands.
 
+Release pair's own checks and release runs
+------------------------------------------
+
+On the same rebuilt databases, the scan, four-state and own checks of the
+release and power pairs but the drop (which reads the sign-off reports, and
+the power pair's flat timing above) passed with run M06's figures: scan
+shift through 8 and 36 chains and the four-state check through 10 runs in
+both builds, release flat timing of +19.3 ps setup at SS and +8.5 ps hold at
+FF with a flat skew of 57.1 ps, the power pair's flat skew of 88.9 ps, and
+channels, cells and utilization.
+
+``signoff run signoff/kf_engine.toml -j 4 --release`` on the main build, 25
+minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 506 s
+   PASS  ir           2 of 2 items passed, 1330 s
+   PASS  drc          3 of 3 items passed, 1456 s
+   PASS  mutants      2 of 2 items passed, 1515 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_event_cycles=1008 bench_update_lanes=1 bench_cycles=13624 synth_cells=58847 die_area_um2=20176 core_area_um2=20068 cell_area_um2=11582 wire_length_um=4.1433e+05 power_mw=95.335 period_ns=0.8911 setup_slack_ns=0.029267 hold_slack_ns=0.009098 timed_endpoints=58500 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS kf_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run M03's recorded row: +29.3 ps of setup, +9.1 ps of
+hold, 95.34 mW, a drop of 0.96%, mutants 93.3% / 100% and coverage 99.5% /
+95.7%.
+
 Not run
 -------
 
 No release run (``signoff run --release``) of the two-lane top, since its
 figures changed from the recorded ones with the engines taken in turn, nor of
-the release and power levels. The own checks of the release and power pairs
-other than the power pair's flat timing did not run again on the rebuilt
-databases.
+the release top or the power levels. The drop checks of the release and power pairs did not run again on
+the rebuilt databases.

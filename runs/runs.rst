@@ -834,3 +834,14 @@ until routing.
      - 0
      - 15,513
      - `m07_lanes2_top_signoff.rst`
+   * - M07
+     - 5c3995e
+     - kf_engine
+     - release sign-off run, PASS
+     - +29.3
+     - 0.0
+     - +9.1
+     - 0
+     - 0
+     - 11,582
+     - `m07_lanes2_top_signoff.rst`
