@@ -114,7 +114,9 @@ after the top's run (``make lanes2-own-ir``):
    PASS: IR drop of both levels
 
 With it, every own check of the two-lane pair has passed on these
-databases.
+databases. ``make lanes2-own-bad-inputs`` then showed each of them failing on
+a bad input (11 of 11), among them flat timing with a 450 ps core clock and
+the drop without the top's report.
 
 Tool row tried again
 --------------------
@@ -161,10 +163,33 @@ Its figures equal run M03's recorded row: +29.3 ps of setup, +9.1 ps of
 hold, 95.34 mW, a drop of 0.96%, mutants 93.3% / 100% and coverage 99.5% /
 95.7%.
 
+``signoff run signoff/kf_top.toml -j 4 --release`` on the main build, after
+the engine's release run, 76 minutes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1137 s
+   PASS  ir           2 of 2 items passed, 1512 s
+   PASS  slack        45 of 45 items passed, 1567 s
+   PASS  mutants      2 of 2 items passed, 4464 s
+   PASS  drc          3 of 3 items passed, 4551 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_event_cycles=1008 bench_update_lanes=1 bench_cycles=21057 synth_cells=75417 die_area_um2=1.233e+05 core_area_um2=1.2303e+05 cell_area_um2=16295 wire_length_um=8.1579e+05 power_mw=471.9 period_ns=0.8911 setup_slack_ns=0.038831 hold_slack_ns=0.007841 timed_endpoints=90536 exceptions=11 excepted_endpoints=202 max_delays_ns=2.6736 lane_event_cycles=1008
+   SIGNOFF PASS kf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal run M06's recorded row (+38.8 / +7.8 ps, 471.90 mW, 75,417
+cells), with the same surviving mutants. The release pair's drop then passed
+again (``make release-own-ir``):
+
+.. code-block:: text
+
+   PASS: VDD drops 1.764 % in all, 0.784 % in the engine and 0.980 % at the top at u_engine3 (limit 3 %)
+   PASS: VSS drops 2.150 % in all, 0.962 % in the engine and 1.188 % at the top at u_engine3 (limit 3 %)
+
 Not run
 -------
 
 No release run (``signoff run --release``) of the two-lane top, since its
 figures changed from the recorded ones with the engines taken in turn, nor of
-the release top or the power levels. The drop checks of the release and power pairs did not run again on
-the rebuilt databases.
+the power levels. The power pair's drop check did not run again on the
+rebuilt databases.

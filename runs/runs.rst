@@ -845,3 +845,14 @@ until routing.
      - 0
      - 11,582
      - `m07_lanes2_top_signoff.rst`
+   * - M07
+     - 5c3995e
+     - kf_top
+     - release sign-off run, PASS
+     - +38.8
+     - 0.0
+     - +7.8
+     - 0
+     - 0
+     - 16,295
+     - `m07_lanes2_top_signoff.rst`
