@@ -32,8 +32,8 @@ The report is a release report (``release`` true), and every figure equals
 run M03's row of ``runs/signoff.csv``: +37.9 ps of setup at SS, +7.7 ps of
 hold at FF, 120.33 mW, a drop of 1.03% (limit 1.2%), utilization 66.5%,
 mutants 96.7% of all and 100% of control, and 99.5% of lines and 94.9% of
-branches. The engine's database is not changed by the engines taken in turn,
-which are in the top's RTL.
+branches. The engines are taken in turn by the top's RTL, so the engine's
+database does not change with it.
 
 Two-lane top's whole run
 ------------------------
@@ -69,7 +69,8 @@ Mutants, all / control      -                                90% / 85% (27 of 30
 Lines / branches            -                                99.7% / 96.9%
 ==========================  ===============================  ===============================
 
-Run M03's top came before the engines were taken in turn. The figures went
+Run M03's top came before the engines were taken in turn, and a dash marks
+a figure that its record does not give. The figures went
 to ``runs/signoff.csv``. The surviving mutants are 6, 11 and 22 of the draw
 (a reset term of a result entry's gate, a state status clear and the result
 reset synchronizer's first stage) and 94, 103 and 104 of control.
