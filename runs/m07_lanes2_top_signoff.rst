@@ -187,10 +187,25 @@ again (``make release-own-ir``):
    PASS: VDD drops 1.764 % in all, 0.784 % in the engine and 0.980 % at the top at u_engine3 (limit 3 %)
    PASS: VSS drops 2.150 % in all, 0.962 % in the engine and 1.188 % at the top at u_engine3 (limit 3 %)
 
+``signoff run signoff/kf_engine_lp.toml -j 4 --release`` on the main build,
+40 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 740 s
+   PASS  ir           2 of 2 items passed, 1952 s
+   PASS  drc          3 of 3 items passed, 2308 s
+   PASS  mutants      2 of 2 items passed, 2386 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_event_cycles=504 bench_update_lanes=2 bench_cycles=7091 synth_cells=93279 die_area_um2=29577 core_area_um2=29446 cell_area_um2=18019 wire_length_um=7.0981e+05 power_mw=118.63 period_ns=0.8911 setup_slack_ns=0.021635 hold_slack_ns=0.009742 timed_endpoints=83730 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS kf_engine_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run M04's recorded row (+21.6 / +9.7 ps, 118.63 mW).
+
 Not run
 -------
 
 No release run (``signoff run --release``) of the two-lane top, since its
 figures changed from the recorded ones with the engines taken in turn, nor of
-the power levels. The power pair's drop check did not run again on the
+the power top. The power pair's drop check, which reads the top's report, did not run again on the
 rebuilt databases.

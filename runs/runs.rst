@@ -856,3 +856,14 @@ until routing.
      - 0
      - 16,295
      - `m07_lanes2_top_signoff.rst`
+   * - M07
+     - 5c3995e
+     - kf_engine_lp
+     - release sign-off run, PASS
+     - +21.6
+     - 0.0
+     - +9.7
+     - 0
+     - 0
+     - 18,019
+     - `m07_lanes2_top_signoff.rst`
