@@ -205,7 +205,8 @@ Its figures equal run M04's recorded row (+21.6 / +9.7 ps, 118.63 mW).
 Not run
 -------
 
-No release run (``signoff run --release``) of the two-lane top, since its
-figures changed from the recorded ones with the engines taken in turn, nor of
-the power top. The power pair's drop check, which reads the top's report, did not run again on the
-rebuilt databases.
+No release run (``signoff run --release``) of the two-lane top, whose
+recorded figures this run wrote, nor of the power top: at 98 and about 150
+minutes, neither fitted after the other runs. The power pair's drop check,
+which reads the power top's report, did not run again on the rebuilt
+databases.
